@@ -10,8 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal4
+source $::env(FLOW_DIR)/rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # GLOBAL ROUTE
@@ -54,8 +53,32 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# The routes now show the detours around the SRAMs that placement estimates
+# miss. Slew, capacitance and setup are repaired at the slow corner on them,
+# and the nets that the repair touches are routed again incrementally.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+puts "route: timing after repair at global route"
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}
+
 # ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# A margin of 30% keeps the nets that detailed routing lengthens under the
+# ratio, since each repair after detailed routing costs another routing pass
+# (three passes of about 40 minutes each in run 12, margin 10%).
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_antennas
 
 # DECAP

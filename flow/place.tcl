@@ -9,8 +9,7 @@ set SIGNOFF_MODE func
 set SIGNOFF_ROLE slow
 read_sdc $::env(SDC_FILE)
 
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal4
+source $::env(FLOW_DIR)/rc.tcl
 set_routing_layers -signal Metal1-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 

@@ -10,27 +10,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal4
+source $::env(FLOW_DIR)/rc.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # DETAILED ROUTE
 detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 
-# ANTENNAS AFTER ROUTING
-# Detailed routing can lengthen a net past the ratio that the global repair
-# allowed, so diodes are added and the touched nets routed again. The decap
-# and fill cells make way for the diodes and are placed again around them.
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -ratio_margin 10
-  filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
-  incr antenna_rounds
-}
-puts "route: $antenna_rounds antenna rounds after detailed routing"
+source $::env(FLOW_DIR)/antenna_rounds.tcl
 
 # REPORTS
 check_antennas
