@@ -43,6 +43,13 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# The partition ANDs each scan output with scan_en, so its scan_out pins are
+# 0 outside shift. Its timing model cannot carry that condition, so the
+# constant is set on the pins themselves.
+if {$mode ne "shift"} {
+  set_case_analysis 0 [get_pins {u_core/scan_out[*]}]
+}
+
 # BOARD
 # Pins are driven by the board with a 1 ns edge and see 10 pF each.
 set_input_transition 1.0 [all_inputs]

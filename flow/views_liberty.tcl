@@ -25,5 +25,11 @@ set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 
+# Functional case analysis holds scan_en and test_mode at 0, which gates the
+# scan outputs off and leaves them without an arc. Both are released, so the
+# model also holds the scan paths and the test-mode reset bypass from rst_n,
+# and the level above sets both in each mode at its own pins.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 # TIMING MODEL
 write_timing_model -library_name ${top}_$corner -cell_name $top $::env(LIBERTY)

@@ -1,4 +1,4 @@
-.PHONY: own-checks check-floorplan-final spare-distance ir-bist mbist-fault
+.PHONY: own-checks check-floorplan-final spare-distance ir-bist mbist-fault top-layer
 
 FINAL_ODB = $(CORE_OUT)/final.odb
 
@@ -19,6 +19,13 @@ ir-bist: $(FINAL_ODB)
 mbist-fault: $(FINAL_ODB)
 	bash tests/cases/mbist_fault/final_netlist.sh --netlist $(CORE_OUT)/final.v
 
+# SIGNAL LAYERS OF THE CHIP
+# Stands in for the sign-off's top_layer item, which counts the bond pads'
+# ports on TopMetal2: no signal wire or via may lie above Metal5, and a port
+# above it only on the bond pad of its own net.
+top-layer: $(CHIP_OUT)/final.odb
+	DATABASE=$(CHIP_OUT)/final.odb openroad -no_init -exit scripts/check_top_layer.tcl
+
 # ALL, STOPPING AT THE FIRST FAILURE
 own-checks: $(FINAL_ODB)
 	$(MAKE) --no-print-directory check-floorplan-final
@@ -27,3 +34,4 @@ own-checks: $(FINAL_ODB)
 	$(MAKE) --no-print-directory mbist-fault
 	$(MAKE) --no-print-directory scan-shift-final
 	$(MAKE) --no-print-directory four-state
+	$(MAKE) --no-print-directory top-layer
