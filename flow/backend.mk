@@ -1,4 +1,4 @@
-.PHONY: cts grt route finish gds core-signoff
+.PHONY: cts grt route eco finish gds core-signoff
 
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -6,7 +6,7 @@ KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # The tree and the slow corner's repair come first, then hold repair at the
 # fast corner in a second session.
 $(CORE_OUT)/cts.sha: $(CORE_OUT)/place.odb FORCE
-	$(call input_hash,$(CORE_OUT)/place.odb flow/cts.tcl flow/hold.tcl flow/kit.tcl $(CORE_SDC),)
+	$(call input_hash,$(CORE_OUT)/place.odb flow/cts.tcl flow/hold.tcl flow/kit.tcl flow/rc.tcl $(CORE_SDC),)
 
 $(CORE_OUT)/cts.odb: $(CORE_OUT)/cts.sha
 	$(CORE_ENV) SDC_FILE=$(CORE_SDC) \
@@ -19,7 +19,7 @@ cts: $(CORE_OUT)/cts.odb
 
 # GLOBAL ROUTE, ANTENNAS AND DECAP
 $(CORE_OUT)/grt.sha: $(CORE_OUT)/cts.odb FORCE
-	$(call input_hash,$(CORE_OUT)/cts.odb flow/grt.tcl flow/kit.tcl $(CORE_SDC),)
+	$(call input_hash,$(CORE_OUT)/cts.odb flow/grt.tcl flow/kit.tcl flow/rc.tcl $(CORE_SDC),)
 
 $(CORE_OUT)/grt.odb: $(CORE_OUT)/grt.sha
 	$(CORE_ENV) SDC_FILE=$(CORE_SDC) \
@@ -30,7 +30,7 @@ grt: $(CORE_OUT)/grt.odb
 
 # DETAILED ROUTE
 $(CORE_OUT)/route.sha: $(CORE_OUT)/grt.odb FORCE
-	$(call input_hash,$(CORE_OUT)/grt.odb flow/route.tcl flow/kit.tcl $(CORE_SDC),)
+	$(call input_hash,$(CORE_OUT)/grt.odb flow/route.tcl flow/antenna_rounds.tcl flow/kit.tcl flow/rc.tcl $(CORE_SDC),)
 
 $(CORE_OUT)/route.odb: $(CORE_OUT)/route.sha
 	$(CORE_ENV) SDC_FILE=$(CORE_SDC) \
@@ -44,9 +44,36 @@ $(CORE_OUT)/route.png: $(CORE_OUT)/route.odb flow/route_picture.tcl
 
 route: $(CORE_OUT)/route.odb $(CORE_OUT)/route.png
 
+# TIMING ECO
+# Setup, slew and hold are repaired on the extracted routed database at the
+# slow corner, then hold at the fast corner, each followed by incremental
+# routing. A session that finds nothing to change writes no database, and its
+# input goes on unchanged.
+RC_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+$(CORE_OUT)/eco.sha: $(CORE_OUT)/route.odb FORCE
+	$(call input_hash,$(CORE_OUT)/route.odb flow/eco.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/kit.tcl flow/rc.tcl $(CORE_SDC),)
+
+$(CORE_OUT)/eco.odb: $(CORE_OUT)/eco.sha
+	rm -f $(CORE_OUT)/eco_slow.odb $(CORE_OUT)/eco_fast.odb
+	$(CORE_ENV) EXTRACT_INPUT=$(CORE_OUT)/route.odb SPEF=$(CORE_OUT)/eco_route.spef RC_RULES=$(RC_RULES) RC_FACTOR=1.11 \
+		openroad -no_init -exit flow/extract.tcl > $(CORE_OUT)/eco_extract_route.log 2>&1 || { tail -20 $(CORE_OUT)/eco_extract_route.log; exit 1; }
+	$(CORE_ENV) SDC_FILE=$(CORE_SDC) ECO_CORNER=slow ECO_INPUT=$(CORE_OUT)/route.odb ECO_SPEF=$(CORE_OUT)/eco_route.spef \
+		openroad -no_init -exit flow/eco.tcl > $(CORE_OUT)/eco_slow.log 2>&1 || { tail -20 $(CORE_OUT)/eco_slow.log; exit 1; }
+	[ -f $(CORE_OUT)/eco_slow.odb ] || cp $(CORE_OUT)/route.odb $(CORE_OUT)/eco_slow.odb
+	$(CORE_ENV) EXTRACT_INPUT=$(CORE_OUT)/eco_slow.odb SPEF=$(CORE_OUT)/eco_slow.spef RC_RULES=$(RC_RULES) RC_FACTOR=0.89 \
+		openroad -no_init -exit flow/extract.tcl > $(CORE_OUT)/eco_extract_slow.log 2>&1 || { tail -20 $(CORE_OUT)/eco_extract_slow.log; exit 1; }
+	$(CORE_ENV) SDC_FILE=$(CORE_SDC) ECO_CORNER=fast ECO_INPUT=$(CORE_OUT)/eco_slow.odb ECO_SPEF=$(CORE_OUT)/eco_slow.spef \
+		openroad -no_init -exit flow/eco.tcl > $(CORE_OUT)/eco_fast.log 2>&1 || { tail -20 $(CORE_OUT)/eco_fast.log; exit 1; }
+	[ -f $(CORE_OUT)/eco_fast.odb ] || cp $(CORE_OUT)/eco_slow.odb $(CORE_OUT)/eco_fast.odb
+	mv $(CORE_OUT)/eco_fast.odb $@
+	@grep -h "^eco:\|^worst slack\|^tns\|^antenna:" $(CORE_OUT)/eco_slow.log $(CORE_OUT)/eco_fast.log
+
+eco: $(CORE_OUT)/eco.odb
+
 # FILL, FINAL DATABASE AND NETLIST
-$(CORE_OUT)/final.sha: $(CORE_OUT)/route.odb FORCE
-	$(call input_hash,$(CORE_OUT)/route.odb flow/finish.tcl flow/fill_rules.json flow/kit.tcl $(CORE_SDC),)
+$(CORE_OUT)/final.sha: $(CORE_OUT)/eco.odb FORCE
+	$(call input_hash,$(CORE_OUT)/eco.odb flow/finish.tcl flow/fill_rules.json flow/kit.tcl $(CORE_SDC),)
 
 $(CORE_OUT)/final.odb: $(CORE_OUT)/final.sha
 	$(CORE_ENV) SDC_FILE=$(CORE_SDC) \

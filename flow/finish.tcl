@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/kit.tcl
 
 set out_dir $::env(OUT_DIR)
-read_db $out_dir/route.odb
+read_db $out_dir/eco.odb
 
 # CONSTRAINTS
 set SIGNOFF_MODE func
@@ -35,8 +35,12 @@ puts "finish: supplies joined on [llength $held] dont_touch cells"
 
 # METAL FILL
 # Fill goes into the partition's own database before its final extraction,
-# so the parasitics that timing is signed off on include it. TopMetal2 gets
-# none, since the chip runs its straps there.
+# though extract_parasitics leaves fill shapes out, as the sign-off's
+# extraction does. TopMetal2 gets none, since the chip runs its straps there.
+# Metal2 fill keeps only the kit's 0.42 um from wires, because the routing
+# leaves it the least room. Metal5 fill keeps 1.2 um between shapes, since
+# the SRAMs leave that layer bare and a tighter pattern passes the 60% global
+# maximum.
 density_fill -rules $::env(FLOW_DIR)/fill_rules.json
 
 # FINAL DATABASE AND NETLIST
@@ -47,11 +51,19 @@ write_def $out_dir/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8} $out_dir/final.v
 
 # EXTRACTION
+# Via1 to Via4 take 20 ohm a cut, as in the sign-off's extraction.
+set tech [ord::get_db_tech]
+foreach via {Via1 Via2 Via3 Via4} {
+  [$tech findLayer $via] setResistance 20.0
+}
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 write_spef $out_dir/final.spef
 
-# The timer keeps its estimates until the extracted parasitics are read back.
-read_spef $out_dir/final.spef
+# The report is at the slow corner, timed at the rules' RC plus 11% as in the
+# sign-off. The timer keeps its estimates until the parasitics are read back.
+adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
+write_spef $out_dir/final_slow.spef
+read_spef $out_dir/final_slow.spef
 
 # REPORTS
 puts "finish: timing at the slow corner on extracted parasitics"

@@ -1,0 +1,160 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set eco_corner $::env(ECO_CORNER)
+
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach macro $::env(MACROS) {
+  read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+
+# The kit has fast SRAM views at -55 C only.
+set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $eco_corner]
+set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $eco_corner]
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+foreach macro $::env(MACROS) {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
+}
+
+set_thread_count $::env(THREADS)
+
+set out_dir $::env(OUT_DIR)
+read_db $::env(ECO_INPUT)
+
+# CONSTRAINTS
+set SIGNOFF_MODE func
+set SIGNOFF_ROLE $eco_corner
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/rc.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# PARASITICS
+# The routed database was extracted in a session of its own, because
+# extraction drops the router's patches from the database that is written.
+read_spef $::env(ECO_SPEF)
+
+puts "eco: $eco_corner corner before repair"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -violators
+
+# PLACEMENT BEFORE REPAIR
+# Every cell's master, location and pins are noted, so that afterwards only
+# new and resized cells are legalized, and only the nets whose pins changed
+# lose their wires.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set net_pins [dict create]
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  dict set net_pins [$net getName] [lsort $pins]
+}
+
+# REPAIR
+global_route -start_incremental
+if {$eco_corner eq "slow"} {
+  repair_design
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+}
+repair_timing -hold -hold_margin 0.05
+
+# Without a new or resized cell the routing stays, and only antenna misses
+# that detailed routing left are repaired.
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr changed_cells
+  }
+}
+if {$changed_cells == 0} {
+  global_route -end_incremental
+  puts "eco: nothing to repair at the $eco_corner corner"
+  if {![check_antennas]} {
+    exit 0
+  }
+  source $::env(FLOW_DIR)/antenna_rounds.tcl
+  write_db $out_dir/eco_$eco_corner.odb
+  exit 0
+}
+
+# LEGALIZATION OF THE CHANGED CELLS
+# Decap and fill make room for the new cells and are placed again after.
+remove_fillers
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst isFixed]} {
+    continue
+  }
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# WIRES OF THE CHANGED NETS
+set changed_insts 0
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr changed_insts
+    continue
+  }
+  lassign [dict get $before $name] master location
+  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+    incr changed_insts
+    dict set moved $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set pins {}
+  set touched 0
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    lappend pins $name/[[$iterm getMTerm] getName]
+    if {[dict exists $moved $name]} {
+      set touched 1
+    }
+  }
+  set name [$net getName]
+  if {$touched || ![dict exists $net_pins $name] || [lsort $pins] ne [dict get $net_pins $name]} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "eco: $changed_insts cells new, resized or moved, $rerouted nets lose their wires"
+global_route -end_incremental -congestion_report_file $out_dir/eco_${eco_corner}_congestion.rpt
+
+# DECAP AND ROUTING
+filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+detailed_route -output_drc $out_dir/eco_${eco_corner}_drc.rpt -droute_end_iter 64 -verbose 1
+source $::env(FLOW_DIR)/antenna_rounds.tcl
+
+write_db $out_dir/eco_$eco_corner.odb
