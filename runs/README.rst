@@ -35,12 +35,16 @@ run    change                                    stage        cells      WNS (ns
        gated by scan_en
 13     run 12 with spare groups on free spots    routing      32,095     -0.11     -1.29     -0.05     0          not    963,885 um2
        (77 groups, all points within 235 um)                                                                finished
+14     wire RC fitted to the extraction, repair  GDS and      32,095     -0.16     -0.16     -0.04     0          0      981,599 um2
+       at global route, ECO on the extracted     sign-off                                                   (router)
+       database (slow session)
 =====  ========================================  ===========  =========  ========  ========  ========  =========  =====  ============
 
-Runs 11 and 13 are timed at global route. Run 12 is timed by signoff on its
-extracted parasitics with maximum RC, in the functional mode. Its TNS is the
-sum of 712 missed endpoints. Its hold figure is at the slow corner, and
--0.11 ns at the fast one.
+Runs 11 and 13 are timed at global route. Runs 12 and 14 are timed by
+signoff on their extracted parasitics with maximum RC, in the functional
+mode. Run 12's TNS is the sum of 712 missed endpoints, and its hold figure is
+at the slow corner (-0.11 ns at the fast one). Run 14's hold figure is at the
+fast corner, and its setup miss is one endpoint.
 
 The chip top:
 
@@ -61,4 +65,5 @@ global route.
 
 Records: ``trial-netlist.rst`` (runs 1 to 4), ``placement-scan.rst`` (runs 5
 and 6), ``routing.rst`` (runs 8 and 9), ``chip-floorplan.rst`` (run C1),
-``first-full-pass.rst`` (runs 11 to 13 and C2).
+``first-full-pass.rst`` (runs 11 to 13 and C2), ``timing-closure.rst`` (run
+14).

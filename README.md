@@ -12,27 +12,28 @@ of 96 pads around the hardened partition `shebelle_core`.
 
 ## Status
 
-First full pass: both levels go from RTL to a GDS with pads, seal ring and
-fill, and both went through a whole `signoff run`. Not signed off. The
-partition's figures below come from run 12 (`runs/first-full-pass.rst`),
-built by the flow at commit f9166ba with the budget figures of commit
-133070c, and its whole sign-off run of this commit's configuration; the
-chip's from run C2 around it. The committed flow differs from run 12 in the
-spare-cell placement (run 13, still routing when these figures were taken)
-and in joining the spare cells' supplies. A clean run of `make ci` at commit
-bff503b passed 8 of 8 steps in 21.9 minutes, on a machine busy with the
-sign-off runs.
+Timing closure in progress: both levels go from RTL to a GDS with pads, seal
+ring and fill, and the partition now misses setup by 0.16 ns on one endpoint
+after extraction, down from 4.33 ns on 712. Not signed off. The partition's
+figures below come from run 14 (`runs/timing-closure.rst`), built by the flow
+at commit d35a933 up to its ECO stage's slow-corner session, and from
+`signoff run` on its final database; the chip's from run C2 around run 12's
+partition. A clean run of `make ci` at commit 593893f passed 8 of 8 steps in
+26.5 minutes with 4 threads.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 115 MHz (8.695 ns) | WNS -4.33 ns on extracted parasitics (712 endpoints), -0.25 ns at global route | run 12, `signoff run` |
-| hold, every corner | at least 0 | -0.25 ns slow, -0.11 ns fast (6 to 40 endpoints) | run 12, `signoff run` |
+| core clock, slow corner | 115 MHz (8.695 ns) | WNS -0.160 ns on extracted parasitics (1 of 18,446 endpoints); +0.02 ns at global route | run 14, `signoff run` |
+| hold, every corner | at least 0 | -0.039 ns at the fast corner (12 endpoints, `scan_in[1]`); the ECO's fast-corner session that repairs these did not finish | run 14, `signoff run` |
+| recovery, test modes | at least 0 | -1.905 ns in shift and jtag (335 endpoints, `rst_n` through the synchronizer bypass) | run 14, `signoff run` |
+| slew and capacitance | Liberty limits | 5 pins over 2.507 ns (worst 2.678 ns), 6 over 300 fF (worst 365.5 fF) | run 14, `signoff run` |
 | partition cells | about 31,000 | 32,095 (30,507 without buffers), `WINDOW` 256 | `runs/trial-netlist.rst` |
-| utilization | 56% | 55.9% at the floorplan, 59.7% routed with tree, hold and spare cells | run 12, `make check-floorplan-final` |
-| detailed routing | no violations | 0 after 4 iterations and 3 antenna rounds | run 12 |
-| antennas | clean | clean (`signoff` antenna) | run 12 |
-| spare cells | about 2%, every point within 250 um | 1.6%, worst point 312 um (run 12); 2.0%, 234.7 um on the planning grid (run 13) | `make spare-distance` |
-| scan chains | 4, balanced within one flop | 2,047, 2,046, 2,046, 2,046 flops; shift passes on the final netlist | `make scan-shift-final` |
+| utilization | 56% | 55.9% at the floorplan, 60% routed with tree, repair, hold and spare cells | run 14 |
+| detailed routing | no violations | 0, after 7 iterations and 2 antenna rounds, and 0 after the ECO | run 14 |
+| antennas | clean | clean (`signoff` antenna) | run 14 |
+| metal density | the kit's limits in every window | Metal1 to TopMetal1 at 38.2 to 44.5% globally, every window at least 29.5%, on run 12's routing with the committed fill | `runs/timing-closure.rst` |
+| spare cells | about 2%, every point within 250 um | 2.0%, 77 groups, every point of a 20 um grid within 234.7 um of one | run 14, cts stage |
+| scan chains | 4, balanced within one flop | 2,047, 2,046, 2,046, 2,046 flops; shift passes on run 12's final netlist | `make scan-shift-final` |
 | offered load, workload run | at least 525 Mb/s | 532.8 Mb/s | chip bench `workload` |
 | link load, first transmissions | at most 85% | 79.5% | chip bench `workload` |
 | NAK to first replayed word | at most 8 cycles | 5 cycles | unit test `tests/cases/transmit` |
@@ -41,36 +42,30 @@ sign-off runs.
 | coverage | 90% of lines and branches | 95.1% of lines, 93.0% of branches | `signoff` coverage |
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `runs/mutants.rst` |
 | chip die | square, core at 56% | 2,961 x 2,961 um around the 2,244 x 2,249 um partition | run C2 |
-| flat timing, both levels in sta | no negative slack | setup -4.34 ns slow (func), met in shift; hold -0.32 ns slow, -0.13 ns fast | run 12 and C2, `scripts/flat_timing.tcl` |
-| MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on the final netlist (signoff gatesim); a stuck bit in reorder 2 reported | run 12, `make mbist-fault` |
-| IR drop in MBIST, largest group (design review DR-11) | at most 1.2% in the partition | 0.39% on VSS, 0.15% on VDD (retry macros 0 to 2, 21.1 mW in the macros) | run 12, `make ir-bist` |
-| static IR drop | 2% at 1.25 x peak power | not measured: signoff's IR could not count the unpowered spare cells of run 12 | run 12 |
+| flat timing, both levels in sta | no negative slack | run 12 and C2: setup -4.34 ns slow (func); not yet run on run 14 | `scripts/flat_timing.tcl` |
+| MBIST on the final netlist | passes, and a faulty macro is reported | run 12: every bench run on the final netlist (signoff gatesim); a stuck bit in reorder 2 reported | `make mbist-fault` |
+| IR drop in MBIST, largest group (design review DR-11) | at most 1.2% in the partition | 0.39% on VSS, 0.15% on VDD (run 12) | `make ir-bist` |
 | sign-off at slow and fast corners | SIGNOFF PASS | not passed, misses in `signoff/pending` | |
 
 Closed: the specification, the protocol models, the full RTL (frozen, below),
 the chip testbench and unit tests with coverage, the constraints of every mode
-at both levels, the partition flow from synthesis to GDS with full scan, the
-chip flow from the pad ring to GDS with seal ring and fill, the hand-off views
-(`make views`), and the project's own sign-off scripts.
+at both levels, the partition flow from synthesis to GDS with full scan and
+an ECO stage on the extracted database, the chip flow from the pad ring to
+GDS with seal ring and fill, the hand-off views (`make views`), and the
+project's own sign-off scripts.
 
 Open (each miss has a row in `signoff/pending`):
 
-- Setup after extraction misses by up to 4.33 ns. The repair before routing
-  runs on estimated wires, and some weak gates drive routed nets of about
-  200 fF (`runs/first-full-pass.rst`). Repair on global-route parasitics and an
-  ECO stage on the extracted database come next.
-- Hold misses on 6 to 40 endpoints by up to 0.25 ns, the worst on a scan
-  data input of the link TX FIFO. Slew and capacitance limits are missed on
-  the same long nets as setup, and the clock slew limit at the typical corner
-  on 54 clock pins (up to 295 ps).
-- The chip: the bond pad connections run on TopMetal2 above the routing
-  layers, the partition's Liberty has no arcs to `scan_out` (it was written
-  in the functional mode, where the outputs are gated off), and the 8
-  bidirectional ULPI pads carry 10.29 pF against the 10 pF limit.
-- The partition's DRC and LVS did not finish in this pass: the sign-off run
-  of run 12 was stopped by lack of memory with three layout runs side by side.
-- Spare cells: run 12 has groups beyond 250 um; the committed flow fixes that
-  (run 13) but has not been routed to the end.
+- The last timing misses of run 14: one setup endpoint, hold at the fast
+  corner (the ECO's second session repairs it, and was started again), a few
+  slews and loads, and recovery in the test modes, where `rst_n` reaches the
+  registers through a chain of eleven `buf_1` (`runs/timing-closure.rst`).
+- The chip has not been rebuilt around run 14's partition. Its routing check
+  counts the bond pads' ports on TopMetal2 (listed as a fault of the check,
+  with `make top-layer` in its place), and the 8 bidirectional ULPI pads carry
+  10.29 pF, the 10 pF board load and the pad's own input, beyond the 10 pF
+  reach of the kit's tables for these pads. The partition's Liberty now has
+  the scan paths, which cleared the chip's scan_out misses on run 12's views.
 - Two listed function misses: a NAKed OUT at the head of the USB TX FIFO
   blocks other endpoints (design review DR-14), and bulk IN reaches 122.9 of
   426 Mb/s (DR-15).
@@ -117,7 +112,7 @@ on the partition and `--only lock,design,bench` on the chip, the partition's
 flow through global placement, `signoff run --early` on both levels, and the
 floorplan rules check.
 
-Other targets: `make synth floorplan pdn place cts grt route finish gds`
+Other targets: `make synth floorplan pdn place cts grt route eco finish gds`
 (partition flow stages, each redone only when the content of its inputs
 changes), `make chip` (chip floorplan to GDS), `make views` (GDS, LEF,
 Liberty for each corner, netlist, SPEF and SDC of both levels),
