@@ -124,8 +124,16 @@ recovery, shift and jtag    -1.905 ns, 335 endpoints
 slew                        5 pins, worst 2.678 ns (limit 2.507 ns)
 capacitance                 6 pins, worst 365.5 fF (limit 300 fF)
 grid, antenna, placement,   pass
-parasitics, corners, power
+parasitics, corners, power,
+lvs, routing, equiv,
+crossings, constrained
 ==========================  ========================================
+
+The project's own checks on the final database: utilization 60.1% and every
+floorplan rule met (``make check-floorplan-final``, after its synchronizer
+test learned to follow the hold delay cells that repair now puts between the
+stages), and 924 spare gates (1.93% of 47,838 instances) with the worst point
+231.2 um from a group (``make spare-distance``).
 
 Run 12 read -4.33 ns setup on 712 endpoints, slews up to 4.8 ns and
 capacitance up to 576 fF.

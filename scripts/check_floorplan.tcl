@@ -255,6 +255,32 @@ proc chain_loads {net} {
   return $loads
 }
 
+# The second stage of a synchronizer, found through the hold delay cells and
+# buffers that timing repair puts between the stages.
+proc synchronizer_second_stage {first} {
+  set found {}
+  set nets [list [[$first findITerm Q] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "D" && [[$inst getMaster] isSequential]} {
+        lappend found $inst
+      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "scan: [$first getName] drives [llength $found] register D inputs"
+  }
+  return [lindex $found 0]
+}
+
 set registers 0
 set plain [list]
 set free_enable [list]
@@ -329,7 +355,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
       if {$from ne $to && ($latch eq "" || [driving_port [$latch findITerm GATE_N]] ne $from)} {
         lappend missing_lockups "chain $chain from $from to $to at [$inst getName]"
       }
-      if {[string match *stage1_reg [$previous getName]] && $inst ne [second_stage $previous]} {
+      if {[string match *stage1_reg [$previous getName]] && $inst ne [synchronizer_second_stage $previous]} {
         lappend split_synchronizers "[$previous getName] feeds [$inst getName]"
       }
     }

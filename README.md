@@ -28,11 +28,11 @@ partition. A clean run of `make ci` at commit 593893f passed 8 of 8 steps in
 | recovery, test modes | at least 0 | -1.905 ns in shift and jtag (335 endpoints, `rst_n` through the synchronizer bypass) | run 14, `signoff run` |
 | slew and capacitance | Liberty limits | 5 pins over 2.507 ns (worst 2.678 ns), 6 over 300 fF (worst 365.5 fF) | run 14, `signoff run` |
 | partition cells | about 31,000 | 32,095 (30,507 without buffers), `WINDOW` 256 | `runs/trial-netlist.rst` |
-| utilization | 56% | 55.9% at the floorplan, 60% routed with tree, repair, hold and spare cells | run 14 |
+| utilization | 56% | 55.9% at the floorplan, 60.1% on the final database with tree, repair, hold and spare cells | run 14, `make check-floorplan-final` |
 | detailed routing | no violations | 0, after 7 iterations and 2 antenna rounds, and 0 after the ECO | run 14 |
 | antennas | clean | clean (`signoff` antenna) | run 14 |
 | metal density | the kit's limits in every window | Metal1 to TopMetal1 at 38.2 to 44.5% globally, every window at least 29.5%, on run 12's routing with the committed fill | `runs/timing-closure.rst` |
-| spare cells | about 2%, every point within 250 um | 2.0%, 77 groups, every point of a 20 um grid within 234.7 um of one | run 14, cts stage |
+| spare cells | about 2%, every point within 250 um | 1.93% of 47,838 instances in 77 groups, worst point 231.2 um from a group | run 14, `make spare-distance` |
 | scan chains | 4, balanced within one flop | 2,047, 2,046, 2,046, 2,046 flops; shift passes on run 12's final netlist | `make scan-shift-final` |
 | offered load, workload run | at least 525 Mb/s | 532.8 Mb/s | chip bench `workload` |
 | link load, first transmissions | at most 85% | 79.5% | chip bench `workload` |
@@ -56,6 +56,9 @@ project's own sign-off scripts.
 
 Open (each miss has a row in `signoff/pending`):
 
+- The partition's DRC, IR, gate-level and mutant checks of run 14's whole
+  sign-off run had not finished at landing; its LVS, routing, grid, antenna,
+  power, equivalence, crossings and constraint checks pass.
 - The last timing misses of run 14: one setup endpoint, hold at the fast
   corner (the ECO's second session repairs it, and was started again), a few
   slews and loads, and recovery in the test modes, where `rst_n` reaches the
