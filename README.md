@@ -44,6 +44,7 @@ partition. A clean run of `make ci` at commit 593893f passed 8 of 8 steps in
 | chip die | square, core at 56% | 2,961 x 2,961 um around the 2,244 x 2,249 um partition | run C2 |
 | flat timing, both levels in sta | no negative slack | run 12 and C2: setup -4.34 ns slow (func); not yet run on run 14 | `scripts/flat_timing.tcl` |
 | MBIST on the final netlist | passes, and a faulty macro is reported | run 12: every bench run on the final netlist (signoff gatesim); a stuck bit in reorder 2 reported | `make mbist-fault` |
+| static IR drop in the partition | within the chip's 2% | 0.26% on VSS, 0.03% on VDD, fed at its TopMetal1 pins | run 14, `signoff` ir |
 | IR drop in MBIST, largest group (design review DR-11) | at most 1.2% in the partition | 0.39% on VSS, 0.15% on VDD (run 12) | `make ir-bist` |
 | sign-off at slow and fast corners | SIGNOFF PASS | not passed, misses in `signoff/pending` | |
 
@@ -56,9 +57,9 @@ project's own sign-off scripts.
 
 Open (each miss has a row in `signoff/pending`):
 
-- The partition's DRC, IR, gate-level and mutant checks of run 14's whole
-  sign-off run had not finished at landing; its LVS, routing, grid, antenna,
-  power, equivalence, crossings and constraint checks pass.
+- The partition's DRC, gate-level and mutant checks of run 14's whole
+  sign-off run had not finished at landing; its LVS, routing, grid, IR,
+  antenna, power, equivalence, crossings and constraint checks pass.
 - The last timing misses of run 14: one setup endpoint, hold at the fast
   corner (the ECO's second session repairs it, and was started again), a few
   slews and loads, and recovery in the test modes, where `rst_n` reaches the
