@@ -104,8 +104,10 @@ threads. Its database is the one signed off below.
 The fast session found 83 hold misses at the fast corner (-0.03 ns, TNS
 -0.34 ns), inserted 30 hold buffers and routed them, but stopped with a Tcl
 error before writing its database, because its script was edited while it
-ran (openroad reads a script as it goes). The session was started again on
-the slow session's database and had not finished at landing.
+ran (openroad reads a script as it goes). The session was started again on the
+slow session's database with the committed script and finished during the
+sign-off run below (30 hold buffers, no router violations, one antenna
+round). Its database has not been finished, extracted or signed off yet.
 
 Sign-off of the slow session's database
 ---------------------------------------

@@ -61,7 +61,8 @@ Open (each miss has a row in `signoff/pending`):
   sign-off run had not finished at landing; its LVS, routing, grid, IR,
   antenna, power, equivalence, crossings and constraint checks pass.
 - The last timing misses of run 14: one setup endpoint, hold at the fast
-  corner (the ECO's second session repairs it, and was started again), a few
+  corner (the ECO's second session repairs it; run again, it finished during
+  the sign-off run and is not yet signed off), a few
   slews and loads, and recovery in the test modes, where `rst_n` reaches the
   registers through a chain of eleven `buf_1` (`runs/timing-closure.rst`).
 - The chip has not been rebuilt around run 14's partition. Its routing check
