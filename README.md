@@ -18,8 +18,9 @@ after extraction, down from 4.33 ns on 712. Not signed off. The partition's
 figures below come from run 14 (`runs/timing-closure.rst`), built by the flow
 at commit d35a933 up to its ECO stage's slow-corner session, and from
 `signoff run` on its final database; the chip's from run C2 around run 12's
-partition. A clean run of `make ci` at commit 593893f passed 8 of 8 steps in
-26.5 minutes with 4 threads.
+partition. A clean run of `make ci` at commit be20e24 passed 8 of 8 steps in
+20.2 minutes with 4 threads; later commits change only documents and
+`signoff/pending`.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -43,7 +44,7 @@ partition. A clean run of `make ci` at commit 593893f passed 8 of 8 steps in
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `runs/mutants.rst` |
 | chip die | square, core at 56% | 2,961 x 2,961 um around the 2,244 x 2,249 um partition | run C2 |
 | flat timing, both levels in sta | no negative slack | run 12 and C2: setup -4.34 ns slow (func); not yet run on run 14 | `scripts/flat_timing.tcl` |
-| MBIST on the final netlist | passes, and a faulty macro is reported | run 12: every bench run on the final netlist (signoff gatesim); a stuck bit in reorder 2 reported | `make mbist-fault` |
+| MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on run 14's final netlist (signoff gatesim, 24 of 24); a stuck bit in reorder 2 reported on run 12's | `signoff` gatesim, `make mbist-fault` |
 | static IR drop in the partition | within the chip's 2% | 0.26% on VSS, 0.03% on VDD, fed at its TopMetal1 pins | run 14, `signoff` ir |
 | IR drop in MBIST, largest group (design review DR-11) | at most 1.2% in the partition | 0.39% on VSS, 0.15% on VDD (run 12) | `make ir-bist` |
 | sign-off at slow and fast corners | SIGNOFF PASS | not passed, misses in `signoff/pending` | |
@@ -57,9 +58,10 @@ project's own sign-off scripts.
 
 Open (each miss has a row in `signoff/pending`):
 
-- The partition's DRC, gate-level and mutant checks of run 14's whole
-  sign-off run had not finished at landing; its LVS, routing, grid, IR,
-  antenna, power, equivalence, crossings and constraint checks pass.
+- The partition's DRC and mutant checks of run 14's whole sign-off run had
+  not finished at landing; its LVS, routing, grid, IR, antenna, power,
+  equivalence, RTL, gate-level (24 runs, MBIST among them), crossings and
+  constraint checks pass.
 - The last timing misses of run 14: one setup endpoint, hold at the fast
   corner (the ECO's second session repairs it; run again, it finished during
   the sign-off run and is not yet signed off), a few
