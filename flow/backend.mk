@@ -6,7 +6,7 @@ KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # The tree and the slow corner's repair come first, then hold repair at the
 # fast corner in a second session.
 $(CORE_OUT)/cts.sha: $(CORE_OUT)/place.odb FORCE
-	$(call input_hash,$(CORE_OUT)/place.odb flow/cts.tcl flow/hold.tcl flow/kit.tcl flow/rc.tcl $(CORE_SDC),)
+	$(call input_hash,$(CORE_OUT)/place.odb flow/cts.tcl flow/clock_leaves.tcl flow/hold.tcl flow/kit.tcl flow/rc.tcl $(CORE_SDC),)
 
 $(CORE_OUT)/cts.odb: $(CORE_OUT)/cts.sha
 	$(CORE_ENV) SDC_FILE=$(CORE_SDC) \
@@ -19,7 +19,7 @@ cts: $(CORE_OUT)/cts.odb
 
 # GLOBAL ROUTE, ANTENNAS AND DECAP
 $(CORE_OUT)/grt.sha: $(CORE_OUT)/cts.odb FORCE
-	$(call input_hash,$(CORE_OUT)/cts.odb flow/grt.tcl flow/kit.tcl flow/rc.tcl $(CORE_SDC),)
+	$(call input_hash,$(CORE_OUT)/cts.odb flow/grt.tcl flow/kit.tcl flow/rc.tcl flow/test_reset.tcl $(CORE_SDC),)
 
 $(CORE_OUT)/grt.odb: $(CORE_OUT)/grt.sha
 	$(CORE_ENV) SDC_FILE=$(CORE_SDC) \
@@ -52,7 +52,7 @@ route: $(CORE_OUT)/route.odb $(CORE_OUT)/route.png
 RC_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 $(CORE_OUT)/eco.sha: $(CORE_OUT)/route.odb FORCE
-	$(call input_hash,$(CORE_OUT)/route.odb flow/eco.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/kit.tcl flow/rc.tcl $(CORE_SDC),)
+	$(call input_hash,$(CORE_OUT)/route.odb flow/eco.tcl flow/extract.tcl flow/test_reset.tcl flow/antenna_rounds.tcl flow/kit.tcl flow/rc.tcl $(CORE_SDC),)
 
 $(CORE_OUT)/eco.odb: $(CORE_OUT)/eco.sha
 	rm -f $(CORE_OUT)/eco_slow.odb $(CORE_OUT)/eco_fast.odb

@@ -108,6 +108,15 @@ puts "cts: [split_clock_fanout 8] buffers added where a tree buffer drove more t
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# LONG CLOCK LEAVES
+# 0.15 ns at the slow corner stands for the sign-off's 150 ps at the typical
+# one, with room for the routed wires' detours.
+source $::env(FLOW_DIR)/clock_leaves.tcl
+puts "cts: [count_slow_clock_pins 0.15] register clock pins over 0.15 ns at the slow corner"
+puts "cts: [split_long_clock_leaves 0.15 40.0] buffers added on long clock leaves"
+estimate_parasitics -placement
+puts "cts: [count_slow_clock_pins 0.15] register clock pins over 0.15 ns after"
+
 # SRAM CLOCK ADVANCE
 # Each SRAM port is clocked about 1 ns before the mean arrival at the
 # registers of its clock. The new buffer stands at the macro's pin edge and

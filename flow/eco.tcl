@@ -62,9 +62,14 @@ foreach net [$block getNets] {
 
 # REPAIR
 global_route -start_incremental
+# The margins cover the nets that the ECO's own routing lengthens: run 14's
+# slow session repaired with none and left 5 slew and 6 capacitance misses
+# and one setup endpoint at -0.16 ns after its routing.
 if {$eco_corner eq "slow"} {
-  repair_design
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.10 -repair_tns 100
+  source $::env(FLOW_DIR)/test_reset.tcl
+  repair_test_reset ""
 }
 repair_timing -hold -hold_margin 0.05
 

@@ -57,10 +57,15 @@ report_worst_slack -min
 # The routes now show the detours around the SRAMs that placement estimates
 # miss. Slew, capacitance and setup are repaired at the slow corner on them,
 # and the nets that the repair touches are routed again incrementally.
+# Slew and capacitance keep a 10% margin, because detailed routing lengthens
+# some nets past their global routes (run 14's extraction found 3 slew and 7
+# capacitance misses on nets repaired here without a margin).
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+source $::env(FLOW_DIR)/test_reset.tcl
+repair_test_reset -global_routing
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repair.rpt

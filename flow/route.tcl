@@ -16,7 +16,9 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # DETAILED ROUTE
 detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 
-source $::env(FLOW_DIR)/antenna_rounds.tcl
+# Antenna misses that detailed routing leaves are repaired in the ECO stage,
+# whose routing pass follows anyway: run 14 spent about 70 minutes here on
+# two rounds of repair, each with a pass of the router over the whole die.
 
 # REPORTS
 check_antennas

@@ -1,0 +1,43 @@
+# TEST-MODE RESET REPAIR
+# In the shift and jtag modes test_mode bypasses the reset synchronizers, and
+# rst_n reaches every register's reset pin straight from the port under the
+# crossing bound (8.695 ns). The functional mode, in which every other stage
+# repairs, sees only the synchronizers' own reset pins on that net, so the
+# fanout repair leaves it a chain of buf_1 (run 14: eleven in a row, recovery
+# -1.905 ns on 335 endpoints in shift and jtag). This procedure reads the
+# constraints in the shift mode, repairs setup there (which only the rst_n
+# bound and the shift paths bind, at a 40 ns period) and reads the functional
+# constraints again. Reading the constraints again replaces the clocks, the
+# case analysis and the port delays; the exceptions of the functional mode
+# that stay loaded (the lockup latches' bound) touch no rst_n path.
+# estimate is the argument of estimate_parasitics: -placement or
+# -global_routing, or empty where extracted parasitics are loaded.
+# The margin of 0.5 ns covers what routing adds: at placement in run 15 the
+# rst_n bound met by 0.66 ns on the chain that missed by 1.905 ns after
+# extraction in run 14.
+proc repair_test_reset {estimate} {
+  set ::SIGNOFF_MODE shift
+  read_sdc $::env(SDC_FILE)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  if {$estimate ne ""} {
+    estimate_parasitics $estimate
+  }
+  puts "test reset: shift mode before repair"
+  report_worst_slack -max
+  report_tns
+  repair_timing -setup -setup_margin 0.5 -skip_pin_swap -skip_gate_cloning
+  puts "test reset: shift mode after repair"
+  report_worst_slack -max
+  report_tns
+  report_checks -path_delay max -from [get_ports rst_n] -format end -group_path_count 3
+  set ::SIGNOFF_MODE func
+  read_sdc $::env(SDC_FILE)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  if {$estimate ne ""} {
+    estimate_parasitics $estimate
+  }
+}
