@@ -52,7 +52,7 @@ route: $(CORE_OUT)/route.odb $(CORE_OUT)/route.png
 RC_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 $(CORE_OUT)/eco.sha: $(CORE_OUT)/route.odb FORCE
-	$(call input_hash,$(CORE_OUT)/route.odb flow/eco.tcl flow/extract.tcl flow/test_reset.tcl flow/antenna_rounds.tcl flow/kit.tcl flow/rc.tcl $(CORE_SDC),)
+	$(call input_hash,$(CORE_OUT)/route.odb flow/eco.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/kit.tcl flow/rc.tcl $(CORE_SDC),)
 
 $(CORE_OUT)/eco.odb: $(CORE_OUT)/eco.sha
 	rm -f $(CORE_OUT)/eco_slow.odb $(CORE_OUT)/eco_fast.odb

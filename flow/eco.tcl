@@ -65,12 +65,11 @@ global_route -start_incremental
 # The margins cover the nets that the ECO's own routing lengthens: run 14's
 # slow session repaired with none and left 5 slew and 6 capacitance misses
 # and one setup endpoint at -0.16 ns after its routing.
-# The test-mode reset comes first, so that the functional repairs see the
-# cells that it resizes: at run 15's global route, where it came after them,
-# the functional mode read -0.08 ns setup and -0.03 ns hold after repair.
+# The test-mode reset is repaired at placement and global route only: in
+# run 15 the shift mode, read here on the extraction, met by 0.03 ns (jtag_tdo)
+# and the rst_n bound by 1.12 ns, and repair_design after that shift-mode
+# pass stopped with RSZ-0074 on a net's global routes.
 if {$eco_corner eq "slow"} {
-  source $::env(FLOW_DIR)/test_reset.tcl
-  repair_test_reset ""
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.10 -repair_tns 100
 }
