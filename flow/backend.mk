@@ -1,4 +1,4 @@
-.PHONY: cts grt route eco finish gds core-signoff
+.PHONY: cts grt route eco eco2 finish gds core-signoff
 
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -70,6 +70,28 @@ $(CORE_OUT)/eco.odb: $(CORE_OUT)/eco.sha
 	@grep -h "^eco:\|^worst slack\|^tns\|^antenna:" $(CORE_OUT)/eco_slow.log $(CORE_OUT)/eco_fast.log
 
 eco: $(CORE_OUT)/eco.odb
+
+# SECOND SLOW-CORNER SESSION
+# The fast session's hold buffers and their routing move the slow corner
+# again: run 15 read -0.123 ns on one setup endpoint and three SRAM pins a
+# little over their slew and load limits after it. The slow session runs once
+# more, on the extraction of the fast session's database, in a folder of its
+# own.
+$(CORE_OUT)/eco2.sha: $(CORE_OUT)/eco.odb FORCE
+	$(call input_hash,$(CORE_OUT)/eco.odb flow/eco.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/kit.tcl flow/rc.tcl $(CORE_SDC),)
+
+$(CORE_OUT)/eco2.odb: $(CORE_OUT)/eco2.sha
+	mkdir -p $(CORE_OUT)/eco2
+	rm -f $(CORE_OUT)/eco2/eco_slow.odb
+	$(CORE_ENV) EXTRACT_INPUT=$(CORE_OUT)/eco.odb SPEF=$(CORE_OUT)/eco2/eco_fast.spef RC_RULES=$(RC_RULES) RC_FACTOR=1.11 \
+		openroad -no_init -exit flow/extract.tcl > $(CORE_OUT)/eco2/extract.log 2>&1 || { tail -20 $(CORE_OUT)/eco2/extract.log; exit 1; }
+	$(CORE_ENV) OUT_DIR=$(CORE_OUT)/eco2 SDC_FILE=$(CORE_SDC) ECO_CORNER=slow ECO_INPUT=$(CORE_OUT)/eco.odb ECO_SPEF=$(CORE_OUT)/eco2/eco_fast.spef \
+		openroad -no_init -exit flow/eco.tcl > $(CORE_OUT)/eco2/eco_slow.log 2>&1 || { tail -20 $(CORE_OUT)/eco2/eco_slow.log; exit 1; }
+	[ -f $(CORE_OUT)/eco2/eco_slow.odb ] || cp $(CORE_OUT)/eco.odb $(CORE_OUT)/eco2/eco_slow.odb
+	mv $(CORE_OUT)/eco2/eco_slow.odb $@
+	@grep -h "^eco:\|^worst slack\|^tns\|^antenna:" $(CORE_OUT)/eco2/eco_slow.log
+
+eco2: $(CORE_OUT)/eco2.odb
 
 # FILL, FINAL DATABASE AND NETLIST
 $(CORE_OUT)/final.sha: $(CORE_OUT)/eco.odb FORCE
