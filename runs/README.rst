@@ -38,13 +38,18 @@ run    change                                    stage        cells      WNS (ns
 14     wire RC fitted to the extraction, repair  GDS and      32,095     -0.16     -0.16     -0.04     0          0      981,599 um2
        at global route, ECO on the extracted     sign-off                                                   (router)
        database (slow session)
+15     test-mode reset repaired in the shift     GDS and      32,095     -0.12     -0.12     met       0          0      985,156 um2
+       mode, long clock leaves split, repair     sign-off                                                   (router)
+       margins, ECO slow and fast sessions
 =====  ========================================  ===========  =========  ========  ========  ========  =========  =====  ============
 
 Runs 11 and 13 are timed at global route. Runs 12 and 14 are timed by
 signoff on their extracted parasitics with maximum RC, in the functional
 mode. Run 12's TNS is the sum of 712 missed endpoints, and its hold figure is
 at the slow corner (-0.11 ns at the fast one). Run 14's hold figure is at the
-fast corner, and its setup miss is one endpoint.
+fast corner, and its setup miss is one endpoint. Run 15's figures are the
+sign-off's on the database after the ECO's fast-corner session: one setup
+endpoint misses, and hold passes at every corner.
 
 The chip top:
 
@@ -56,6 +61,9 @@ C1     first pad ring around a placeholder       floorplan    die 2,912 x 2,912 
 C2     around run 12's abstract: diodes,         GDS and      die 2,961 x 2,961 um, no router
        routing, fill, seal ring                  sign-off     or antenna violation, slack met
                                                               on the partition's Liberty
+C3     around run 15's views                     GDS          die 2,961 x 2,961 um, no router
+                                                              or antenna violation; not yet
+                                                              signed off
 =====  ========================================  ===========  ================================
 
 Runs 8 and 9 are timed with the built trees. Run 8 never finished global

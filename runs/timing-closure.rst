@@ -4,7 +4,8 @@ Timing closure
 Run 12 met setup by 0.18 ns on the flow's own estimates after detailed
 routing, and missed it by 4.33 ns when the sign-off extracted the same
 database. This record covers the cause, the changes to the flow and run 14,
-which rebuilt the partition from the same netlist and floorplan.
+which rebuilt the partition from the same netlist and floorplan, and run 15,
+which took on run 14's last misses.
 
 Cause
 -----
@@ -175,3 +176,145 @@ Next
 - Repair the reset distribution for the test modes.
 - A second slow-corner ECO pass after the fast one for the last setup and
   slew misses.
+Run 15
+------
+
+Run 15 rebuilt the partition from the committed files on a new machine,
+from synthesis (32,095 cells, as before), with four changes to the flow:
+
+- ``flow/test_reset.tcl``: the functional mode, in which every stage
+  repairs, sees ``rst_n`` only at the reset synchronizers. In the shift and
+  jtag modes ``test_mode`` bypasses them and ``rst_n`` reaches every reset
+  pin under the crossing bound of 8.695 ns. Placement and global route now
+  read the constraints in the shift mode once, repair setup there with a
+  margin of 0.5 ns, and read the functional constraints again.
+- ``flow/clock_leaves.tcl``, after the tree: each leaf net with a register
+  clock pin over 0.15 ns at the slow corner (on placement estimates) is cut
+  into clusters of sinks within 40 um, each behind a ``buf_4`` of its own
+  at its centre.
+- Slew and capacitance repair at global route and in the ECO keep a 10%
+  margin, and the ECO's setup margin is 0.10 ns.
+- The route stage no longer repairs antennas after detailed routing; the
+  ECO's routing pass does.
+
+Slow corner, functional mode unless marked:
+
+==============================  ============  ============  =============
+step                            setup (ns)    TNS (ns)      hold (ns)
+==============================  ============  ============  =============
+placement                       -0.83         -101.00       -2.27 (no tree)
+tree, before repair             -1.08         -185.62       -2.64
+tree, after repair              +0.05         0             +0.10
+hold repair, fast corner        -             -             +0.05 fast
+global route, before            -2.42         -26.60        +0.03
+shift mode, before repair       -2.38         -447.74       -
+shift mode, after repair        +0.22         0             -
+global route, after repair      -0.08         -0.19         -0.03
+detailed route (global-route    -0.08         -0.19         +0.05
+parasitics)
+==============================  ============  ============  =============
+
+At placement the shift mode met the ``rst_n`` bound by 0.66 ns and needed
+nothing. At global route, on the routes' parasitics, the same bound missed
+by 2.38 ns on 1,841 endpoints; the shift-mode pass resized 40 cells and
+inserted 2 buffers, after which ``rst_n`` met it by 0.50 ns and the worst
+shift-mode path, ``jtag_tdo``, by 0.22 ns. That pass came after the
+functional repairs at global route, which then read -0.08 ns setup (TNS
+-0.19 ns) and -0.03 ns hold, where run 14 read +0.02 and +0.05 ns.
+
+After the tree, 60 register clock pins were over 0.15 ns at the slow
+corner, on 24 leaf nets: seven gated leaves of the USB TX FIFO's ``b_dout``
+registers, four registers to a buffer along the SRAM's pin edge, nine
+``clk_ref`` leaves, five ``clk_core`` leaves, one ``jtag_tck`` leaf and two
+gated nets. Their 131 registers came apart into 107 clusters. The step added 107 buffers, after which no clock pin was
+over the figure; slack after the tree's repair was as in run 14.
+
+Detailed routing took 65 minutes with 8 threads and reached no violations
+in seven iterations (16,144, 3,585, 2,891, 49, 1, 1, 0), and left 23 nets
+with antenna violations for the ECO stage, against 143 minutes in run 14
+with its two antenna rounds.
+
+The ECO stage extracted the routed database at the slow corner's RC and
+read -0.10 ns setup (TNS -0.17 ns), -0.22 ns hold at the slow corner, and 9
+slew, 5 fanout and 13 capacitance misses. It inserted 13 buffers for those
+and 1 hold buffer, and resized 2 cells for setup, after which its own
+estimate read +0.02 ns (``jtag_tdo``). Its routing pass went 1,617, 1,374,
+1,363, 4, 1, 1, 0; then two antenna rounds, 71 diodes on 26 nets and 5 on
+2, each with a pass of the router over the whole die: 105 minutes in all,
+of which the antenna rounds took about 50.
+
+An attempt that also read the shift mode in this session, ahead of the
+functional repairs, stopped in ``repair_design`` with RSZ-0074 (a net's
+global routes reached 1 of its 5 pins). The shift mode had met there: the
+``rst_n`` bound by 1.12 ns and ``jtag_tdo`` by 0.03 ns. The ECO now leaves
+the shift mode to placement and global route.
+
+The fast session found 92 hold misses (-0.03 ns, TNS -0.17 ns) and inserted
+33 hold buffers. Its count of nets that lose their wires reads 0, because
+the resizer's incremental global routing had already dropped the wires of
+the nets it changed: loading the same database and repairing in the same
+way in a scratch session showed 179 nets with changed pins, none with a
+wire left, so the router routes each of them afresh.
+
+The fast session's routing pass went 849, 651, 641, 9, 0, then one antenna
+round (2 diodes on 1 net). The whole ECO stage took 172 minutes with 8
+threads, about 70 of them in antenna rounds. The finish stage read -0.23 ns
+setup (TNS -0.41 ns) at the slow corner on its own extraction, and +0.16 ns
+hold there.
+
+Sign-off of run 15
+------------------
+
+``signoff run`` on the partition's final database (after the fast session),
+slow corner unless marked:
+
+==========================  ========================================
+check                       run 15
+==========================  ========================================
+setup, func and bist        -0.123 ns, 1 of 18,447 endpoints
+                            (``read_word[1]_reg`` to
+                            ``link_tx_wr_data[28]_reg``)
+hold, every corner          pass
+recovery, shift and jtag    pass
+slew                        1 SRAM input, 0.5995 ns against 0.5952 ns
+                            (``g_reorder_ram[0]``, ``A_ADDR[1]``)
+capacitance                 2 SRAM outputs, 66.33 and 65.01 fF
+                            against 64 fF
+clock pin slew, typical     16 of 8,281 pins, worst 224 ps (limit 150)
+lock, design, size,         pass
+structure, placement,
+bench, antenna, equiv,
+crossings, grid, coverage,
+parasitics, corners,
+constrained, exceptions,
+sdc
+==========================  ========================================
+
+Run 14 read, on the same checks: setup -0.160 ns on one endpoint, hold
+-0.039 ns at the fast corner on 12, recovery -1.905 ns on 335 in the test
+modes, 5 slews over (worst 2.678 ns) and 6 loads over (worst 365.5 fF) on
+cells, and 52 clock pins over the slew limit (worst 298 ps).
+
+The setup path is the one that run 14 missed, to a neighbouring bit. From
+``read_word[1]_reg`` the data passes a ``mux4_1`` that drives 0.25 pF
+(1.31 ns slew) and an ``a22oi_1`` that drives 0.13 pF (1.67 ns slew) before
+it reaches the link TX registers. The ECO's slow session repaired it to
++0.02 ns on its own estimate of the nets it had touched, which routing
+then lengthened.
+
+The worst clock pin, ``u_link_tx_fifo.b_addr[4]_reg/CLK``, is one of five
+registers within about 100 um of each other whose leaf buffer
+(``clkbuf_3_2__f__23208_``, a ``buf_16``) stands about 560 um away. At the
+tree step its placement estimate lay under the 0.15 ns figure, so the leaf
+was not split; the routed wire then took it over.
+
+Next
+----
+
+- A second slow-corner ECO session on the fast session's database (the
+  ``eco2`` stage) for the setup endpoint and the three SRAM pins.
+- Split clock leaves by the distance from the leaf buffer to its registers
+  as well as by the estimated slew.
+- Antenna rounds took about 70 of the ECO stage's 172 minutes, each with a
+  pass of the router over the whole die: a larger margin in the ECO's own
+  antenna repair would need fewer rounds.

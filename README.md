@@ -13,27 +13,31 @@ of 96 pads around the hardened partition `shebelle_core`.
 ## Status
 
 Timing closure in progress: both levels go from RTL to a GDS with pads, seal
-ring and fill, and the partition now misses setup by 0.16 ns on one endpoint
-after extraction, down from 4.33 ns on 712. Not signed off. The partition's
-figures below come from run 14 (`runs/timing-closure.rst`), built by the flow
-at commit d35a933 up to its ECO stage's slow-corner session, and from
+ring and fill. The partition misses setup by 0.123 ns on one endpoint after
+extraction, a few SRAM pins miss their slew and load limits by a few percent,
+and 16 clock pins miss the typical corner's slew limit; hold at every corner
+and the test-mode reset now pass. Not signed off. The partition's figures
+below come from run 15 (`runs/timing-closure.rst`), built by the flow at
+commit 7ecf698 up to its ECO stage's fast-corner session, and from
 `signoff run` on its final database; the chip's from run C2 around run 12's
-partition. A clean run of `make ci` at commit be20e24 passed 8 of 8 steps in
-20.2 minutes with 4 threads; later commits change only documents and
-`signoff/pending`.
+partition unless marked. A clean run of `make ci` at commit 7ecf698 passed 8
+of 8 steps in 20.2 minutes with 4 threads; later commits change only
+documents, `signoff/pending` and the flow's stages after the ECO, which CI
+does not run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 115 MHz (8.695 ns) | WNS -0.160 ns on extracted parasitics (1 of 18,446 endpoints); +0.02 ns at global route | run 14, `signoff run` |
-| hold, every corner | at least 0 | -0.039 ns at the fast corner (12 endpoints, `scan_in[1]`); the ECO's fast-corner session that repairs these did not finish | run 14, `signoff run` |
-| recovery, test modes | at least 0 | -1.905 ns in shift and jtag (335 endpoints, `rst_n` through the synchronizer bypass) | run 14, `signoff run` |
-| slew and capacitance | Liberty limits | 5 pins over 2.507 ns (worst 2.678 ns), 6 over 300 fF (worst 365.5 fF) | run 14, `signoff run` |
+| core clock, slow corner | 115 MHz (8.695 ns) | WNS -0.123 ns on extracted parasitics (1 of 18,447 endpoints) | run 15, `signoff run` |
+| hold, every corner | at least 0 | met at the slow, typical and fast corners | run 15, `signoff run` |
+| recovery, test modes | at least 0 | met in shift and jtag (`rst_n` through the synchronizer bypass, repaired in the shift mode) | run 15, `signoff run` |
+| slew and capacitance | Liberty limits | 1 SRAM input at 0.5995 ns (limit 0.5952 ns), 2 SRAM outputs at 66.33 and 65.01 fF (limit 64 fF) | run 15, `signoff run` |
+| clock pin slew, typical corner | at most 150 ps | 16 of 8,281 pins over, worst 224 ps (run 14: 52, worst 298 ps) | run 15, `signoff run` |
 | partition cells | about 31,000 | 32,095 (30,507 without buffers), `WINDOW` 256 | `runs/trial-netlist.rst` |
-| utilization | 56% | 55.9% at the floorplan, 60.1% on the final database with tree, repair, hold and spare cells | run 14, `make check-floorplan-final` |
-| detailed routing | no violations | 0, after 7 iterations and 2 antenna rounds, and 0 after the ECO | run 14 |
-| antennas | clean | clean (`signoff` antenna) | run 14 |
+| utilization | 56% | 55.9% at the floorplan, 60.2% on the final database with tree, repair, hold and spare cells | run 15, `scripts/check_floorplan.tcl` |
+| detailed routing | no violations | 0 after 7 iterations, and 0 after each ECO session and antenna round | run 15 |
+| antennas | clean | clean (`signoff` antenna) | run 15 |
 | metal density | the kit's limits in every window | Metal1 to TopMetal1 at 38.2 to 44.5% globally, every window at least 29.5%, on run 12's routing with the committed fill | `runs/timing-closure.rst` |
-| spare cells | about 2%, every point within 250 um | 1.93% of 47,838 instances in 77 groups, worst point 231.2 um from a group | run 14, `make spare-distance` |
+| spare cells | about 2%, every point within 250 um | 1.92% of 48,049 instances in 77 groups, worst point 230.8 um from a group | run 15, `scripts/spare_distance.tcl` |
 | scan chains | 4, balanced within one flop | 2,047, 2,046, 2,046, 2,046 flops; shift passes on run 12's final netlist | `make scan-shift-final` |
 | offered load, workload run | at least 525 Mb/s | 532.8 Mb/s | chip bench `workload` |
 | link load, first transmissions | at most 85% | 79.5% | chip bench `workload` |
@@ -42,7 +46,7 @@ partition. A clean run of `make ci` at commit be20e24 passed 8 of 8 steps in
 | chip bench runs | 12 of 12 pass | 12 of 12 pass | `signoff` bench |
 | coverage | 90% of lines and branches | 95.1% of lines, 93.0% of branches | `signoff` coverage |
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `runs/mutants.rst` |
-| chip die | square, core at 56% | 2,961 x 2,961 um around the 2,244 x 2,249 um partition | run C2 |
+| chip die | square, core at 56% | 2,961 x 2,961 um around the 2,244 x 2,249 um partition | runs C2 and C3 |
 | flat timing, both levels in sta | no negative slack | run 12 and C2: setup -4.34 ns slow (func); not yet run on run 14 | `scripts/flat_timing.tcl` |
 | MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on run 14's final netlist (signoff gatesim, 24 of 24); a stuck bit in reorder 2 reported on run 12's | `signoff` gatesim, `make mbist-fault` |
 | static IR drop in the partition | within the chip's 2% | 0.26% on VSS, 0.03% on VDD, fed at its TopMetal1 pins | run 14, `signoff` ir |
@@ -58,21 +62,22 @@ project's own sign-off scripts.
 
 Open (each miss has a row in `signoff/pending`):
 
-- The partition's DRC and mutant checks of run 14's whole sign-off run had
-  not finished at landing; its LVS, routing, grid, IR, antenna, power,
-  equivalence, RTL, gate-level (24 runs, MBIST among them), crossings and
-  constraint checks pass.
-- The last timing misses of run 14: one setup endpoint, hold at the fast
-  corner (the ECO's second session repairs it; run again, it finished during
-  the sign-off run and is not yet signed off), a few
-  slews and loads, and recovery in the test modes, where `rst_n` reaches the
-  registers through a chain of eleven `buf_1` (`runs/timing-closure.rst`).
-- The chip has not been rebuilt around run 14's partition. Its routing check
-  counts the bond pads' ports on TopMetal2 (listed as a fault of the check,
-  with `make top-layer` in its place), and the 8 bidirectional ULPI pads carry
-  10.29 pF, the 10 pF board load and the pad's own input, beyond the 10 pF
-  reach of the kit's tables for these pads. The partition's Liberty now has
-  the scan paths, which cleared the chip's scan_out misses on run 12's views.
+- The last timing misses of run 15 (`runs/timing-closure.rst`): one setup
+  endpoint at -0.123 ns, where a `mux4_1` and an `a22oi_1` drive long wires;
+  one SRAM input 4 ps over its slew limit and two SRAM outputs 1 to 2 fF over
+  their load limit; and 16 clock pins over 150 ps at the typical corner
+  (worst 224 ps), behind a leaf buffer about 560 um from its registers. A
+  second slow-corner ECO session (`make eco2`) is written for the first two;
+  its result is not yet finished or signed off.
+- Run 15's whole sign-off run was still in its deck (DRC, LVS), gate-level,
+  RTL, IR, routing and mutant checks at landing, so `runs/signoff.csv` is not
+  yet written; every other check of the partition passes.
+- The chip has been rebuilt around run 15's partition (same 2,961 um die),
+  but not yet signed off. Its routing check counts the bond pads' ports on
+  TopMetal2 (listed as a fault of the check, with `make top-layer` in its
+  place), and the 8 bidirectional ULPI pads carry 10.29 pF, the 10 pF board
+  load and the pad's own input, beyond the 10 pF reach of the kit's tables for
+  these pads.
 - Two listed function misses: a NAKed OUT at the head of the USB TX FIFO
   blocks other endpoints (design review DR-14), and bulk IN reaches 122.9 of
   426 Mb/s (DR-15).
