@@ -229,6 +229,10 @@ registers, four registers to a buffer along the SRAM's pin edge, nine
 gated nets. Their 131 registers came apart into 107 clusters. The step added 107 buffers, after which no clock pin was
 over the figure; slack after the tree's repair was as in run 14.
 
+.. image:: shebelle_core_route.png
+   :alt: Run 15 after detailed routing: SRAM columns on the west and east
+         edges, logic in the channels and the middle
+
 Detailed routing took 65 minutes with 8 threads and reached no violations
 in seven iterations (16,144, 3,585, 2,891, 49, 1, 1, 0), and left 23 nets
 with antenna violations for the ECO stage, against 143 minutes in run 14
