@@ -47,7 +47,7 @@ does not run.
 | coverage | 90% of lines and branches | 95.1% of lines, 93.0% of branches | `signoff` coverage |
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `runs/mutants.rst` |
 | chip die | square, core at 56% | 2,961 x 2,961 um around the 2,244 x 2,249 um partition | runs C2 and C3 |
-| flat timing, both levels in sta | no negative slack | run 12 and C2: setup -4.34 ns slow (func); not yet run on run 14 | `scripts/flat_timing.tcl` |
+| flat timing, both levels in sta | no negative slack | setup -0.230 ns slow in func and bist (`link_tx_wr_data[28]_reg`, the partition's own miss, on the flow's extraction); hold met in every mode at both corners (run 12: -0.32 ns) | run 15 and C3, `make flat-timing` |
 | MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on run 14's final netlist (signoff gatesim, 24 of 24); a stuck bit in reorder 2 reported on run 12's | `signoff` gatesim, `make mbist-fault` |
 | static IR drop in the partition | within the chip's 2% | 0.26% on VSS, 0.03% on VDD, fed at its TopMetal1 pins | run 14, `signoff` ir |
 | IR drop in MBIST, largest group (design review DR-11) | at most 1.2% in the partition | 0.39% on VSS, 0.15% on VDD (run 12) | `make ir-bist` |
