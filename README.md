@@ -72,12 +72,16 @@ Open (each miss has a row in `signoff/pending`):
 - Run 15's whole sign-off run was still in its deck (DRC, LVS), gate-level,
   RTL, IR, routing and mutant checks at landing, so `runs/signoff.csv` is not
   yet written; every other check of the partition passes.
-- The chip has been rebuilt around run 15's partition (same 2,961 um die),
-  but not yet signed off. Its routing check counts the bond pads' ports on
-  TopMetal2 (listed as a fault of the check, with `make top-layer` in its
-  place), and the 8 bidirectional ULPI pads carry 10.29 pF, the 10 pF board
-  load and the pad's own input, beyond the 10 pF reach of the kit's tables for
-  these pads.
+- The chip has been rebuilt around run 15's partition (run C3, same
+  2,961 um die). `signoff run` on it without the decks and simulations
+  passes slack in every mode and corner on the partition's Liberty (setup
+  +0.455 ns, hold +0.211 ns), clocks, IR, power and the constraint checks.
+  Its routing check still counts the bond pads' ports on TopMetal2 (listed as
+  a fault of the check, with `make top-layer` in its place); the 8
+  bidirectional ULPI pads carry 10.29 pF, the 10 pF board load and the pad's
+  own input, beyond the 10 pF reach of the kit's tables for these pads; and
+  its antenna check finds no gate area to judge, since neither the pads' LEF
+  nor the partition's abstract gives one.
 - Two listed function misses: a NAKed OUT at the head of the USB TX FIFO
   blocks other endpoints (design review DR-14), and bulk IN reaches 122.9 of
   426 Mb/s (DR-15).
