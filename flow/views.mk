@@ -48,7 +48,9 @@ define view_session
 endef
 
 # Rules of one level: top, views folder, database, netlist, GDS, SDC, the
-# Liberty of its own macros (% for the corner) and the layer of its supply pins.
+# Liberty of its own macros (% for the corner), the layer of its supply pins
+# and the cell LEF whose antenna areas its abstract's pins sum up (empty for
+# none).
 define level_views
 .PRECIOUS: $(2)/log/spef_%.sha $(2)/log/lib_%.sha $(2)/log/sdc_%.sha
 
@@ -66,10 +68,10 @@ $(2)/$(1).v: $(2)/log/netlist.sha
 	cp $(4) $$@
 
 $(2)/log/lef.sha: $(3) flow/views_lef.tcl FORCE
-	$$(call view_hash,$(3) flow/views_lef.tcl,$(8))
+	$$(call view_hash,$(3) flow/views_lef.tcl,$(8) $(9))
 
 $(2)/$(1).lef: $(2)/log/lef.sha
-	$$(call view_session,DATABASE=$(3) SUPPLY_LAYER="$(8)" LEF=$$@,flow/views_lef.tcl,$(2)/log/lef.log)
+	$$(call view_session,DATABASE=$(3) SUPPLY_LAYER="$(8)" CELL_LEF="$(9)" LEF=$$@,flow/views_lef.tcl,$(2)/log/lef.log)
 	@grep "^views:" $(2)/log/lef.log || true
 
 $(2)/log/spef_%.sha: $(3) $(RC_RULES) flow/views.tcl flow/views_spef.tcl FORCE | $(7)
@@ -97,7 +99,7 @@ $(2)/$(1)_%.sdc: $(2)/log/sdc_%.sha
 		SDC_FILE=$(6) SDC_VIEW=$$@,flow/views_sdc.tcl,$(2)/log/sdc_$$*.log)
 endef
 
-$(eval $(call level_views,shebelle_core,$(CORE_VIEWS),$(CORE_FINAL_ODB),$(CORE_FINAL_V),$(CORE_FINAL_GDS),$(CORE_SDC),,TopMetal1))
+$(eval $(call level_views,shebelle_core,$(CORE_VIEWS),$(CORE_FINAL_ODB),$(CORE_FINAL_V),$(CORE_FINAL_GDS),$(CORE_SDC),,TopMetal1,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef))
 $(eval $(call level_views,shebelle_chip,$(CHIP_VIEWS),$(CHIP_FINAL_ODB),$(CHIP_FINAL_V),$(CHIP_FINAL_GDS),$(CHIP_SDC),$(CORE_VIEWS)/shebelle_core_%.lib,))
 
 core-views: $(call view_files,shebelle_core,$(CORE_VIEWS))

@@ -79,9 +79,10 @@ Open (each miss has a row in `signoff/pending`):
   Its routing check still counts the bond pads' ports on TopMetal2 (listed as
   a fault of the check, with `make top-layer` in its place); the 8
   bidirectional ULPI pads carry 10.29 pF, the 10 pF board load and the pad's
-  own input, beyond the 10 pF reach of the kit's tables for these pads; and
-  its antenna check finds no gate area to judge, since neither the pads' LEF
-  nor the partition's abstract gives one.
+  own input, beyond the 10 pF reach of the kit's tables for these pads. Its
+  antenna check passes now that the partition's abstract gives each pin the
+  gate and diffusion area behind it; the pads' own inputs have none in the
+  kit's LEF and are not checked.
 - Two listed function misses: a NAKed OUT at the head of the USB TX FIFO
   blocks other endpoints (design review DR-14), and bulk IN reaches 122.9 of
   426 Mb/s (DR-15).
