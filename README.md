@@ -48,8 +48,8 @@ does not run.
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `runs/mutants.rst` |
 | chip die | square, core at 56% | 2,961 x 2,961 um around the 2,244 x 2,249 um partition | runs C2 and C3 |
 | flat timing, both levels in sta | no negative slack | setup -0.230 ns slow in func and bist (`link_tx_wr_data[28]_reg`, the partition's own miss, on the flow's extraction); hold met in every mode at both corners (run 12: -0.32 ns) | run 15 and C3, `make flat-timing` |
-| MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on run 14's final netlist (signoff gatesim, 24 of 24); a stuck bit in reorder 2 reported on run 12's | `signoff` gatesim, `make mbist-fault` |
-| static IR drop in the partition | within the chip's 2% | 0.26% on VSS, 0.03% on VDD, fed at its TopMetal1 pins | run 14, `signoff` ir |
+| MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on run 15's final netlist (signoff gatesim, 24 of 24); a stuck bit in reorder 2 reported on run 12's | `signoff` gatesim, `make mbist-fault` |
+| static IR drop in the partition | within the chip's 2% | 0.26% on VSS, 0.03% on VDD, fed at its TopMetal1 pins | run 15, `signoff` ir |
 | IR drop in MBIST, largest group (design review DR-11) | at most 1.2% in the partition | 0.39% on VSS, 0.15% on VDD (run 12) | `make ir-bist` |
 | sign-off at slow and fast corners | SIGNOFF PASS | not passed, misses in `signoff/pending` | |
 
@@ -69,9 +69,10 @@ Open (each miss has a row in `signoff/pending`):
   (worst 224 ps), behind a leaf buffer about 560 um from its registers. A
   second slow-corner ECO session (`make eco2`) is written for the first two;
   its result is not yet finished or signed off.
-- Run 15's whole sign-off run was still in its deck (DRC, LVS), gate-level,
-  RTL, IR, routing and mutant checks at landing, so `runs/signoff.csv` is not
-  yet written; every other check of the partition passes.
+- Run 15's whole sign-off run was still in its DRC, RTL, routing and mutant
+  checks at landing, so `runs/signoff.csv` is not yet written; its LVS,
+  gate-level (24 runs, MBIST among them), IR, power and every other check of
+  the partition pass but those listed here.
 - The chip has been rebuilt around run 15's partition (run C3, same
   2,961 um die). `signoff run` on it without the decks and simulations
   passes slack in every mode and corner on the partition's Liberty (setup
