@@ -51,7 +51,7 @@ does not run.
 | MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on run 15's final netlist (signoff gatesim, 24 of 24); a stuck bit in reorder 2 reported on run 12's | `signoff` gatesim, `make mbist-fault` |
 | static IR drop in the partition | within the chip's 2% | 0.26% on VSS, 0.03% on VDD, fed at its TopMetal1 pins | run 15, `signoff` ir |
 | IR drop in MBIST, largest group (design review DR-11) | at most 1.2% in the partition | 0.39% on VSS, 0.15% on VDD (run 12) | `make ir-bist` |
-| sign-off at slow and fast corners | SIGNOFF PASS | not passed, misses in `signoff/pending` | |
+| sign-off at slow and fast corners | SIGNOFF PASS | not passed: 24 checks pass; slack, electrical, clocks and DRC open, in `signoff/pending` | run 15, `signoff run` |
 
 Closed: the specification, the protocol models, the full RTL (frozen, below),
 the chip testbench and unit tests with coverage, the constraints of every mode
@@ -69,10 +69,14 @@ Open (each miss has a row in `signoff/pending`):
   (worst 224 ps), behind a leaf buffer about 560 um from its registers. A
   second slow-corner ECO session (`make eco2`) is written for the first two;
   its result is not yet finished or signed off.
-- Run 15's whole sign-off run was still in its DRC, RTL, routing and mutant
-  checks at landing, so `runs/signoff.csv` is not yet written; its LVS,
-  gate-level (24 runs, MBIST among them), IR, power and every other check of
-  the partition pass but those listed here.
+- Run 15's whole sign-off run (`signoff run --record`, 82 minutes with 8
+  threads, figures in `runs/signoff.csv`) passes 24 checks, LVS, routing,
+  antenna, RTL, equivalence, gate-level (24 runs, MBIST among them), mutants,
+  coverage, IR and power among them. Besides the timing items above, its DRC
+  finds 749 NW.b1 markers (P-well under 1.8 um between N-wells of different
+  nets) in rows along the SRAMs: between SRAMs stacked 1.44 um apart, at the
+  ends of the SRAM columns, and inside four of the 512x64 SRAMs, which the
+  deck takes as black boxes. The rest of the deck passes.
 - The chip has been rebuilt around run 15's partition (run C3, same
   2,961 um die). `signoff run` on it without the decks and simulations
   passes slack in every mode and corner on the partition's Liberty (setup
@@ -130,7 +134,7 @@ on the partition and `--only lock,design,bench` on the chip, the partition's
 flow through global placement, `signoff run --early` on both levels, and the
 floorplan rules check.
 
-Other targets: `make synth floorplan pdn place cts grt route eco finish gds`
+Other targets: `make synth floorplan pdn place cts grt route eco eco2 finish gds`
 (partition flow stages, each redone only when the content of its inputs
 changes), `make chip` (chip floorplan to GDS), `make views` (GDS, LEF,
 Liberty for each corner, netlist, SPEF and SDC of both levels),
