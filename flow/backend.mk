@@ -94,8 +94,8 @@ $(CORE_OUT)/eco2.odb: $(CORE_OUT)/eco2.sha
 eco2: $(CORE_OUT)/eco2.odb
 
 # FILL, FINAL DATABASE AND NETLIST
-$(CORE_OUT)/final.sha: $(CORE_OUT)/eco.odb FORCE
-	$(call input_hash,$(CORE_OUT)/eco.odb flow/finish.tcl flow/fill_rules.json flow/kit.tcl $(CORE_SDC),)
+$(CORE_OUT)/final.sha: $(CORE_OUT)/eco2.odb FORCE
+	$(call input_hash,$(CORE_OUT)/eco2.odb flow/finish.tcl flow/fill_rules.json flow/kit.tcl $(CORE_SDC),)
 
 $(CORE_OUT)/final.odb: $(CORE_OUT)/final.sha
 	$(CORE_ENV) SDC_FILE=$(CORE_SDC) \

@@ -1,7 +1,8 @@
 source $::env(FLOW_DIR)/kit.tcl
 
 set out_dir $::env(OUT_DIR)
-read_db $out_dir/eco.odb
+# The database after the ECO stage's second slow-corner session.
+read_db $out_dir/eco2.odb
 
 # CONSTRAINTS
 set SIGNOFF_MODE func

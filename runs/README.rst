@@ -41,6 +41,9 @@ run    change                                    stage        cells      WNS (ns
 15     test-mode reset repaired in the shift     GDS and      32,095     -0.12     -0.12     met       0          0      985,156 um2
        mode, long clock leaves split, repair     sign-off                                                   (router)
        margins, ECO slow and fast sessions
+15b    run 15 with a second slow-corner ECO      GDS and      32,095     +0.03     0         met       0          0      985,268 um2
+       session (``eco2``)                        partial                                                    (router)
+                                                 sign-off
 =====  ========================================  ===========  =========  ========  ========  ========  =========  =====  ============
 
 Runs 11 and 13 are timed at global route. Runs 12 and 14 are timed by
@@ -49,7 +52,9 @@ mode. Run 12's TNS is the sum of 712 missed endpoints, and its hold figure is
 at the slow corner (-0.11 ns at the fast one). Run 14's hold figure is at the
 fast corner, and its setup miss is one endpoint. Run 15's figures are the
 sign-off's on the database after the ECO's fast-corner session: one setup
-endpoint misses, and hold passes at every corner.
+endpoint misses, and hold passes at every corner. Run 15b's are from
+``signoff run --only`` with the timing and layout checks, whose routing
+check had not finished.
 
 The chip top:
 

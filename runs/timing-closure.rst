@@ -312,13 +312,61 @@ registers within about 100 um of each other whose leaf buffer
 tree step its placement estimate lay under the 0.15 ns figure, so the leaf
 was not split; the routed wire then took it over.
 
+Whole sign-off run and DRC
+--------------------------
+
+The whole ``signoff run --record`` on this database took 82 minutes with 8
+threads and wrote ``runs/signoff.csv``. Besides the items above it passed
+LVS, routing, RTL, equivalence, gate-level simulation (24 runs, MBIST among
+them), mutants, coverage, IR and power. Its DRC found 749 NW.b1 markers
+(P-well under 1.8 um between N-wells of different nets), in rows along the
+SRAMs' long edges: between SRAMs stacked 1.44 um apart (y = 732, 1,072 to
+1,074 and 1,624 to 1,625 um), at the ends of the columns (522 and 2,176 um),
+and about 45.5 um above the lower edge of four of the 512x64 SRAMs (586,
+926, 1,478 and 2,030 um), which the deck takes as black boxes. The rest of
+the deck passed.
+
+Second slow-corner session (run 15, ``eco2``)
+---------------------------------------------
+
+A second slow-corner session ran on the extraction of the fast session's
+database (``make eco2``, 70 minutes with 8 threads). It read -0.23 ns setup
+(TNS -0.41 ns) and +0.16 ns hold, inserted 13 buffers for 3 slew, 12
+capacitance and 6 fanout misses (antenna diodes count as fanout for the
+resizer), resized one cell and swapped the pins of two for setup, and found
+no hold miss. Its routing pass went 636, 498, 491, 1, 0, then one antenna
+round (3 diodes on 2 nets). The finish stage then read -0.01 ns on its own
+extraction.
+
+``signoff run --only`` on the resulting database (lock, structure,
+placement, antenna, equivalence, grid, parasitics, corners, slack, clocks,
+electrical and the constraint checks):
+
+==========================  ========================================
+check                       run 15 after ``eco2``
+==========================  ========================================
+setup, hold, recovery       pass in every mode at every corner; worst
+                            setup +0.032 ns (``jtag_tdo``), +0.072 ns
+                            on ``clk_core``
+slew and capacitance        the same 3 SRAM pins as before
+clock pin slew, typical     16 of 8,281 pins, worst 224 ps
+others run                  pass
+==========================  ========================================
+
+Its routing check had not finished at landing, and the whole run with the
+decks has not been repeated on it; ``runs/signoff.csv`` holds the figures of
+the database before this session.
+
 Next
 ----
 
-- A second slow-corner ECO session on the fast session's database (the
-  ``eco2`` stage) for the setup endpoint and the three SRAM pins.
+- Buffer the three SRAM pins by hand in the ECO: the resizer left an SRAM
+  input 4 ps over its slew limit and two SRAM outputs 1 to 2 fF over theirs
+  in both slow-corner sessions.
 - Split clock leaves by the distance from the leaf buffer to its registers
   as well as by the estimated slew.
-- Antenna rounds took about 70 of the ECO stage's 172 minutes, each with a
-  pass of the router over the whole die: a larger margin in the ECO's own
-  antenna repair would need fewer rounds.
+- Keep stacked SRAMs apart by more than the NW.b1 spacing, or abutted, and
+  find what the deck marks inside the 512x64 SRAMs.
+- Antenna rounds took about 70 of the first ECO stage's 172 minutes, each
+  with a pass of the router over the whole die: a larger margin in the ECO's
+  own antenna repair would need fewer rounds.

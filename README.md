@@ -13,25 +13,27 @@ of 96 pads around the hardened partition `shebelle_core`.
 ## Status
 
 Timing closure in progress: both levels go from RTL to a GDS with pads, seal
-ring and fill. The partition misses setup by 0.123 ns on one endpoint after
-extraction, a few SRAM pins miss their slew and load limits by a few percent,
-and 16 clock pins miss the typical corner's slew limit; hold at every corner
-and the test-mode reset now pass. Not signed off. The partition's figures
-below come from run 15 (`runs/timing-closure.rst`), built by the flow at
-commit 7ecf698 up to its ECO stage's fast-corner session, and from
-`signoff run` on its final database; the chip's from run C2 around run 12's
-partition unless marked. A clean run of `make ci` at commit 7ecf698 passed 8
-of 8 steps in 20.2 minutes with 4 threads; later commits change only
-documents, `signoff/pending` and the flow's stages after the ECO, which CI
-does not run.
+ring and fill. After the ECO stage's second slow-corner session, the
+partition meets setup, hold and recovery in every mode at every corner on
+the sign-off's extraction; three SRAM pins miss their slew and load limits by
+a few percent, 16 clock pins miss the typical corner's slew limit, and the
+deck finds NW.b1 markers along the SRAMs. Not signed off. The partition's
+figures below come from run 15 (`runs/timing-closure.rst`), built by the
+flow at commit 7ecf698 through its ECO stage and at the commit that wires in
+`make eco2` for the second slow session, and from `signoff run` on its final
+databases: the whole run (with `--record`) before the second session, and
+the layout and timing checks after it. A clean run of `make ci` at commit
+7ecf698 passed 8 of 8 steps in 20.2 minutes with 4 threads; later commits
+change only documents, `signoff/pending`, the views step and the flow's
+stages after the ECO, which CI does not run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 115 MHz (8.695 ns) | WNS -0.123 ns on extracted parasitics (1 of 18,447 endpoints) | run 15, `signoff run` |
-| hold, every corner | at least 0 | met at the slow, typical and fast corners | run 15, `signoff run` |
-| recovery, test modes | at least 0 | met in shift and jtag (`rst_n` through the synchronizer bypass, repaired in the shift mode) | run 15, `signoff run` |
-| slew and capacitance | Liberty limits | 1 SRAM input at 0.5995 ns (limit 0.5952 ns), 2 SRAM outputs at 66.33 and 65.01 fF (limit 64 fF) | run 15, `signoff run` |
-| clock pin slew, typical corner | at most 150 ps | 16 of 8,281 pins over, worst 224 ps (run 14: 52, worst 298 ps) | run 15, `signoff run` |
+| core clock, slow corner | 115 MHz (8.695 ns) | met: worst setup +0.072 ns on `clk_core`, +0.032 ns on `jtag_tdo` (run 15 before the second session: -0.123 ns on one endpoint) | run 15 after `eco2`, `signoff run --only` |
+| hold, every corner | at least 0 | met at the slow, typical and fast corners | run 15 after `eco2`, `signoff run --only` |
+| recovery, test modes | at least 0 | met in shift and jtag (`rst_n` through the synchronizer bypass, repaired in the shift mode) | run 15 after `eco2`, `signoff run --only` |
+| slew and capacitance | Liberty limits | 1 SRAM input at 0.5995 ns (limit 0.5952 ns), 2 SRAM outputs at 66.33 and 65.01 fF (limit 64 fF) | run 15 after `eco2`, `signoff run --only` |
+| clock pin slew, typical corner | at most 150 ps | 16 of 8,281 pins over, worst 224 ps (run 14: 52, worst 298 ps) | run 15 after `eco2`, `signoff run --only` |
 | partition cells | about 31,000 | 32,095 (30,507 without buffers), `WINDOW` 256 | `runs/trial-netlist.rst` |
 | utilization | 56% | 55.9% at the floorplan, 60.2% on the final database with tree, repair, hold and spare cells | run 15, `scripts/check_floorplan.tcl` |
 | detailed routing | no violations | 0 after 7 iterations, and 0 after each ECO session and antenna round | run 15 |
@@ -62,15 +64,16 @@ project's own sign-off scripts.
 
 Open (each miss has a row in `signoff/pending`):
 
-- The last timing misses of run 15 (`runs/timing-closure.rst`): one setup
-  endpoint at -0.123 ns, where a `mux4_1` and an `a22oi_1` drive long wires;
-  one SRAM input 4 ps over its slew limit and two SRAM outputs 1 to 2 fF over
-  their load limit; and 16 clock pins over 150 ps at the typical corner
-  (worst 224 ps), behind a leaf buffer about 560 um from its registers. A
-  second slow-corner ECO session (`make eco2`) is written for the first two;
-  its result is not yet finished or signed off.
-- Run 15's whole sign-off run (`signoff run --record`, 82 minutes with 8
-  threads, figures in `runs/signoff.csv`) passes 24 checks, LVS, routing,
+- The last misses of run 15 (`runs/timing-closure.rst`): one SRAM input 4 ps
+  over its slew limit and two SRAM outputs 1 to 2 fF over their load limit,
+  which neither slow-corner ECO session repaired; and 16 clock pins over
+  150 ps at the typical corner (worst 224 ps), behind a leaf buffer about
+  560 um from its registers. The setup miss of -0.123 ns that the first ECO
+  session left is met after the second (`make eco2`), whose database had
+  not finished its routing check at landing and has not had a whole run.
+- Run 15's whole sign-off run on the database before the second session
+  (`signoff run --record`, 82 minutes with 8 threads, figures in
+  `runs/signoff.csv`) passes 24 checks, LVS, routing,
   antenna, RTL, equivalence, gate-level (24 runs, MBIST among them), mutants,
   coverage, IR and power among them. Besides the timing items above, its DRC
   finds 749 NW.b1 markers (P-well under 1.8 um between N-wells of different
