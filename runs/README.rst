@@ -66,7 +66,7 @@ C1     first pad ring around a placeholder       floorplan    die 2,912 x 2,912 
 C2     around run 12's abstract: diodes,         GDS and      die 2,961 x 2,961 um, no router
        routing, fill, seal ring                  sign-off     or antenna violation, slack met
                                                               on the partition's Liberty
-C3     around run 15's views, abstract with      GDS and      die 2,961 x 2,961 um, no router
+C3     around run 15b's views, abstract with     GDS and      die 2,961 x 2,961 um, no router
        its pins' antenna areas                   partial      or antenna violation, slack met
                                                  sign-off     on the partition's Liberty,
                                                               antenna check passes

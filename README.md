@@ -49,7 +49,7 @@ stages after the ECO, which CI does not run.
 | coverage | 90% of lines and branches | 95.1% of lines, 93.0% of branches | `signoff` coverage |
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `runs/mutants.rst` |
 | chip die | square, core at 56% | 2,961 x 2,961 um around the 2,244 x 2,249 um partition | runs C2 and C3 |
-| flat timing, both levels in sta | no negative slack | setup -0.230 ns slow in func and bist (`link_tx_wr_data[28]_reg`, the partition's own miss, on the flow's extraction); hold met in every mode at both corners (run 12: -0.32 ns) | run 15 and C3, `make flat-timing` |
+| flat timing, both levels in sta | no negative slack | setup -0.015 ns slow in func and bist (`u_core/link_tx_wr_data[28]_reg`, on the flow's extraction, where the sign-off's reads the partition met); hold met in every mode at both corners (run 12: -0.32 ns) | run 15b and C3, `make flat-timing` |
 | MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on run 15's final netlist (signoff gatesim, 24 of 24); a stuck bit in reorder 2 reported on run 12's | `signoff` gatesim, `make mbist-fault` |
 | static IR drop in the partition | within the chip's 2% | 0.26% on VSS, 0.03% on VDD, fed at its TopMetal1 pins | run 15, `signoff` ir |
 | IR drop in MBIST, largest group (design review DR-11) | at most 1.2% in the partition | 0.39% on VSS, 0.15% on VDD (run 12) | `make ir-bist` |
@@ -80,10 +80,12 @@ Open (each miss has a row in `signoff/pending`):
   nets) in rows along the SRAMs: between SRAMs stacked 1.44 um apart, at the
   ends of the SRAM columns, and inside four of the 512x64 SRAMs, which the
   deck takes as black boxes. The rest of the deck passes.
-- The chip has been rebuilt around run 15's partition (run C3, same
+- The chip has been rebuilt around run 15b's partition (run C3, same
   2,961 um die). `signoff run` on it without the decks and simulations
   passes slack in every mode and corner on the partition's Liberty (setup
-  +0.455 ns, hold +0.211 ns), clocks, IR, power and the constraint checks.
+  +0.455 ns, hold +0.211 ns), antenna, clocks, IR, power and the constraint
+  checks. Flat timing of both levels reads -0.015 ns of setup on one
+  endpoint inside the partition, on the flow's own extraction.
   Its routing check still counts the bond pads' ports on TopMetal2 (listed as
   a fault of the check, with `make top-layer` in its place); the 8
   bidirectional ULPI pads carry 10.29 pF, the 10 pF board load and the pad's
