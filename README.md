@@ -23,9 +23,8 @@ flow at commit 7ecf698 through its ECO stage and at the commit that wires in
 `make eco2` for the second slow session, and from `signoff run` on its final
 databases: the whole run (with `--record`) before the second session, and
 the layout and timing checks after it. A clean run of `make ci` at commit
-7ecf698 passed 8 of 8 steps in 20.2 minutes with 4 threads; later commits
-change only documents, `signoff/pending`, the views step and the flow's
-stages after the ECO, which CI does not run.
+2d9a1ba passed 8 of 8 steps in 19.5 minutes with 4 threads; later commits
+change only documents and `signoff/pending`.
 
 | target | required | measured | run |
 |---|---|---|---|
