@@ -53,8 +53,8 @@ at the slow corner (-0.11 ns at the fast one). Run 14's hold figure is at the
 fast corner, and its setup miss is one endpoint. Run 15's figures are the
 sign-off's on the database after the ECO's fast-corner session: one setup
 endpoint misses, and hold passes at every corner. Run 15b's are from
-``signoff run --only`` with the timing and layout checks, whose routing
-check had not finished.
+``signoff run --only`` with the timing and layout checks, routing among
+them.
 
 The chip top:
 

@@ -347,15 +347,15 @@ check                       run 15 after ``eco2``
 ==========================  ========================================
 setup, hold, recovery       pass in every mode at every corner; worst
                             setup +0.032 ns (``jtag_tdo``), +0.072 ns
-                            on ``clk_core``
+                            on ``clk_core``; worst hold +0.032 ns
 slew and capacitance        the same 3 SRAM pins as before
 clock pin slew, typical     16 of 8,281 pins, worst 224 ps
 others run                  pass
 ==========================  ========================================
 
-Its routing check had not finished at landing, and the whole run with the
-decks has not been repeated on it; ``runs/signoff.csv`` holds the figures of
-the database before this session.
+Its routing check passed too (43 minutes). The whole run with the decks
+has not been repeated on it; ``runs/signoff.csv`` holds the figures of the
+database before this session.
 
 Next
 ----

@@ -68,8 +68,8 @@ Open (each miss has a row in `signoff/pending`):
   which neither slow-corner ECO session repaired; and 16 clock pins over
   150 ps at the typical corner (worst 224 ps), behind a leaf buffer about
   560 um from its registers. The setup miss of -0.123 ns that the first ECO
-  session left is met after the second (`make eco2`), whose database had
-  not finished its routing check at landing and has not had a whole run.
+  session left is met after the second (`make eco2`), whose database passes
+  the routing, antenna and timing checks but has not had a whole run.
 - Run 15's whole sign-off run on the database before the second session
   (`signoff run --record`, 82 minutes with 8 threads, figures in
   `runs/signoff.csv`) passes 24 checks, LVS, routing,
