@@ -353,9 +353,30 @@ clock pin slew, typical     16 of 8,281 pins, worst 224 ps
 others run                  pass
 ==========================  ========================================
 
-Its routing check passed too (43 minutes). The whole run with the decks
-has not been repeated on it; ``runs/signoff.csv`` holds the figures of the
-database before this session.
+Its routing check passed too (43 minutes).
+
+Whole sign-off run of run 15b
+-----------------------------
+
+The whole ``signoff run --record`` on the database after ``eco2`` took 86
+minutes with 7 threads and wrote ``runs/signoff.csv``: ``SIGNOFF OPEN``, 25
+checks passed, and drc, clocks and electrical open with the figures above
+(setup +0.032 ns, hold +0.032 ns; the same three SRAM pins; 16 clock pins
+over 150 ps at the typical corner, worst 224.06 ps; 749 NW.b1 markers).
+LVS, routing, antenna, RTL, equivalence, gate-level simulation (24 runs,
+MBIST among them), mutants, coverage (95.1% of lines, 93.0% of branches),
+IR (0.26% on VSS) and power (37.1 mW on the workload) passed. The run was
+written to a folder of its own and then moved to the default folder, where
+the chip's check of the levels reads it.
+
+The deck's NW.b1 report holds 2,527 markers, of which the sign-off counts
+the 749 outside the SRAMs: 684 in the 1.44 um gaps between stacked pairs
+(y = 732, 1,072 and 1,624 um), 64 between the top of ``g_retry_ram[0]``
+and the first row above it (2,176 um), and one between the top of
+``g_reorder_ram[1]`` and the first row of its channel (263 um). The other
+1,778 lie inside seven of the eight 512x64 SRAMs, which the sign-off takes
+as black boxes; the earlier description of some of them as counted rows
+45.5 um above the SRAMs' edges was wrong.
 
 Next
 ----
