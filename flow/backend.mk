@@ -19,7 +19,7 @@ cts: $(CORE_OUT)/cts.odb
 
 # GLOBAL ROUTE, ANTENNAS AND DECAP
 $(CORE_OUT)/grt.sha: $(CORE_OUT)/cts.odb FORCE
-	$(call input_hash,$(CORE_OUT)/cts.odb flow/grt.tcl flow/kit.tcl flow/rc.tcl flow/test_reset.tcl $(CORE_SDC),)
+	$(call input_hash,$(CORE_OUT)/cts.odb flow/grt.tcl flow/macro_pins.tcl flow/kit.tcl flow/rc.tcl flow/test_reset.tcl $(CORE_SDC),)
 
 $(CORE_OUT)/grt.odb: $(CORE_OUT)/grt.sha
 	$(CORE_ENV) SDC_FILE=$(CORE_SDC) \
@@ -52,7 +52,7 @@ route: $(CORE_OUT)/route.odb $(CORE_OUT)/route.png
 RC_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 $(CORE_OUT)/eco.sha: $(CORE_OUT)/route.odb FORCE
-	$(call input_hash,$(CORE_OUT)/route.odb flow/eco.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/kit.tcl flow/rc.tcl $(CORE_SDC),)
+	$(call input_hash,$(CORE_OUT)/route.odb flow/eco.tcl flow/macro_pins.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/kit.tcl flow/rc.tcl $(CORE_SDC),)
 
 $(CORE_OUT)/eco.odb: $(CORE_OUT)/eco.sha
 	rm -f $(CORE_OUT)/eco_slow.odb $(CORE_OUT)/eco_fast.odb
@@ -78,7 +78,7 @@ eco: $(CORE_OUT)/eco.odb
 # more, on the extraction of the fast session's database, in a folder of its
 # own.
 $(CORE_OUT)/eco2.sha: $(CORE_OUT)/eco.odb FORCE
-	$(call input_hash,$(CORE_OUT)/eco.odb flow/eco.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/kit.tcl flow/rc.tcl $(CORE_SDC),)
+	$(call input_hash,$(CORE_OUT)/eco.odb flow/eco.tcl flow/macro_pins.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/kit.tcl flow/rc.tcl $(CORE_SDC),)
 
 $(CORE_OUT)/eco2.odb: $(CORE_OUT)/eco2.sha
 	mkdir -p $(CORE_OUT)/eco2

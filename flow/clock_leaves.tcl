@@ -28,36 +28,67 @@ proc clock_leaf_clusters {sinks span} {
                  [clock_leaf_clusters [lrange $sorted $half end] $span]]
 }
 
-# limit: slew in ns at a register clock pin; span: in um. Returns the number
-# of buffers added. Parasitics must be estimated and clocks propagated.
-proc split_long_clock_leaves {limit span} {
+# Largest Manhattan distance from a net's driver to one of the given sink
+# pins, in database units, between the instances' origins; 0 without a
+# driving cell.
+proc clock_leaf_reach {net iterms} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set reach 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  return $reach
+}
+
+# limit: slew in ns at a register clock pin; span and reach: in um. Only the
+# register clock pins of a net move to the new leaves; tree buffers that the
+# same net drives stay on it. Returns the number of buffers added.
+# Parasitics must be estimated and clocks propagated.
+proc split_long_clock_leaves {limit span reach} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_4]
   set span_dbu [ord::microns_to_dbu $span]
-  set nets [dict create]
+  set reach_dbu [ord::microns_to_dbu $reach]
+  set net_of [dict create]
+  set sinks_of [dict create]
+  set cut [dict create]
   foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set name [$net getName]
+    dict set net_of $name $net
+    dict lappend sinks_of $name $iterm
     if {[get_property $pin slew_max] > $limit} {
-      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-      dict set nets [$net getName] $net
+      dict set cut $name 1
     }
   }
+  set slow [dict size $cut]
+  set far 0
+  dict for {name iterms} $sinks_of {
+    if {![dict exists $cut $name] && [clock_leaf_reach [dict get $net_of $name] $iterms] > $reach_dbu} {
+      dict set cut $name 1
+      incr far
+    }
+  }
+  puts "clock leaves: $slow nets with a slow register clock pin, $far more with one beyond $reach um"
+
   set count 0
-  dict for {name net} $nets {
+  foreach name [dict keys $cut] {
+    set net [dict get $net_of $name]
     set sinks {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
+    foreach iterm [dict get $sinks_of $name] {
       set box [[$iterm getInst] getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       lappend sinks [list $iterm $x $y]
     }
-    if {[llength $sinks] == 0} {
-      continue
-    }
     set clusters [clock_leaf_clusters $sinks $span_dbu]
-    puts "clock leaves: $name, [llength $sinks] sinks in [llength $clusters] clusters"
+    puts "clock leaves: $name, [llength $sinks] register sinks in [llength $clusters] clusters"
     foreach cluster $clusters {
       set sum_x 0
       set sum_y 0

@@ -113,7 +113,7 @@ estimate_parasitics -placement
 # one, with room for the routed wires' detours.
 source $::env(FLOW_DIR)/clock_leaves.tcl
 puts "cts: [count_slow_clock_pins 0.15] register clock pins over 0.15 ns at the slow corner"
-puts "cts: [split_long_clock_leaves 0.15 40.0] buffers added on long clock leaves"
+puts "cts: [split_long_clock_leaves 0.15 40.0 150.0] buffers added on long clock leaves"
 estimate_parasitics -placement
 puts "cts: [count_slow_clock_pins 0.15] register clock pins over 0.15 ns after"
 

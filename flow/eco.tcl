@@ -71,6 +71,8 @@ global_route -start_incremental
 # pass stopped with RSZ-0074 on a net's global routes.
 if {$eco_corner eq "slow"} {
   repair_design -slew_margin 10 -cap_margin 10
+  source $::env(FLOW_DIR)/macro_pins.tcl
+  puts "eco: [repair_macro_pins 0.10 eco] buffers at SRAM pins within 10% of their limits"
   repair_timing -setup -setup_margin 0.10 -repair_tns 100
 }
 repair_timing -hold -hold_margin 0.05

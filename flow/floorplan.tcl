@@ -86,6 +86,18 @@ set band [round_up 60 $row_height]
 set min_channel [round_up 100 $row_height]
 set min_spine 300
 
+# WELL SPACING AT THE MACRO EDGES
+# The 512x64 SRAM carries N-well up to the edge opposite its pins, and the
+# kit's rule NW.b1 wants 1.8 um of P-well between N-wells that the deck does
+# not see joined. Run 15 stacked the pairs with only the rounding to whole
+# rows between them (1.44 um above a 512x64 SRAM, where two such edges face
+# each other) and kept rows 1.0 um from the macros, while a cell's N-well
+# reaches 0.39 um past its row: the deck found 749 NW.b1 markers there. A
+# row's height now stands between pairs, and rows keep 2.4 um from a macro's
+# upper and lower edges, which leaves at least 2.0 um of P-well.
+set pair_gap $row_height
+set row_halo_y 2.4
+
 set column_height [dict create]
 set column_width [dict create]
 foreach column {west east} {
@@ -99,6 +111,7 @@ foreach column {west east} {
     }
     set height [expr {$height + $min_channel}]
   }
+  set height [expr {$height + ([llength [set ${column}_pairs]] - 1) * $pair_gap}]
   dict set column_height $column $height
   dict set column_width $column $width
 }
@@ -190,13 +203,13 @@ foreach column {west east} {
       set mouth_x [expr {min($upper_x, $lower_x)}]
     }
     lappend channels [list $column $mouth_x [expr {$upper_y - $channel}] $upper_y]
-    set top $lower_y
+    set top [expr {$lower_y - $pair_gap}]
   }
   puts [format "floorplan: %s column, channels %.2f um, %.2f um left below" $column $channel [expr {$top - $core_y0 - $band}]]
 }
 
 # ROWS
-cut_rows -halo_width_x 2.0 -halo_width_y 1.0
+cut_rows -halo_width_x 2.0 -halo_width_y $row_halo_y
 
 # CHANNELS
 # Each channel is held to 60% cell density from the band to 50 um past its

@@ -64,7 +64,7 @@ pdn: $(CORE_OUT)/pdn.odb
 
 # GLOBAL PLACEMENT
 $(CORE_OUT)/place.sha: $(CORE_OUT)/pdn.odb FORCE
-	$(call input_hash,$(CORE_OUT)/pdn.odb flow/place.tcl flow/kit.tcl flow/rc.tcl flow/test_reset.tcl flow/scan.tcl flow/scan_stitch.tcl $(CORE_SDC),$(PLACE_DENSITY))
+	$(call input_hash,$(CORE_OUT)/pdn.odb flow/place.tcl flow/macro_pins.tcl flow/kit.tcl flow/rc.tcl flow/test_reset.tcl flow/scan.tcl flow/scan_stitch.tcl $(CORE_SDC),$(PLACE_DENSITY))
 
 $(CORE_OUT)/place.odb: $(CORE_OUT)/place.sha
 	$(CORE_ENV) SDC_FILE=$(CORE_SDC) PLACE_DENSITY=$(PLACE_DENSITY) \

@@ -60,12 +60,16 @@ report_worst_slack -min
 # Slew and capacitance keep a 10% margin, because detailed routing lengthens
 # some nets past their global routes (run 14's extraction found 3 slew and 7
 # capacitance misses on nets repaired here without a margin).
+# The test-mode reset is repaired first, in the shift mode, because run 15
+# repaired it last and its buffers left the functional mode at -0.08 ns.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
 source $::env(FLOW_DIR)/test_reset.tcl
 repair_test_reset -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+source $::env(FLOW_DIR)/macro_pins.tcl
+puts "route: [repair_macro_pins 0.10 grt] buffers at SRAM pins within 10% of their limits"
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repair.rpt

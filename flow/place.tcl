@@ -39,6 +39,8 @@ buffer_ports -inputs
 buffer_ports -outputs -buffer_cell sg13g2_buf_8
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+source $::env(FLOW_DIR)/macro_pins.tcl
+puts "place: [repair_macro_pins 0.10 place] buffers at SRAM pins within 10% of their limits"
 source $::env(FLOW_DIR)/test_reset.tcl
 repair_test_reset -placement
 
