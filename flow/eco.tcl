@@ -77,6 +77,15 @@ if {$eco_corner eq "slow"} {
 }
 repair_timing -hold -hold_margin 0.05
 
+# ANTENNAS LEFT BY THE ROUTE STAGE
+# Diodes for the antenna misses already in the database join this session's
+# changes, so that one routing pass serves both: run 15's first session spent
+# a second pass of about 30 minutes on the 26 nets that the route stage left.
+if {[check_antennas]} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -ratio_margin 20
+}
+
 # Without a new or resized cell the routing stays, and only antenna misses
 # that detailed routing left are repaired.
 set changed_cells 0
