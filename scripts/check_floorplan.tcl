@@ -136,6 +136,48 @@ foreach inst $macros {
 result [expr {[llength $narrow] == 0}] "channels at pin edges" \
   [expr {[llength $narrow] ? [join $narrow ", "] : [format "narrowest %.2f um" $narrowest]}]
 
+# WELL SPACING AT MACRO EDGES
+# The kit's rule NW.b1 wants 1.8 um of P-well between N-wells that the deck
+# does not see joined. The 512x64 SRAM carries N-well up to the edge opposite
+# its pins, and a cell's N-well reaches 0.39 um past its row, so macros that
+# overlap in x stand at least 1.8 um apart in y, and no row that overlaps a
+# macro in x has an edge within 2.2 um of the macro's upper or lower edge.
+set well_gap 1.8
+set row_gap 2.2
+set close [list]
+foreach inst $macros {
+  lassign [box $inst] x0 y0 x1 y1
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    lassign [box $other] ox0 oy0 ox1 oy1
+    if {$ox0 >= $x1 || $ox1 <= $x0 || $oy0 < $y1} {
+      continue
+    }
+    if {$oy0 - $y1 < $well_gap} {
+      lappend close [format "%s and %s %.2f um apart" [$inst getName] [$other getName] [expr {$oy0 - $y1}]]
+    }
+  }
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set rx0 [microns [$row_box xMin]]
+    set ry0 [microns [$row_box yMin]]
+    set rx1 [microns [$row_box xMax]]
+    set ry1 [microns [$row_box yMax]]
+    if {$rx0 >= $x1 || $rx1 <= $x0} {
+      continue
+    }
+    set above [expr {$ry0 - $y1}]
+    set below [expr {$y0 - $ry1}]
+    if {($above >= 0 && $above < $row_gap) || ($below >= 0 && $below < $row_gap)} {
+      lappend close [format "row %s %.2f um from %s" [$row getName] [expr {$above >= 0 ? $above : $below}] [$inst getName]]
+    }
+  }
+}
+result [expr {[llength $close] == 0}] "well spacing at macro edges" \
+  [expr {[llength $close] ? "[llength $close]: [join [lrange $close 0 4] {, }]" : "macros at least $well_gap um apart, rows at least $row_gap um from their upper and lower edges"}]
+
 # PIN SIDES
 set expected [dict create]
 dict for {side pads} $pad_order {
