@@ -703,7 +703,14 @@ side is fixed.
   the link pads.
 - Macros stand in R0 or MX, so their Metal2 pins keep the vertical direction.
   Pins lie on one long edge, facing a logic channel of at least 100 um, and
-  two macros may face one channel with their backs abutting.
+  two macros may face one channel with their backs to the next pair's.
+- Backs keep a row's height (3.78 um) between pairs, and cell rows keep
+  2.4 um from a macro's upper and lower edges. The 512x64 SRAM carries N-well
+  up to its back edge and a cell's N-well reaches 0.39 um past its row, while
+  the kit's rule NW.b1 asks for 1.8 um of P-well between N-wells of different
+  nets; with backs 1.44 um apart and rows 1.0 um away, run 15 broke it in
+  749 places. The east column grows by three row heights, which the channels
+  give up; the die stays as it is.
 - A band of 60 um along each edge holds no macro, for the partition pins and
   the I/O logic. Every partition pin sits in the slot of its pad on the pad's
   side.
