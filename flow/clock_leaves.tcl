@@ -58,7 +58,11 @@ proc split_long_clock_leaves {limit span reach} {
   set sinks_of [dict create]
   set cut [dict create]
   foreach pin [all_registers -clock_pins] {
+    # The SRAM clock pins are off the tree at this point, without a net.
     set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
     set net [$iterm getNet]
     set name [$net getName]
     dict set net_of $name $net
