@@ -71,9 +71,20 @@ global_route -start_incremental
 # pass stopped with RSZ-0074 on a net's global routes.
 if {$eco_corner eq "slow"} {
   repair_design -slew_margin 10 -cap_margin 10
+  source $::env(FLOW_DIR)/macro_pins.tcl
+  puts "eco: [repair_macro_pins 0.10 eco] buffers at SRAM pins within 10% of their limits"
   repair_timing -setup -setup_margin 0.10 -repair_tns 100
 }
 repair_timing -hold -hold_margin 0.05
+
+# ANTENNAS LEFT BY THE ROUTE STAGE
+# Diodes for the antenna misses already in the database join this session's
+# changes, so that one routing pass serves both: run 15's first session spent
+# a second pass of about 30 minutes on the 26 nets that the route stage left.
+if {[check_antennas]} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -ratio_margin 20
+}
 
 # Without a new or resized cell the routing stays, and only antenna misses
 # that detailed routing left are repaired.
