@@ -113,26 +113,35 @@ chip-view-files: $(call view_files,shebelle_chip,$(CHIP_VIEWS))
 
 # FLAT TIMING
 # Both levels' netlists and parasitics in one sta session for each mode and
-# corner. Each session's log ends with its exit status, and the summary fails
+# corner. The netlists and parasitics are those that each level's whole
+# sign-off run extracted from its final database (its layout/final.v and
+# parasitics/CORNER.spef), so that the flat figures rest on the same
+# extraction as the sign-off of each level: on the views' own extraction,
+# run 15b and C3 read -0.015 ns on a partition endpoint that the partition's
+# sign-off read as met. A level without its sign-off run fails the step.
+# Each session's log ends with its exit status, and the summary fails
 # unless every session passed and printed both results.
 FLAT_OUT ?= build/flat_timing
+FLAT_CORE_RUN ?= build/signoff/shebelle_core
+FLAT_CHIP_RUN ?= build/signoff/shebelle_chip
 FLAT_CORNERS := slow fast
 FLAT_RUNS := $(foreach mode,$(VIEW_MODES),$(FLAT_CORNERS:%=$(mode)_%))
+flat_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
 
 define flat_run
-$(FLAT_OUT)/$(1)_$(2).log: $(CHIP_VIEWS)/shebelle_chip.v $(CORE_VIEWS)/shebelle_core.v \
-		$(CHIP_VIEWS)/shebelle_chip_$(2).spef $(CORE_VIEWS)/shebelle_core_$(2).spef $(CHIP_SDC) scripts/flat_timing.tcl FORCE
+$(FLAT_OUT)/$(1)_$(2).log: $(CHIP_SDC) scripts/flat_timing.tcl FORCE
 	@mkdir -p $(FLAT_OUT)
 	@MODE=$(1) CORNER=$(2) CORE_INSTANCE=u_core MACROS="$(CORE_MACROS)" \
-		CHIP_NETLIST=$(CHIP_VIEWS)/shebelle_chip.v CORE_NETLIST=$(CORE_VIEWS)/shebelle_core.v \
-		CHIP_SPEF=$(CHIP_VIEWS)/shebelle_chip_$(2).spef CORE_SPEF=$(CORE_VIEWS)/shebelle_core_$(2).spef CHIP_SDC=$(CHIP_SDC) \
+		CHIP_NETLIST=$(FLAT_CHIP_RUN)/layout/final.v CORE_NETLIST=$(FLAT_CORE_RUN)/layout/final.v \
+		CHIP_SPEF=$(FLAT_CHIP_RUN)/parasitics/$(call flat_corner,$(2)).spef \
+		CORE_SPEF=$(FLAT_CORE_RUN)/parasitics/$(call flat_corner,$(2)).spef CHIP_SDC=$(CHIP_SDC) \
 		sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > $$@.run 2>&1; \
 		echo "flat: exit $$$$?" >> $$@.run; mv $$@.run $$@
 endef
 
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner)))))
 
-flat-timing: chip-views
+flat-timing:
 	$(MAKE) --no-print-directory flat-summary
 
 flat-summary: $(FLAT_RUNS:%=$(FLAT_OUT)/%.log)
