@@ -209,6 +209,7 @@ module shebelle_chip_tb;
   bit chip_down;                        // the chip is down and has had no start reply since
   bit chip_taken;                       // data or control packet reached the chip since it went up or last answered
   bit restart_pending;                  // a request reached the chip that must restart its streams
+  bit reply_owed;                       // a start request reached the chip and no reply has left since
   int chip_restarts;
   int chip_restarts_done;               // start replies that followed a restart due
   int chip_ups;
@@ -439,6 +440,11 @@ module shebelle_chip_tb;
         reset_sender_view();
       end else begin
         chip_start_replies++;
+        if (!reply_owed) begin
+          monitor_errors++;
+          fail("start reply from the chip with no start request behind it");
+        end
+        reply_owed = 0;
         if (restart_pending) begin
           chip_restarts_done++;
           starts_expected++;
@@ -569,6 +575,7 @@ module shebelle_chip_tb;
     if (crc32(body) != {bytes[bytes.size() - 1], bytes[bytes.size() - 2], bytes[bytes.size() - 3], bytes[bytes.size() - 4]})
       return;
     if (h[31] && h[30:29] == 2'b01) begin
+      reply_owed = 1;
       if (chip_down)
         $display("start request reaches the chip at %0d ns, chip down", $time);
       else if (chip_taken)
@@ -608,6 +615,7 @@ module shebelle_chip_tb;
     if (rst_n !== 1'b1) begin
       far_beats.delete();
       far_active = 0;
+      reply_owed = 0;
       note_chip_down();
       starts_expected = 0;
       reset_sender_view();
@@ -1770,6 +1778,7 @@ module shebelle_chip_tb;
     chip_down = 1;
     chip_taken = 0;
     restart_pending = 0;
+    reply_owed = 0;
     chip_restarts = 0;
     chip_restarts_done = 0;
     chip_ups = 0;
