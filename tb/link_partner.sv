@@ -30,6 +30,7 @@ module link_partner (
   bit trace;
   int in_reply_lengths[$];
   byte unsigned in_reply_data[$];
+  logic [31:0] raw_headers[$];          // 4-beat packets to send as given, ahead of all else
 
   // STATISTICS
   int errors;
@@ -106,6 +107,10 @@ module link_partner (
     idle_count[stream] = 0;
     while (pending_bytes[stream].size() >= SEGMENT_BYTES)
       cut_segment(stream);
+  endfunction
+
+  function automatic void send_header(logic [31:0] h);
+    raw_headers.push_back(h);
   endfunction
 
   function automatic void add_in_reply(bytes_t packet);
@@ -538,6 +543,11 @@ module link_partner (
         requests_sent++;
         build_packet(other_header(TYPE_START_REQUEST, REPORT_NONE, 0, 0, 0), 0, 0, 0);
       end
+      return;
+    end
+
+    if (raw_headers.size() > 0) begin
+      build_packet(raw_headers.pop_front(), 0, 0, 0);
       return;
     end
 

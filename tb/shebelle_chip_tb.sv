@@ -574,6 +574,8 @@ module shebelle_chip_tb;
       body.push_back(bytes[i]);
     if (crc32(body) != {bytes[bytes.size() - 1], bytes[bytes.size() - 2], bytes[bytes.size() - 3], bytes[bytes.size() - 4]})
       return;
+    if ((h[31] && h[30:29] == 2'b11) || h[20:19] == 2'd3)
+      return;
     if (h[31] && h[30:29] == 2'b01) begin
       reply_owed = 1;
       if (chip_down)
@@ -599,8 +601,6 @@ module shebelle_chip_tb;
       end
       return;
     end
-    if (h[31] && h[30:29] == 2'b11)
-      return;
     if (!chip_down) begin
       chip_taken = 1;
       take_far_fields(h);
@@ -1463,6 +1463,17 @@ module shebelle_chip_tb;
       read_counter(REG_LINK_RX_DROPS, value);
       check(value == kind, $sformatf("LINK_RX_DROPS is %0d after bad packet kind %0d", value, kind));
     end
+
+    // a reserved packet type and a reserved report, each with a good CRC
+    u_far.send_header(other_header(TYPE_RESERVED, REPORT_NONE, 0, 0, 0));
+    settle_us(5);
+    read_counter(REG_LINK_CRC_ERRORS, value);
+    check(value == 2, $sformatf("LINK_CRC_ERRORS is %0d after a packet of the reserved type", value));
+    u_far.send_header(other_header(TYPE_CONTROL, 3, 0, 0, 0));
+    settle_us(5);
+    read_counter(REG_LINK_CRC_ERRORS, value);
+    check(value == 3, $sformatf("LINK_CRC_ERRORS is %0d after a packet with the reserved report", value));
+
     far_eth_length = 100;
     drain(60);
     read_counter(REG_ETH_TX_FRAMES, value);
