@@ -1409,6 +1409,8 @@ module shebelle_chip_tb;
     int value;
     int good_frames;
     int drops_expected;
+    int quiet_counters[4] = '{REG_ETH_RX_FRAMES, REG_USB_RX_ERRORS, REG_LINK_RX_DROPS, REG_LINK_CRC_ERRORS};
+    int quiet_values[4];
     start_chip();
     settle_us(5);
     for (int address = REG_ETH_RX_FRAMES; address <= REG_LINK_CRC_ERRORS; address++)
@@ -1485,9 +1487,13 @@ module shebelle_chip_tb;
     read_counter(REG_LINK_NAKS_SENT, value);
     check(value == chip_naks, $sformatf("LINK_NAKS_SENT is %0d, the pins show %0d", value, chip_naks));
 
-    // counters clear on write
+    // counters clear on write, each alone
+    foreach (quiet_counters[i])
+      read_counter(quiet_counters[i], quiet_values[i]);
     spi_write(REG_ETH_RX_ERRORS, 32'h1234);
     expect_register(REG_ETH_RX_ERRORS, 32'hFFFF_FFFF, 0, "cleared ETH_RX_ERRORS");
+    foreach (quiet_counters[i])
+      expect_register(quiet_counters[i], 32'hFFFF_FFFF, quiet_values[i], "counter after a write to ETH_RX_ERRORS");
     spi_write(REG_LINK_RX_DROPS, 0);
     expect_register(REG_LINK_RX_DROPS, 32'hFFFF_FFFF, 0, "cleared LINK_RX_DROPS");
     spi_write(REG_LINK_CRC_ERRORS, 0);
