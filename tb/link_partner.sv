@@ -22,6 +22,7 @@ module link_partner (
   int idle_timeout;
   bit hold_release;                     // withhold release, so credit stalls
   bit mute_reports;                     // queue no reports; credit repeats go on
+  byte unsigned pad_fill;               // padding after the first zero byte of a closed segment
 
   // SCOREBOARD HOOKS
   record_board rx_board[2];             // records this end must receive
@@ -129,11 +130,15 @@ module link_partner (
 
   // SEGMENTS
   function automatic void cut_segment(int stream);
+    bit padded;
+    padded = 0;
     for (int i = 0; i < SEGMENT_BYTES; i++) begin
       if (pending_bytes[stream].size() > 0)
         ready_segments[stream].push_back(pending_bytes[stream].pop_front());
-      else
-        ready_segments[stream].push_back(8'd0);
+      else begin
+        ready_segments[stream].push_back(padded ? pad_fill : 8'd0);
+        padded = 1;
+      end
     end
   endfunction
 
@@ -201,6 +206,7 @@ module link_partner (
     idle_timeout = 500;
     hold_release = 0;
     mute_reports = 0;
+    pad_fill = 8'd0;
     answer_in = 0;
     trace = $test$plusargs("trace");
     rx_board[0] = null;

@@ -1480,6 +1480,17 @@ module shebelle_chip_tb;
     drain(60);
     read_counter(REG_ETH_TX_FRAMES, value);
     check(value == 3, $sformatf("ETH_TX_FRAMES is %0d, expected 3", value));
+
+    // The chip skips the rest of a segment after a zero header byte, whatever
+    // the far end put there.
+    u_far.pad_fill = 8'hA5;
+    far_frame(100);
+    settle_us(20);
+    u_far.pad_fill = 8'h00;
+    far_frame(150);
+    drain(60);
+    read_counter(REG_ETH_TX_FRAMES, value);
+    check(value == 5, $sformatf("ETH_TX_FRAMES is %0d after frames behind filled padding, expected 5", value));
     drops_expected = u_to_chip.corrupted + u_to_chip.errored + u_to_chip.cut;
     check(drops_expected == 3, "channel did not inject three bad packets");
     read_counter(REG_LINK_REPLAYS, value);
