@@ -44,36 +44,47 @@ module jtag_driver (
     end
   endtask
 
-  task automatic shift(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+  // With pause_after set, the scan leaves through Exit1 after that bit, waits
+  // in Pause and comes back through Exit2.
+  task automatic shift(input int length, input logic [63:0] data_in, output logic [63:0] data_out,
+                       input int pause_after);
     bit tdo;
     data_out = 64'd0;
     for (int i = 0; i < length; i++) begin
-      clock(i == length - 1, data_in[i], tdo);
+      clock(i == length - 1 || i == pause_after, data_in[i], tdo);
       data_out[i] = tdo;
+      if (i == pause_after && i < length - 1) begin
+        step(0);
+        step(0);
+        check_tdo_idle();
+        step(1);
+        step(0);
+      end
     end
     step(1);
     step(0);
   endtask
 
   // From Run-Test/Idle through Shift-IR and back.
-  task automatic shift_ir(input logic [3:0] instruction, output logic [3:0] captured);
+  task automatic shift_ir(input logic [3:0] instruction, output logic [3:0] captured, input int pause_after = -1);
     logic [63:0] data_out;
     check_tdo_idle();
     step(1);
     step(1);
     step(0);
     step(0);
-    shift(4, {60'd0, instruction}, data_out);
+    shift(4, {60'd0, instruction}, data_out, pause_after);
     captured = data_out[3:0];
     check_tdo_idle();
   endtask
 
-  task automatic shift_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+  task automatic shift_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out,
+                          input int pause_after = -1);
     check_tdo_idle();
     step(1);
     step(0);
     step(0);
-    shift(length, data_in, data_out);
+    shift(length, data_in, data_out, pause_after);
     check_tdo_idle();
   endtask
 

@@ -1739,6 +1739,15 @@ module shebelle_chip_tb;
     u_jtag.shift_ir(4'b0101, captured);
     u_jtag.shift_dr(16, 64'd0, tdo);
     check(tdo[15:0] == 16'h0, $sformatf("MBIST_STATUS before a run reads %04h", tdo[15:0]));
+
+    // scans that pass through Pause-IR and Pause-DR
+    u_jtag.shift_ir(4'b0001, captured, 1);
+    check(captured[1:0] == 2'b01, $sformatf("IR capture through Pause-IR %b", captured));
+    u_jtag.shift_dr(32, 64'd0, tdo, 12);
+    check(tdo[31:0] == IDCODE, $sformatf("IDCODE through Pause-IR and Pause-DR reads %08h", tdo[31:0]));
+    u_jtag.shift_ir(4'b1111, captured, 2);
+    u_jtag.shift_dr(16, 64'h5A3C, tdo, 6);
+    check(tdo[15:0] == 16'hB478, $sformatf("BYPASS through Pause-IR and Pause-DR shifts %04h", tdo[15:0]));
     drain(20);
     finish_run();
   endtask
