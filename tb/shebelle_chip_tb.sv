@@ -1748,8 +1748,56 @@ module shebelle_chip_tb;
     u_jtag.shift_ir(4'b1111, captured, 2);
     u_jtag.shift_dr(16, 64'h5A3C, tdo, 6);
     check(tdo[15:0] == 16'hB478, $sformatf("BYPASS through Pause-IR and Pause-DR shifts %04h", tdo[15:0]));
+
+    check_idle_timeout(16'hFFFF);
+    check_idle_timeout(16'd0);
     drain(20);
     finish_run();
+  endtask
+
+  // A partial segment of each stream must leave once no byte has come for
+  // IDLE_TIMEOUT cycles, and not before. The time runs from the Ethernet
+  // frame's last bit on RMII and from the ACK of the USB OUT.
+  task automatic check_idle_timeout(logic [15:0] timeout);
+    real timeout_ns;
+    longint entered_ns[2];
+    longint arrived_ns[2];
+    int acked_before;
+
+    spi_write(REG_IDLE_TIMEOUT, {16'd0, timeout});
+    timeout_ns = timeout * core_period_ns;
+    acked_before = u_ulpi.out_acked;
+    u_rmii.send_frame(u_rmii.random_frame(64), 0);
+    u_ulpi.queue_host(0, 5, 1, 10);
+    arrived_ns[0] = 0;
+    arrived_ns[1] = 0;
+    entered_ns[0] = 0;
+    entered_ns[1] = 0;
+    while (entered_ns[0] == 0 || entered_ns[1] == 0) begin
+      @(negedge clk_ref);
+      if (entered_ns[0] == 0 && u_rmii.idle())
+        entered_ns[0] = $time;
+      if (entered_ns[1] == 0 && u_ulpi.out_acked != acked_before)
+        entered_ns[1] = $time;
+    end
+    for (int waited = 0; waited < int'(timeout_ns / 500.0) + 100 && (arrived_ns[0] == 0 || arrived_ns[1] == 0);
+         waited++) begin
+      #500;
+      if (arrived_ns[0] == 0 && eth_to_far.pending_required() == 0)
+        arrived_ns[0] = $time;
+      if (arrived_ns[1] == 0 && usb_to_far.pending_required() == 0)
+        arrived_ns[1] = $time;
+    end
+    for (int stream = 0; stream < 2; stream++) begin
+      $display("IDLE_TIMEOUT %0d: stream %0d segment in at %0d ns, at the far end at %0d ns", timeout, stream,
+               entered_ns[stream], arrived_ns[stream]);
+      check(arrived_ns[stream] != 0, $sformatf("partial segment of stream %0d not sent within %0.0f ns of IDLE_TIMEOUT %0d",
+                                               stream, timeout_ns + 50000.0, timeout));
+      check(arrived_ns[stream] == 0 || arrived_ns[stream] - entered_ns[stream] >= timeout_ns - 2000.0,
+            $sformatf("partial segment of stream %0d sent %0d ns after its last byte, IDLE_TIMEOUT is %0.0f ns",
+                      stream, arrived_ns[stream] - entered_ns[stream], timeout_ns));
+    end
+    spi_write(REG_IDLE_TIMEOUT, 1150);
   endtask
 
   task automatic run_mbist();
