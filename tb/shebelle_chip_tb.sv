@@ -1545,7 +1545,8 @@ module shebelle_chip_tb;
     u_ulpi.queue_host(0, 6, 2, 0);
 
     // IN answered from data returned by the far end, the host's ACK late
-    // but inside the bus time-out
+    // but inside the bus time-out. The device address has its upper bits set,
+    // so the endpoint table must hold and compare all seven.
     u_ulpi.in_ack_delay = 85;
     u_far.answer_in = 1;
     for (int i = 0; i < 3; i++) begin
@@ -1556,7 +1557,7 @@ module shebelle_chip_tb;
       usb_from_far.expect_record(KIND_USB_DATA, usb_data(i % 2 ? PID_DATA1 : PID_DATA0, payload));
     end
     for (int i = 0; i < 60 && u_ulpi.in_data_received < 3; i++) begin
-      u_ulpi.queue_host(1, 7, 3, 0);
+      u_ulpi.queue_host(1, 7'h67, 3, 0);
       settle_us(2);
     end
     u_ulpi.in_ack_delay = 6;
