@@ -25,6 +25,9 @@ module link_channel (
   int force_truncate;
   int force_duplicate;
   int force_corrupt_data;               // corrupt the next data packets only
+  int lose_every;                       // lose the first copy of each data packet of lose_stream
+  int lose_stream;                      // whose sequence number is a multiple of lose_every
+  bit lost_once[512];
 
   // STATISTICS
   int packets_in;
@@ -35,6 +38,7 @@ module link_channel (
   int errored;
   int cut;
   int data_corrupted;
+  int first_copies_lost;
 
   logic [15:0] in_beats[$];
   logic [15:0] stored_beats[$];         // whole packets, back to back
@@ -52,6 +56,7 @@ module link_channel (
     errored = 0;
     cut = 0;
     data_corrupted = 0;
+    first_copies_lost = 0;
   endfunction
 
   initial begin
@@ -66,8 +71,29 @@ module link_channel (
     force_truncate = 0;
     force_duplicate = 0;
     force_corrupt_data = 0;
+    lose_every = 0;
+    lose_stream = 0;
     clear_statistics();
   end
+
+  function automatic void lose_first_copies(int stream, int every);
+    lose_stream = stream;
+    lose_every = every;
+    foreach (lost_once[i])
+      lost_once[i] = 0;
+  endfunction
+
+  function automatic bit first_copy_lost(int length);
+    int seq;
+    if (lose_every == 0 || length <= 4 || out_beats[1][15] || out_beats[1][14] != lose_stream[0])
+      return 0;
+    seq = out_beats[1][13:5];
+    if (seq % lose_every != 0 || lost_once[seq])
+      return 0;
+    lost_once[seq] = 1;
+    first_copies_lost++;
+    return 1;
+  endfunction
 
   function automatic bit chance(int rate);
     return ($urandom % 100000) < rate;
@@ -96,7 +122,7 @@ module link_channel (
       for (int i = 0; i < length; i++)
         out_beats.push_back(stored_beats.pop_front());
       is_start = length >= 2 && out_beats[1][15] && out_beats[1][14:13] != 2'b00;
-      if (blackout || chance(drop_rate)) begin
+      if (blackout || chance(drop_rate) || first_copy_lost(length)) begin
         dropped++;
         out_beats.delete();
       end else if (force_corrupt > 0 || (force_corrupt_data > 0 && length > 4)) begin

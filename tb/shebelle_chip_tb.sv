@@ -1199,6 +1199,7 @@ module shebelle_chip_tb;
     int gap_seq;
     int waited;
     longint naks_at;
+    bytes_t long_record;
     start_chip();
     mixed_traffic();
     u_to_chip.corrupt_rate = 5000;
@@ -1290,6 +1291,37 @@ module shebelle_chip_tb;
       check(replay_seen_at[stream] != 0,
             $sformatf("no replay of segment %0d of stream %0d within 4 us of its NAK at %0d ns",
                       replay_watch_seq[stream], stream, naks_at));
+
+    // first copy of every third Ethernet segment lost, over more than 512
+    // sequence numbers
+    // Slots s and s + W hold sequence numbers of different residues modulo 3,
+    // so every bitmap entry takes a segment ahead of a gap at least once. The
+    // long records are skipped by the chip's record parser, so the release
+    // count moves at link speed, and the short frames between them check
+    // that it moved in order. Once the far end has sent its last segment, no
+    // arrival draws a NAK, and each gap left waits for the far end's time-out,
+    // which is therefore shortened.
+    drain(60);
+    u_far.retry_timeout = 150;
+    for (int i = 0; i < 4094; i++)
+      long_record.push_back(byte'($urandom));
+    u_to_chip.lose_first_copies(0, 3);
+    for (int round = 0; round < 4; round++) begin
+      u_far.send_record(0, KIND_ETH_FRAME, long_record);
+      far_frame(100);
+    end
+    drain(700);
+    for (waited = 0; waited < 30 * 50 && u_far.credit_in[0] != u_far.next_seq[0]; waited++)
+      @(negedge clk_ref);
+    u_to_chip.lose_every = 0;
+    u_far.retry_timeout = 1000;
+    $display("every third segment lost: %0d first copies lost, far end next %0d, credit %0d at %0d ns",
+             u_to_chip.first_copies_lost, u_far.next_seq[0], u_far.credit_in[0], $time);
+    check(u_to_chip.first_copies_lost >= 170, $sformatf("only %0d first copies lost, fewer than a third of 512",
+                                                        u_to_chip.first_copies_lost));
+    check(u_far.credit_in[0] == u_far.next_seq[0],
+          $sformatf("chip's release count of stream 0 stops at %0d, the far end has sent up to %0d", u_far.credit_in[0],
+                    u_far.next_seq[0]));
 
     naks_before = chip_naks;
     drain(160);
