@@ -88,3 +88,126 @@ All twelve runs also pass from ten random starts (Verilator
 ``--x-initial unique``, ``+verilator+rand+reset+2``, seeds 1 to 10), 120 of 120.
 The bench clocks ``jtag_tck`` while ``rst_n`` is low, since the TAP's reset
 synchronizer is clocked by TCK.
+
+Chip-level draw
+---------------
+
+``signoff run signoff/shebelle_chip.toml`` draws its own mutants from the
+chip's RTL. On the bench as it stood after the partition's draw it gave:
+
+::
+
+  fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+
+and 16 of 20 in the control draw, which passed its bar. The bench already has
+the twelve runs that the bench check allows, so every new check went into one
+of them.
+
+The mutant check starts each run from all ones (``+verilator+rand+reset+1``),
+so a flop without a reset begins at 1 there. We built each mutant the same
+way: a scratch copy of ``rtl/`` under ``build/`` with the change written in by
+hand, the bench compiled with the Verilator command of the bench check, and
+the affected run started as
+
+::
+
+  obj/bench +verilator+rand+reset+1 +verilator+seed+1 +test=errors +period_ns=8.695
+
+Every run also passed from that start on the unchanged RTL.
+
+Better tests
+~~~~~~~~~~~~
+
+========  ===========  ==========================================  ===============================================
+mutant    run          check                                       failing line on the mutant
+========  ===========  ==========================================  ===============================================
+26        every run    every start reply on ``link_tx`` answers a  ``start reply from the chip with no start
+                       start request that reached ``link_rx``      request behind it`` (all twelve runs)
+14        errors       a packet of the reserved type with a good   ``LINK_CRC_ERRORS is 1 after a packet of the
+                       CRC counts in ``LINK_CRC_ERRORS``, and so   reserved type``
+                       does one with the reserved report
+16        registers    IR and DR scans through Pause-IR and        ``IDCODE through Pause-IR and Pause-DR reads
+                       Pause-DR load IDCODE and BYPASS             00000000``
+23        usb_host     the IN answered from returned data goes     ``0 IN data packets received, expected 3``
+                       to device address 0x67
+6         registers    with ``IDLE_TIMEOUT`` at 0xFFFF a partial   ``partial segment of stream 1 not sent within
+                       segment of each stream leaves after the     619827 ns of IDLE_TIMEOUT 65535``
+                       time-out (570 us) and not before
+18        link_faults  the first copy of every third Ethernet      ``chip's release count of stream 0 stops at
+                       segment is lost over 525 sequence numbers,  147, the far end has sent up to 403``
+                       and the release count must reach the far
+                       end's next sequence number
+102       errors       clearing ``ETH_RX_ERRORS`` leaves four      ``register 19 (counter after a write to
+                       other counters as they were                 ETH_RX_ERRORS) reads 00000000, expected
+                                                                   00000002``
+99        registers    with ``IDLE_TIMEOUT`` at 0 every record     ``Ethernet to the far end: record kind 1 length
+                       arrives whole                               64 (00 00 00) does not match expected kind 1
+                                                                   length 64``
+94        errors       the far end fills the padding after the     ``ETH_TX_FRAMES is 4 after frames behind filled
+                       zero byte with 0xA5, and the next frame     padding, expected 5``
+                       must still arrive
+========  ===========  ==========================================  ===============================================
+
+The hand-written mutants were these:
+
+- 26, ``link_state``: the reply owed while down is set on every cycle without
+  a request, instead of on a request.
+- 14, ``link_rx_deframer``: ``header_reg[HDR_NOT_DATA]`` is 0 in
+  ``header_reserved``, so only a reserved report is refused.
+- 16, ``jtag_tap``: Exit2-IR with TMS low goes to 4'h8 (Exit2-IR) instead of
+  Shift-IR, from Yosys's 2-bit multiplexer on bits 1:0 of that arm.
+- 23, ``usb_endpoint_table``: bit 5 of the looked-up address is 0 in the
+  comparison only.
+- 6, ``encapsulator`` of stream 1: every reader of ``idle_count`` sees bit 15
+  as 0.
+- 18, ``window_check`` of stream 0: entry 148 holds a set for one cycle only,
+  since the hold input of the multiplexer of the release line is 0.
+- 102, ``register_file``: the clear of counter 9 (``LINK_RX_DROPS``) decodes
+  every other address.
+- 99, ``encapsulator`` of stream 0: ``buffer_last`` is never written.
+- 94, ``record_parser``: the parser leaves the padding state after one cycle.
+
+Notes on the harder ones:
+
+- 18 survived the credit run, which takes 256 segments of stream 0 at link
+  speed, because a segment that arrives in order is released in the cycle
+  after its store, before the entry is lost. Only a segment that waits in the
+  window shows it. The chip NAKs only the first missing sequence number, and
+  once for each, so the gaps are mended one at a time, about 2.2 us each, and
+  those left after the last arrival only by the far end's time-out. The far
+  end's ``retry_timeout`` is therefore 150 ``clk_ref`` cycles in that part,
+  which takes about 510 us.
+- 99 holds ``in_record`` low from a start of ones, so padding can start
+  inside a record once the time-out has expired. At ``IDLE_TIMEOUT`` 0 it
+  starts at the first cycle in which the encapsulator's buffer is empty, which
+  is common because the ingress FIFO publishes one entry per write clock. From
+  a start of zeros the same mutant keeps every record open and the old bench
+  caught it, which is why the scratch runs start from ones.
+- 6 shows only at a time-out of 32,768 cycles or more, since the counter
+  below that never sets bit 15.
+
+Survivor left
+~~~~~~~~~~~~~
+
+- 106, ``rmii_tx`` requesting a payload entry when a frame starts with none
+  left to request. ``entries_left`` is 0 there only for a record of length 0,
+  and Ethernet records carry 14 to 1514 bytes. The egress FIFO holds only what
+  the record parser takes from a far end, so a conforming far end never gives
+  one, and the specification sets no outcome for it.
+
+Figures
+~~~~~~~
+
+From ``signoff run signoff/shebelle_chip.toml --only lock,design,bench``:
+
+==========================  ========  ========
+figure                      before    after
+==========================  ========  ========
+simulation, twelve runs     14.7 s    17.6 s
+errors run, simulated       544 us    646 us
+link_faults run, simulated  494 us    983 us
+registers run, simulated    262 us    876 us
+==========================  ========  ========
+
+The partition's configuration, ``signoff run signoff/shebelle_core.toml --only
+lock,design,bench``, also passes, with 16.3 s of simulation.
