@@ -31,7 +31,7 @@ module link_partner (
   bit trace;
   int in_reply_lengths[$];
   byte unsigned in_reply_data[$];
-  logic [31:0] raw_headers[$];          // 4-beat packets to send as given, ahead of all else
+  logic [31:0] raw_headers[$];          // 4-beat packets to send as given, ahead of data and control
 
   // STATISTICS
   int errors;
