@@ -119,7 +119,7 @@ Better tests
 ~~~~~~~~~~~~
 
 ========  ===========  ==========================================  ===============================================
-mutant    run          check                                       failing line on the mutant
+mutant    run          check                                       failure of the new check on the mutant
 ========  ===========  ==========================================  ===============================================
 26        every run    every start reply on ``link_tx`` answers a  ``start reply from the chip with no start
                        start request that reached ``link_rx``      request behind it`` (all twelve runs)
@@ -200,14 +200,40 @@ Figures
 
 From ``signoff run signoff/shebelle_chip.toml --only lock,design,bench``:
 
-==========================  ========  ========
+==========================  ========  ==============
 figure                      before    after
-==========================  ========  ========
-simulation, twelve runs     14.7 s    17.6 s
+==========================  ========  ==============
+simulation, twelve runs     14.7 s    15.9 to 17.6 s
 errors run, simulated       544 us    646 us
 link_faults run, simulated  494 us    983 us
 registers run, simulated    262 us    876 us
-==========================  ========  ========
+==========================  ========  ==============
 
-The partition's configuration, ``signoff run signoff/shebelle_core.toml --only
-lock,design,bench``, also passes, with 16.3 s of simulation.
+The simulation time varies with the load of the shared machine, so the range
+is over three runs. The partition's configuration, ``signoff run
+signoff/shebelle_core.toml --only lock,design,bench``, also passes, with 16.3
+and 17.3 s of simulation.
+
+Then ``signoff run signoff/shebelle_chip.toml --only
+lock,design,bench,mutants`` on the same draw:
+
+::
+
+  PASS  mutants      2 of 2 items passed, 438 s
+  all: 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+  control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 1 set aside)
+
+======================  ========  ======  ======
+draw                    caught    bar     result
+======================  ========  ======  ======
+all modules             30 of 30  26      pass
+control logic           19 of 20  14      pass
+======================  ========  ======  ======
+
+Each former survivor was caught in the run named in the table (26 first in
+``reset_chip``, the first run tried), with the same failing lines as the
+hand-written mutant. For 23 and 18 the first line is a consequence and the new
+check's own line follows it: ``IN after a no-response record answered with
+5a``, because the unanswered IN polls push that step later, and ``only 102
+first copies lost, fewer than a third of 512``, because the stalled far end
+never sent the rest. The one survivor is 106, as argued above.
