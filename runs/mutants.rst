@@ -93,13 +93,10 @@ Chip-level draw
 ---------------
 
 ``signoff run signoff/shebelle_chip.toml`` draws its own mutants from the
-chip's RTL. On the bench as it stood after the partition's draw it gave:
-
-::
-
-  fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
-
-and 16 of 20 in the control draw, which passed its bar. The bench already has
+chip's RTL. In the whole sign-off run on run C3, with the bench as it stood
+after the partition's draw, it caught 24 of 30 over all modules (2 others
+proved equivalent), 80% against a bar of 85%, and 16 of 20 in the control
+draw, which passed its bar. The bench already has
 the twelve runs that the bench check allows, so every new check went into one
 of them.
 
