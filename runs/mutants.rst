@@ -234,3 +234,8 @@ check's own line follows it: ``IN after a no-response record answered with
 5a``, because the unanswered IN polls push that step later, and ``only 102
 first copies lost, fewer than a third of 512``, because the stalled far end
 never sent the rest. The one survivor is 106, as argued above.
+
+The partition's mutant check, ``signoff run signoff/shebelle_core.toml --only
+lock,design,bench,mutants``, on the new bench still gives 26 of 30 and 17 of
+20, with the survivors argued in the partition's section (1, 4, 17, 28, 97, 107
+and 108).

@@ -46,7 +46,7 @@ change only documents and `signoff/pending`.
 | USB handshake delay | at most 1.7 us (102 cycles) | 13 cycles | unit test `tests/cases/usb` |
 | chip bench runs | 12 of 12 pass | 12 of 12 pass | `signoff` bench |
 | coverage | 90% of lines and branches | 95.1% of lines, 93.0% of branches | `signoff` coverage |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `runs/mutants.rst` |
+| mutants caught | 26 of 30, 14 of 20 | partition 26 of 30, 17 of 20; chip 30 of 30, 19 of 20 | `runs/mutants.rst` |
 | chip die | square, core at 56% | 2,961 x 2,961 um around the 2,244 x 2,249 um partition | runs C2 and C3 |
 | flat timing, both levels in sta | no negative slack | setup -0.015 ns slow in func and bist (`u_core/link_tx_wr_data[28]_reg`, on the flow's extraction, where the sign-off's reads the partition met); hold met in every mode at both corners (run 12: -0.32 ns) | run 15b and C3, `make flat-timing` |
 | MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on run 15's final netlist (signoff gatesim, 24 of 24); a stuck bit in reorder 2 reported on run 12's | `signoff` gatesim, `make mbist-fault` |
