@@ -44,6 +44,9 @@ run    change                                    stage        cells      WNS (ns
 15b    run 15 with a second slow-corner ECO      GDS and      32,095     +0.03     0         met       0          0      985,268 um2
        session (``eco2``)                        partial                                                    (router)
                                                  sign-off
+16     stacked SRAM pairs a row apart and rows   GDS and      32,095     +0.004    0         met       0          0      985,885 um2
+       2.4 um from SRAM edges, clock leaves cut  sign-off                                                   (router)
+       by distance, buffers at SRAM pins
 =====  ========================================  ===========  =========  ========  ========  ========  =========  =====  ============
 
 Runs 11 and 13 are timed at global route. Runs 12 and 14 are timed by
@@ -54,7 +57,7 @@ fast corner, and its setup miss is one endpoint. Run 15's figures are the
 sign-off's on the database after the ECO's fast-corner session: one setup
 endpoint misses, and hold passes at every corner. Run 15b's are from
 ``signoff run --only`` with the timing and layout checks, routing among
-them.
+them. Run 16's are from its whole sign-off run.
 
 The chip top:
 
@@ -70,6 +73,10 @@ C3     around run 15b's views, abstract with     GDS and      die 2,961 x 2,961 
        its pins' antenna areas                   partial      or antenna violation, slack met
                                                  sign-off     on the partition's Liberty,
                                                               antenna check passes
+C4     around run 16's views                     GDS and      die 2,961 x 2,961 um, slack met
+                                                 partial      on the partition's Liberty;
+                                                 sign-off     flat timing misses hold by
+                                                              0.035 ns on two scan inputs
 =====  ========================================  ===========  ================================
 
 Runs 8 and 9 are timed with the built trees. Run 8 never finished global
@@ -79,5 +86,5 @@ global route.
 
 Records: ``trial-netlist.rst`` (runs 1 to 4), ``placement-scan.rst`` (runs 5
 and 6), ``routing.rst`` (runs 8 and 9), ``chip-floorplan.rst`` (run C1),
-``first-full-pass.rst`` (runs 11 to 13 and C2), ``timing-closure.rst`` (run
-14).
+``first-full-pass.rst`` (runs 11 to 13 and C2), ``timing-closure.rst`` (runs
+14 to 16, C3 and C4).

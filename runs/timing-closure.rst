@@ -229,10 +229,6 @@ registers, four registers to a buffer along the SRAM's pin edge, nine
 gated nets. Their 131 registers came apart into 107 clusters. The step added 107 buffers, after which no clock pin was
 over the figure; slack after the tree's repair was as in run 14.
 
-.. image:: shebelle_core_route.png
-   :alt: Run 15 after detailed routing: SRAM columns on the west and east
-         edges, logic in the channels and the middle
-
 Detailed routing took 65 minutes with 8 threads and reached no violations
 in seven iterations (16,144, 3,585, 2,891, 49, 1, 1, 0), and left 23 nets
 with antenna violations for the ECO stage, against 143 minutes in run 14
@@ -391,3 +387,174 @@ Next
 - Antenna rounds took about 70 of the first ECO stage's 172 minutes, each
   with a pass of the router over the whole die: a larger margin in the ECO's
   own antenna repair would need fewer rounds.
+
+Run 16
+------
+
+Run 16 rebuilt the partition from the floorplan on, from the same netlist
+(32,095 cells), with the changes that run 15's sign-off called for:
+
+- Floorplan (``flow/floorplan.tcl``): a row's height (3.78 um) between
+  stacked SRAM pairs, which leaves 5.22 um between the backs of two 512x64
+  SRAMs, and cell rows kept 2.4 um from a macro's upper and lower edges
+  (1.0 um before). The east column's channels narrow from 166.32 to
+  162.54 um; core and die stay 2,223.84 x 2,226.42 and 2,244.00 x
+  2,249.10 um. The floorplan rules check now has a rule for this (macros at
+  least 1.8 um apart where they overlap in x, rows at least 2.2 um from
+  their upper and lower edges): it fails on run 15's floorplan in 9 places
+  and passes on run 16's.
+- Clock leaves (``flow/clock_leaves.tcl``): a leaf net is also cut when one
+  of its register clock pins lies more than 150 um (Manhattan, between the
+  cells' origins) from the net's driver, and only the register clock pins
+  move to the new leaves.
+- SRAM pins (``flow/macro_pins.tcl``): at placement, at global route and in
+  the ECO's slow sessions, every SRAM input whose slew and every SRAM output
+  whose load lies within 10% of its limit (by the timer's own checks) gets a
+  ``buf_4`` just outside the SRAM's pin edge: before the input, or after the
+  output.
+- Global route repairs the test-mode reset first, in the shift mode, and
+  then the functional mode.
+- The ECO's first routing pass also carries diodes for the antenna misses
+  that the route stage left, and antenna repair keeps a 20% margin.
+
+Slow corner, functional mode unless marked:
+
+==============================  ============  ============  =============
+step                            setup (ns)    TNS (ns)      hold (ns)
+==============================  ============  ============  =============
+placement                       -0.83         -0.90         -2.28 (no tree)
+tree, before repair             -0.59         -55.38        -2.53
+tree, after repair              +0.04         0             +0.10
+hold repair, fast corner        -             -             +0.05 fast
+global route, before            -1.74         -42.77        -1.26
+shift mode, before repair       -2.68         -983.86       -
+shift mode, after repair        +0.19         0             -
+global route, after repair      -0.24         -0.53         -0.35
+detailed route (global-route    -0.24         -0.53         -0.39
+parasitics)
+ECO, on the route's extraction  -0.13         -0.13         -0.00
+==============================  ============  ============  =============
+
+Placement put buffers at 33 SRAM pins: 23 inputs between 0.545 and
+0.585 ns of slew (limit 0.5952 ns), mostly the retry buffers' ``A_DIN``,
+and 10 outputs between 58.9 and 63.8 fF of load (limit 64 fF), all
+``A_DOUT`` of the Ethernet and USB TX FIFOs. Global route found none left
+within 10%.
+
+After the tree, 50 register clock pins were over 0.15 ns at the slow
+corner. The step cut 16 nets for their slew and 53 more for a register
+beyond 150 um, 69 in all, and added 179 buffers; 32 register clock pins
+were still over 0.15 ns on the placement estimate afterwards, against none
+in run 15, because a leaf buffer at the far end of a long wire sees the
+wire's slow edge at its input.
+
+At global route the one hold miss, -0.39 ns after repair, is
+``link_tx_wr_data[4]_reg`` to ``u_link_tx_fifo.b_din[4]_reg``: the capture
+clock passes the FIFO's clock gate (``_47022_``, an ``slgcp_1``), whose
+output took 1.30 ns to the gated tree's root buffer there.
+
+.. image:: shebelle_core_route.png
+   :alt: Run 16 after detailed routing: SRAM columns on the west and east
+         edges, logic in the channels and the middle
+
+Detailed routing took 53 minutes with 8 threads and went 16,199, 3,378,
+2,780, 84, 13, 7, 7, 0, leaving 12 nets with antenna violations (23 in
+run 15).
+
+The ECO's slow session read -0.13 ns setup on one endpoint and -0.00 ns
+hold on its extraction, inserted 13 buffers for 3 slew, 9 capacitance and
+8 fanout misses, one buffer at an SRAM input (``u_link_tx_fifo``
+``B_DIN[20]``, 0.538 ns), 2 hold buffers and 15 diodes on the 12 antenna
+nets, and resized one cell and swapped the pins of another for setup. Its
+routing pass went 1,940, 1,386, 1,361, 8, 0, after which 5 nets still broke
+the antenna rule (the diodes had been placed for the route stage's wires,
+and the pass routed those nets again), so one antenna round followed with
+7 diodes (85, 6, 5, 0). The session took 72 minutes, as in run 15: folding
+the route stage's antenna misses into the first pass saved no round.
+
+The fast session found 64 hold misses (-0.04 ns, TNS -0.08 ns), inserted
+58 hold buffers, and routed them in one pass (672, 565, 560, 7, 0) and one
+antenna round (2 diodes on 2 nets): 64 minutes. The second slow session
+(``eco2``) read +0.03 ns setup and +0.14 ns hold, inserted 3 buffers for 9
+capacitance and 3 fanout misses, found no SRAM pin within 10% of its limit,
+and routed in one pass (505, 435, 435, 1, 0) with no antenna round: 36
+minutes. The finish stage read +0.03 ns setup and +0.14 ns hold at the slow
+corner on its own extraction.
+
+Sign-off of run 16
+------------------
+
+``signoff run --record`` on run 16's final database (whole, 8 threads),
+slow corner unless marked. The run was made from a second checkout of the
+same commit, where the lock check reads N/A because the locked limits are
+not beside that checkout; ``signoff lock`` from the project's root passes.
+
+==========================  ====================  ====================
+check                       run 15b               run 16
+==========================  ====================  ====================
+setup, every mode           +0.032 ns             +0.004 ns
+                            (``jtag_tdo``)        (``jtag_tdo``)
+hold, fast corner           +0.053 ns             +0.054 ns
+slew, capacitance           1 SRAM input, 2 SRAM  1 cell output,
+                            outputs over          302.2 fF against
+                                                  300 fF (``_31556_``,
+                                                  a ``mux4_1``)
+clock pin slew, typical     16 pins over,         pass
+                            worst 224 ps
+NW.b1 markers               749                   the deck run had not
+                                                  finished at landing
+==========================  ====================  ====================
+
+Every other check that had finished at landing passed: design, size,
+structure, bench, antenna, placement, grid, crossings, equivalence,
+coverage, parasitics, corners, macros, exceptions, constrained, sdc, power
+and gate-level simulation (24 runs). The clocks check read FAIL only
+because ``signoff/pending`` still held run 15's row for it, which nothing
+failed under; the row is gone now.
+
+Flat timing
+-----------
+
+``make flat-timing`` now reads each level's netlist and parasitics from its
+sign-off run (``layout/final.v`` and ``parasitics/CORNER.spef``), so that
+both levels are timed on the extraction that signs them off. On run 15b
+and chip run C3 that read -0.042 ns of setup in func and bist at the slow
+corner, on the same endpoint as before (``link_tx_wr_data[28]_reg``). Its
+clock comes from the pad's ``p2c`` with a 0.58 ns edge, where the
+partition's sign-off drives ``clk_core`` with a ``buf_8``.
+
+The chip was built again around run 16 (run C4, same 2,961 um die), and
+its ``signoff run --only`` without the decks and simulations passed slack,
+clocks, antenna, IR, power and the constraint checks, with routing
+(``top_layer``) and electrical (the ULPI pads) open as before. Flat timing
+on run 16 and C4:
+
+==========  ================  ================
+mode        setup, slow (ns)  hold, fast (ns)
+==========  ================  ================
+func, bist  +0.079            -0.035
+shift,      +0.297            -0.035
+jtag
+==========  ================  ================
+
+Hold reads -0.026 ns at the slow corner too. The two misses go from
+``scan_in[0]`` and ``scan_in[1]`` through their pads to the first flop of
+their chains (``g_reorder_ram[1].u_ram.dout[1]_reg`` and
+``u_link_tx_fifo.b_dout[28]_reg``), whose clocks arrive 1.60 ns after the
+clock pad's input at the fast corner, behind a clock gate. The partition's
+own run meets hold on these ports against its budgets by +0.054 ns, so the
+scan input budgets need the latest register arrival, not the mean.
+
+Next
+----
+
+- Derive the scan inputs' hold budgets from the latest clock arrival at
+  their first flops, or buffer those inputs for hold in the partition.
+- Drive the partition's clock ports in the chip from a buffer beside each
+  clock pad, so that the edge matches the ``buf_8`` of the partition's
+  budgets.
+- Repair the last load miss (``_31556_``, 302.2 fF against 300 fF) in an ECO
+  session with a larger load margin.
+- The link TX FIFO's clock gate ``_47022_`` drove its gated tree's root through a long
+  wire (1.30 ns at global route): place the gated roots next to their gates.
+

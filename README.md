@@ -13,30 +13,30 @@ of 96 pads around the hardened partition `shebelle_core`.
 ## Status
 
 Timing closure in progress: both levels go from RTL to a GDS with pads, seal
-ring and fill. After the ECO stage's second slow-corner session, the
-partition meets setup, hold and recovery in every mode at every corner on
-the sign-off's extraction; three SRAM pins miss their slew and load limits by
-a few percent, 16 clock pins miss the typical corner's slew limit, and the
-deck finds NW.b1 markers along the SRAMs. Not signed off. The partition's
-figures below come from run 15 (`runs/timing-closure.rst`), built by the
-flow at commit 7ecf698 through its ECO stage and at the commit that wires in
-`make eco2` for the second slow session, and from `signoff run` on its final
-databases: the whole run (with `--record`) before the second session, and
-the layout and timing checks after it. A clean run of `make ci` at commit
-2d9a1ba passed 8 of 8 steps in 19.5 minutes with 4 threads; later commits
-change only documents and `signoff/pending`.
+ring and fill. Run 16 (`runs/timing-closure.rst`) meets setup, hold and
+recovery in every mode at every corner on the sign-off's extraction, and
+the clock pin slews and the SRAM pins' limits that run 15 missed. One cell
+output is 2.2 fF over its load limit, and flat timing of both levels misses
+hold by 0.035 ns on two scan inputs. Not signed off. Run 16 was built by the
+flow at commit 9c86de9 and judged by a whole `signoff run --record` from a
+checkout of that commit, whose DRC had not finished at landing; run 15b's
+whole run (25 checks passed, drc, clocks and electrical open) is in
+`runs/timing-closure.rst`. A clean run of `make ci` at commit 6dac01a passed
+8 of 8 steps in 24.1 minutes with 4 threads, on a loaded machine; later
+commits change the chip testbench's checks, flat timing's inputs, documents
+and `signoff/pending`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 115 MHz (8.695 ns) | met: worst setup +0.072 ns on `clk_core`, +0.032 ns on `jtag_tdo` (run 15 before the second session: -0.123 ns on one endpoint) | run 15 after `eco2`, `signoff run --only` |
-| hold, every corner | at least 0 | met at the slow, typical and fast corners | run 15 after `eco2`, `signoff run --only` |
-| recovery, test modes | at least 0 | met in shift and jtag (`rst_n` through the synchronizer bypass, repaired in the shift mode) | run 15 after `eco2`, `signoff run --only` |
-| slew and capacitance | Liberty limits | 1 SRAM input at 0.5995 ns (limit 0.5952 ns), 2 SRAM outputs at 66.33 and 65.01 fF (limit 64 fF) | run 15 after `eco2`, `signoff run --only` |
-| clock pin slew, typical corner | at most 150 ps | 16 of 8,281 pins over, worst 224 ps (run 14: 52, worst 298 ps) | run 15 after `eco2`, `signoff run --only` |
+| core clock, slow corner | 115 MHz (8.695 ns) | met: worst setup +0.004 ns on `jtag_tdo` (run 15b: +0.032 ns) | run 16, `signoff run` |
+| hold, every corner | at least 0 | met at the slow, typical and fast corners, worst +0.054 ns at the fast one | run 16, `signoff run` |
+| recovery, test modes | at least 0 | met in shift and jtag (`rst_n` through the synchronizer bypass, repaired in the shift mode) | run 16, `signoff run` |
+| slew and capacitance | Liberty limits | 1 cell output at 302.2 fF (limit 300 fF); every SRAM pin within its limits (run 15b: 1 SRAM input and 2 SRAM outputs over) | run 16, `signoff run` |
+| clock pin slew, typical corner | at most 150 ps | met (run 15b: 16 of 8,281 pins over, worst 224 ps) | run 16, `signoff run` |
 | partition cells | about 31,000 | 32,095 (30,507 without buffers), `WINDOW` 256 | `runs/trial-netlist.rst` |
-| utilization | 56% | 55.9% at the floorplan, 60.2% on the final database with tree, repair, hold and spare cells | run 15, `scripts/check_floorplan.tcl` |
-| detailed routing | no violations | 0 after 7 iterations, and 0 after each ECO session and antenna round | run 15 |
-| antennas | clean | clean (`signoff` antenna) | run 15 |
+| utilization | 56% | 55.9% at the floorplan, 60% on the final database with tree, repair, hold and spare cells | run 16, `scripts/check_floorplan.tcl` and the finish stage |
+| detailed routing | no violations | 0 after 8 iterations, and 0 after each ECO session and antenna round | run 16 |
+| antennas | clean | clean (`signoff` antenna) | run 16 |
 | metal density | the kit's limits in every window | Metal1 to TopMetal1 at 38.2 to 44.5% globally, every window at least 29.5%, on run 12's routing with the committed fill | `runs/timing-closure.rst` |
 | spare cells | about 2%, every point within 250 um | 1.92% of 48,049 instances in 77 groups, worst point 230.8 um from a group | run 15, `scripts/spare_distance.tcl` |
 | scan chains | 4, balanced within one flop | 2,047, 2,046, 2,046, 2,046 flops; shift passes on run 12's final netlist | `make scan-shift-final` |
@@ -47,12 +47,12 @@ change only documents and `signoff/pending`.
 | chip bench runs | 12 of 12 pass | 12 of 12 pass | `signoff` bench |
 | coverage | 90% of lines and branches | 95.1% of lines, 93.0% of branches | `signoff` coverage |
 | mutants caught | 26 of 30, 14 of 20 | partition 26 of 30, 17 of 20; chip 30 of 30, 19 of 20 | `runs/mutants.rst` |
-| chip die | square, core at 56% | 2,961 x 2,961 um around the 2,244 x 2,249 um partition | runs C2 and C3 |
-| flat timing, both levels in sta | no negative slack | setup -0.015 ns slow in func and bist (`u_core/link_tx_wr_data[28]_reg`, on the flow's extraction, where the sign-off's reads the partition met); hold met in every mode at both corners (run 12: -0.32 ns) | run 15b and C3, `make flat-timing` |
-| MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on run 15's final netlist (signoff gatesim, 24 of 24); a stuck bit in reorder 2 reported on run 12's | `signoff` gatesim, `make mbist-fault` |
+| chip die | square, core at 56% | 2,961 x 2,961 um around the 2,244 x 2,249 um partition | runs C2 to C4 |
+| flat timing, both levels in sta | no negative slack | hold -0.035 ns fast, -0.026 ns slow, in every mode, from `scan_in[0]` and `scan_in[1]`; setup met, +0.079 ns (run 15b and C3: setup -0.042 ns) | run 16 and C4, `make flat-timing` on the sign-off extractions |
+| MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on run 16's final netlist (signoff gatesim, 24 of 24); a stuck bit in reorder 2 reported on run 12's | `signoff` gatesim, `make mbist-fault` |
 | static IR drop in the partition | within the chip's 2% | 0.26% on VSS, 0.03% on VDD, fed at its TopMetal1 pins | run 15, `signoff` ir |
 | IR drop in MBIST, largest group (design review DR-11) | at most 1.2% in the partition | 0.39% on VSS, 0.15% on VDD (run 12) | `make ir-bist` |
-| sign-off at slow and fast corners | SIGNOFF PASS | not passed: 24 checks pass; slack, electrical, clocks and DRC open, in `signoff/pending` | run 15, `signoff run` |
+| sign-off at slow and fast corners | SIGNOFF PASS | not passed: run 15b's whole run passed 25 checks with drc, clocks and electrical open; run 16's is described above | runs 15b and 16, `signoff run` |
 
 Closed: the specification, the protocol models, the full RTL (frozen, below),
 the chip testbench and unit tests with coverage, the constraints of every mode
@@ -63,35 +63,33 @@ project's own sign-off scripts.
 
 Open (each miss has a row in `signoff/pending`):
 
-- The last misses of run 15 (`runs/timing-closure.rst`): one SRAM input 4 ps
-  over its slew limit and two SRAM outputs 1 to 2 fF over their load limit,
-  which neither slow-corner ECO session repaired; and 16 clock pins over
-  150 ps at the typical corner (worst 224 ps), behind a leaf buffer about
-  560 um from its registers. The setup miss of -0.123 ns that the first ECO
-  session left is met after the second (`make eco2`), whose database passes
-  the routing, antenna and timing checks but has not had a whole run.
-- Run 15's whole sign-off run on the database before the second session
-  (`signoff run --record`, 82 minutes with 8 threads, figures in
-  `runs/signoff.csv`) passes 24 checks, LVS, routing,
-  antenna, RTL, equivalence, gate-level (24 runs, MBIST among them), mutants,
-  coverage, IR and power among them. Besides the timing items above, its DRC
-  finds 749 NW.b1 markers (P-well under 1.8 um between N-wells of different
-  nets) in rows along the SRAMs: between SRAMs stacked 1.44 um apart, at the
-  ends of the SRAM columns, and inside four of the 512x64 SRAMs, which the
-  deck takes as black boxes. The rest of the deck passes.
-- The chip has been rebuilt around run 15b's partition (run C3, same
-  2,961 um die). `signoff run` on it without the decks and simulations
-  passes slack in every mode and corner on the partition's Liberty (setup
-  +0.455 ns, hold +0.211 ns), antenna, clocks, IR, power and the constraint
-  checks. Flat timing of both levels reads -0.015 ns of setup on one
-  endpoint inside the partition, on the flow's own extraction.
-  Its routing check still counts the bond pads' ports on TopMetal2 (listed as
-  a fault of the check, with `make top-layer` in its place); the 8
-  bidirectional ULPI pads carry 10.29 pF, the 10 pF board load and the pad's
-  own input, beyond the 10 pF reach of the kit's tables for these pads. Its
-  antenna check passes now that the partition's abstract gives each pin the
-  gate and diffusion area behind it; the pads' own inputs have none in the
-  kit's LEF and are not checked.
+- Run 16's last misses (`runs/timing-closure.rst`): one `mux4_1` drives
+  302.2 fF against its 300 fF limit, and its DRC result had not come in at
+  landing. Run 16 spaces stacked SRAM pairs a row apart and keeps cell rows
+  2.4 um from the SRAMs' upper and lower edges, where run 15b's deck found
+  749 NW.b1 markers (P-well under 1.8 um between N-wells of different nets).
+  Its clock leaves are cut by distance as well as by slew, and its SRAM pins
+  near their limits are buffered, which cleared run 15b's 16 slow clock pins
+  and three SRAM pin misses.
+- Run 15b's whole sign-off run (`signoff run --record`, 86 minutes with 7
+  threads) passed 25 checks, LVS, routing, antenna, RTL, equivalence,
+  gate-level (24 runs, MBIST among them), mutants, coverage, IR and power
+  among them, with drc, clocks and electrical open.
+- Flat timing of both levels, now on each level's sign-off extraction,
+  misses hold by 0.035 ns at the fast corner on two scan inputs of run 16
+  and chip run C4: the scan inputs' hold budgets at the partition come from
+  the mean clock arrival, and their first flops are clocked later.
+- The chip's whole sign-off run on run C3 (around run 15b) passed the
+  bench, gate-level simulation, coverage, slack, clocks, antenna, IR, power
+  and the constraint checks. Its mutant check caught 24 of 30 over all
+  modules; the chip testbench has new checks since (`runs/mutants.rst`), and
+  the check now catches 30 of 30 and 19 of 20. Its LVS waits for a
+  partition that passes its own run, its routing check counts the bond
+  pads' ports on TopMetal2 (listed as a fault of the check, with
+  `make top-layer` in its place), and the 8 bidirectional ULPI pads carry
+  10.29 pF, the 10 pF board load and the pad's own input, beyond the 10 pF
+  reach of the kit's tables for these pads. Its DRC had not finished at
+  landing.
 - Two listed function misses: a NAKed OUT at the head of the USB TX FIFO
   blocks other endpoints (design review DR-14), and bulk IN reaches 122.9 of
   426 Mb/s (DR-15).
