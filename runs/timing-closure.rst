@@ -545,9 +545,25 @@ clock pad's input at the fast corner, behind a clock gate. The partition's
 own run meets hold on these ports against its budgets by +0.054 ns, so the
 scan input budgets need the latest register arrival, not the mean.
 
+The chip's whole run
+--------------------
+
+``signoff run --record`` on chip run C3 (around run 15b) took four hours
+with 6 threads and read ``SIGNOFF FAIL``: 24 checks passed, among them the
+bench, gate-level simulation, coverage, slack (+0.455 ns setup, +0.211 ns
+hold on the partition's Liberty), clocks, antenna, IR and power. The mutant
+check failed with 24 of 30 caught over all modules, which the chip
+testbench's new checks have since raised to 30 of 30 (``runs/mutants.rst``).
+Routing (``top_layer``), electrical (the ULPI pads) and levels stayed open
+as listed, and LVS waits for a partition that passes its own run. The DRC
+stopped after 14,507 s, when KLayout was killed on the chip's first extra
+rule set (exit -9, no output): the chip's rules were not judged.
+
 Next
 ----
 
+- Give the chip's DRC the time it needs (``patience`` in its
+  configuration), or the memory, and run it on its own.
 - Derive the scan inputs' hold budgets from the latest clock arrival at
   their first flops, or buffer those inputs for hold in the partition.
 - Drive the partition's clock ports in the chip from a buffer beside each

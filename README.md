@@ -88,8 +88,9 @@ Open (each miss has a row in `signoff/pending`):
   pads' ports on TopMetal2 (listed as a fault of the check, with
   `make top-layer` in its place), and the 8 bidirectional ULPI pads carry
   10.29 pF, the 10 pF board load and the pad's own input, beyond the 10 pF
-  reach of the kit's tables for these pads. Its DRC had not finished at
-  landing.
+  reach of the kit's tables for these pads. Its DRC stopped after four
+  hours, when KLayout was killed on the chip's first extra rule set, so the
+  chip's rules were not judged.
 - Two listed function misses: a NAKed OUT at the head of the USB TX FIFO
   blocks other endpoints (design review DR-14), and bulk IN reaches 122.9 of
   426 Mb/s (DR-15).
