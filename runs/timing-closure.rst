@@ -501,16 +501,18 @@ slew, capacitance           1 SRAM input, 2 SRAM  1 cell output,
                                                   a ``mux4_1``)
 clock pin slew, typical     16 pins over,         pass
                             worst 224 ps
-NW.b1 markers               749                   the deck run had not
-                                                  finished at landing
+NW.b1 markers               749                   none
 ==========================  ====================  ====================
 
-Every other check that had finished at landing passed: design, size,
-structure, bench, antenna, placement, grid, crossings, equivalence,
-coverage, parasitics, corners, macros, exceptions, constrained, sdc, power
-and gate-level simulation (24 runs). The clocks check read FAIL only
-because ``signoff/pending`` still held run 15's row for it, which nothing
-failed under; the row is gone now.
+The run took 88 minutes with 8 threads and read ``SIGNOFF FAIL``: 24
+checks passed, electrical is open with the one load above, and drc and
+clocks failed only because ``signoff/pending`` still held run 15b's rows for
+them, which nothing failed under. Both rows are gone now. The deck passed
+every rule, and its NW.b1 table reported no marker at all, where run 15b's
+held 2,527, inside the SRAMs as well. LVS, routing, antenna, RTL,
+equivalence, gate-level simulation (24 runs), mutants, coverage, IR, power,
+design, size, structure, bench, placement, grid, crossings, parasitics,
+corners, macros and the constraint checks passed.
 
 Flat timing
 -----------
