@@ -19,10 +19,10 @@ the clock pin slews and the SRAM pins' limits that run 15 missed. One cell
 output is 2.2 fF over its load limit, and flat timing of both levels misses
 hold by 0.035 ns on two scan inputs. Not signed off. Run 16 was built by the
 flow at commit 9c86de9 and judged by a whole `signoff run --record` from a
-checkout of that commit: 24 checks passed, DRC among them, and electrical is
-open; drc and clocks read FAIL only because `signoff/pending` still held
-run 15b's rows for them, which nothing failed under and which are now
-removed. Run 15b's whole run (25 checks passed, drc, clocks and electrical
+checkout of that commit: 24 checks passed and electrical is open, while drc
+and clocks read FAIL only because `signoff/pending` still held run 15b's
+rows for them, which nothing failed under and which are now removed; the
+deck passed every rule. Run 15b's whole run (25 checks passed, drc, clocks and electrical
 open) is in `runs/timing-closure.rst`. A clean run of `make ci` at commit 6dac01a passed
 8 of 8 steps in 24.1 minutes with 4 threads, on a loaded machine; later
 commits change the chip testbench's checks, flat timing's inputs, documents
@@ -54,7 +54,7 @@ and `signoff/pending`.
 | MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on run 16's final netlist (signoff gatesim, 24 of 24); a stuck bit in reorder 2 reported on run 12's | `signoff` gatesim, `make mbist-fault` |
 | static IR drop in the partition | within the chip's 2% | 0.26% on VSS, 0.03% on VDD, fed at its TopMetal1 pins | run 15, `signoff` ir |
 | IR drop in MBIST, largest group (design review DR-11) | at most 1.2% in the partition | 0.39% on VSS, 0.15% on VDD (run 12) | `make ir-bist` |
-| sign-off at slow and fast corners | SIGNOFF PASS | not passed: run 16's whole run passed 24 checks, DRC and LVS among them, with electrical open (one load) and two stale pending rows (run 15b: 25 passed, drc, clocks and electrical open) | runs 15b and 16, `signoff run` |
+| sign-off at slow and fast corners | SIGNOFF PASS | not passed: run 16's whole run passed 24 checks, LVS among them, with electrical open (one load), and drc and clocks failing only on two stale pending rows (run 15b: 25 passed, drc, clocks and electrical open) | runs 15b and 16, `signoff run` |
 
 Closed: the specification, the protocol models, the full RTL (frozen, below),
 the chip testbench and unit tests with coverage, the constraints of every mode
