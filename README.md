@@ -15,18 +15,19 @@ of 96 pads around the hardened partition `shebelle_core`.
 Timing closure in progress: both levels go from RTL to a GDS with pads, seal
 ring and fill. Run 16 (`runs/timing-closure.rst`) meets setup, hold and
 recovery in every mode at every corner on the sign-off's extraction, and
-the clock pin slews and the SRAM pins' limits that run 15 missed. One cell
-output is 2.2 fF over its load limit, and flat timing of both levels misses
-hold by 0.035 ns on two scan inputs. Not signed off. Run 16 was built by the
-flow at commit 9c86de9 and judged by a whole `signoff run --record` from a
-checkout of that commit: 24 checks passed and electrical is open, while drc
-and clocks read FAIL only because `signoff/pending` still held run 15b's
-rows for them, which nothing failed under and which are now removed; the
-deck passed every rule. Run 15b's whole run (25 checks passed, drc, clocks and electrical
-open) is in `runs/timing-closure.rst`. A clean run of `make ci` at commit 6dac01a passed
-8 of 8 steps in 24.1 minutes with 4 threads, on a loaded machine; later
-commits change the chip testbench's checks, flat timing's inputs, documents
-and `signoff/pending`.
+now also the clock pin slew and SRAM pin limits that run 15 missed, and its
+deck passes. One cell output is 2.2 fF over its load limit, and flat timing
+of both levels misses hold by 0.035 ns on two scan inputs. Not signed off.
+
+Run 16 was built by the flow at commit 9c86de9 and judged by a whole
+`signoff run --record` from a checkout of that commit: 24 checks passed and
+electrical is open, while drc and clocks read FAIL only because
+`signoff/pending` still held run 15b's rows for them, which nothing failed
+under and which are now removed. Run 15b's whole run (25 checks passed,
+drc, clocks and electrical open) is in `runs/timing-closure.rst`. A clean
+run of `make ci` at commit f189459 passed 8 of 8 steps in 22.1 minutes with
+4 threads; later commits change only documents, `runs/signoff.csv` and
+`signoff/pending`.
 
 | target | required | measured | run |
 |---|---|---|---|
