@@ -72,27 +72,32 @@ set_load 0.08 [all_outputs]
 # wires are those of the chip floorplan, where each pad stands within 100 um
 # of its partition pin. The tree figures are the mean register arrivals of the
 # repaired tree, fixed here so that placement and sign-off read one budget.
+# They are measured from the clock port's driving cell by flow/tree_figures.tcl
+# on a finished database (make tree-figures): the figures below are run 16's,
+# whose trees had grown by 0.05 to 0.71 ns over the earlier figures. The
+# driving cell's own delay stays in: flat timing of run 16 showed the clock pad's
+# slower edge adding about as much to the partition's first clock buffer.
 if {$role eq "fast"} {
   set input_pad {0.04 1.00}
   set clock_pad {0.09 0.12}
   set clock_pad_fall {0.75 1.05}
   set output_pad {1.50 1.95}
   set top_wire {0.0 0.05}
-  set tree {clk_core 1.05 clk_ref 0.84 ulpi_clk 0.53 jtag_tck 0.37}
+  set tree {clk_core 1.30 clk_ref 0.97 ulpi_clk 0.58 jtag_tck 0.42}
 } elseif {$role eq "typical"} {
   set input_pad {0.06 1.00}
   set clock_pad {0.10 0.17}
   set clock_pad_fall {0.86 1.00}
   set output_pad {2.26 2.70}
   set top_wire {0.0 0.07}
-  set tree {clk_core 1.54 clk_ref 1.20 ulpi_clk 0.77 jtag_tck 0.53}
+  set tree {clk_core 1.95 clk_ref 1.45 ulpi_clk 0.87 jtag_tck 0.63}
 } else {
   set input_pad {0.10 1.50}
   set clock_pad {0.22 0.32}
   set clock_pad_fall {1.10 1.50}
   set output_pad {4.00 4.75}
   set top_wire {0.0 0.10}
-  set tree {clk_core 2.41 clk_ref 1.85 ulpi_clk 1.19 jtag_tck 0.82}
+  set tree {clk_core 3.12 clk_ref 2.29 ulpi_clk 1.36 jtag_tck 0.98}
 }
 set top_clock_wire $top_wire
 

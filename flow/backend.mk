@@ -1,4 +1,4 @@
-.PHONY: cts grt route eco eco2 finish gds core-signoff
+.PHONY: cts grt route eco eco2 eco3 finish gds core-signoff tree-figures
 
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -93,9 +93,36 @@ $(CORE_OUT)/eco2.odb: $(CORE_OUT)/eco2.sha
 
 eco2: $(CORE_OUT)/eco2.odb
 
+# THIRD SESSION PAIR
+# A slow session with a 20% load margin, since the finish stage's fill adds
+# coupling that the sessions before it do not see (run 16: one net 302.2 fF
+# against 300 fF at sign-off), then a fast session for the hold that its
+# changes and the tree figures measured on run 16 call for (flat timing of run
+# 16 missed hold by 0.035 ns on two scan inputs).
+$(CORE_OUT)/eco3.sha: $(CORE_OUT)/eco2.odb FORCE
+	$(call input_hash,$(CORE_OUT)/eco2.odb flow/eco.tcl flow/macro_pins.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/kit.tcl flow/rc.tcl $(CORE_SDC),)
+
+$(CORE_OUT)/eco3.odb: $(CORE_OUT)/eco3.sha
+	mkdir -p $(CORE_OUT)/eco3
+	rm -f $(CORE_OUT)/eco3/eco_slow.odb $(CORE_OUT)/eco3/eco_fast.odb
+	$(CORE_ENV) EXTRACT_INPUT=$(CORE_OUT)/eco2.odb SPEF=$(CORE_OUT)/eco3/eco2_slow.spef RC_RULES=$(RC_RULES) RC_FACTOR=1.11 \
+		openroad -no_init -exit flow/extract.tcl > $(CORE_OUT)/eco3/extract_slow.log 2>&1 || { tail -20 $(CORE_OUT)/eco3/extract_slow.log; exit 1; }
+	$(CORE_ENV) OUT_DIR=$(CORE_OUT)/eco3 SDC_FILE=$(CORE_SDC) ECO_CORNER=slow ECO_CAP_MARGIN=20 ECO_INPUT=$(CORE_OUT)/eco2.odb ECO_SPEF=$(CORE_OUT)/eco3/eco2_slow.spef \
+		openroad -no_init -exit flow/eco.tcl > $(CORE_OUT)/eco3/eco_slow.log 2>&1 || { tail -20 $(CORE_OUT)/eco3/eco_slow.log; exit 1; }
+	[ -f $(CORE_OUT)/eco3/eco_slow.odb ] || cp $(CORE_OUT)/eco2.odb $(CORE_OUT)/eco3/eco_slow.odb
+	$(CORE_ENV) EXTRACT_INPUT=$(CORE_OUT)/eco3/eco_slow.odb SPEF=$(CORE_OUT)/eco3/eco_slow.spef RC_RULES=$(RC_RULES) RC_FACTOR=0.89 \
+		openroad -no_init -exit flow/extract.tcl > $(CORE_OUT)/eco3/extract_fast.log 2>&1 || { tail -20 $(CORE_OUT)/eco3/extract_fast.log; exit 1; }
+	$(CORE_ENV) OUT_DIR=$(CORE_OUT)/eco3 SDC_FILE=$(CORE_SDC) ECO_CORNER=fast ECO_INPUT=$(CORE_OUT)/eco3/eco_slow.odb ECO_SPEF=$(CORE_OUT)/eco3/eco_slow.spef \
+		openroad -no_init -exit flow/eco.tcl > $(CORE_OUT)/eco3/eco_fast.log 2>&1 || { tail -20 $(CORE_OUT)/eco3/eco_fast.log; exit 1; }
+	[ -f $(CORE_OUT)/eco3/eco_fast.odb ] || cp $(CORE_OUT)/eco3/eco_slow.odb $(CORE_OUT)/eco3/eco_fast.odb
+	mv $(CORE_OUT)/eco3/eco_fast.odb $@
+	@grep -h "^eco:\|^worst slack\|^tns\|^antenna:" $(CORE_OUT)/eco3/eco_slow.log $(CORE_OUT)/eco3/eco_fast.log
+
+eco3: $(CORE_OUT)/eco3.odb
+
 # FILL, FINAL DATABASE AND NETLIST
-$(CORE_OUT)/final.sha: $(CORE_OUT)/eco2.odb FORCE
-	$(call input_hash,$(CORE_OUT)/eco2.odb flow/finish.tcl flow/fill_rules.json flow/kit.tcl $(CORE_SDC),)
+$(CORE_OUT)/final.sha: $(CORE_OUT)/eco3.odb FORCE
+	$(call input_hash,$(CORE_OUT)/eco3.odb flow/finish.tcl flow/fill_rules.json flow/kit.tcl $(CORE_SDC),)
 
 $(CORE_OUT)/final.odb: $(CORE_OUT)/final.sha
 	$(CORE_ENV) SDC_FILE=$(CORE_SDC) \
@@ -120,3 +147,15 @@ gds: $(CORE_OUT)/final.gds
 # finds it.
 core-signoff: $(CORE_OUT)/final.odb $(CORE_OUT)/final.gds
 	signoff run signoff/shebelle_core.toml -j $(THREADS)
+
+# TREE FIGURES
+# The mean register clock arrivals of the finished partition at each corner,
+# for the tree figures of its SDC (see there).
+tree-figures: $(foreach corner,fast typ slow,$(CORE_OUT)/views/shebelle_core_$(corner).spef)
+	@for corner in fast typ slow; do \
+		$(VIEW_ENV) DATABASE=$(CORE_OUT)/final.odb CORNER=$$corner VIEW_LIBERTY="" SDC_FILE=$(CORE_SDC) \
+			SPEF=$(CORE_OUT)/views/shebelle_core_$$corner.spef \
+			openroad -no_init -exit flow/tree_figures.tcl > $(CORE_OUT)/views/log/tree_$$corner.log 2>&1 \
+			|| { tail -20 $(CORE_OUT)/views/log/tree_$$corner.log; exit 1; }; \
+		grep "^tree:" $(CORE_OUT)/views/log/tree_$$corner.log; \
+	done

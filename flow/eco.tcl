@@ -69,8 +69,15 @@ global_route -start_incremental
 # run 15 the shift mode, read here on the extraction, met by 0.03 ns (jtag_tdo)
 # and the rst_n bound by 1.12 ns, and repair_design after that shift-mode
 # pass stopped with RSZ-0074 on a net's global routes.
+# ECO_CAP_MARGIN raises the load margin of a later session: run 16 left one
+# net over its load limit at sign-off (302.2 fF against 300 fF) after a
+# session at 10%, since the fill that the finish stage inserts adds coupling.
+set cap_margin 10
+if {[info exists ::env(ECO_CAP_MARGIN)]} {
+  set cap_margin $::env(ECO_CAP_MARGIN)
+}
 if {$eco_corner eq "slow"} {
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 10 -cap_margin $cap_margin
   source $::env(FLOW_DIR)/macro_pins.tcl
   puts "eco: [repair_macro_pins 0.10 eco] buffers at SRAM pins within 10% of their limits"
   repair_timing -setup -setup_margin 0.10 -repair_tns 100

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/kit.tcl
 
 set out_dir $::env(OUT_DIR)
 # The database after the ECO stage's second slow-corner session.
-read_db $out_dir/eco2.odb
+read_db $out_dir/eco3.odb
 
 # CONSTRAINTS
 set SIGNOFF_MODE func
