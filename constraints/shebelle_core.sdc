@@ -77,27 +77,29 @@ set_load 0.08 [all_outputs]
 # whose trees had grown by 0.05 to 0.71 ns over the earlier figures. The
 # driving cell's own delay stays in: flat timing of run 16 showed the clock pad's
 # slower edge adding about as much to the partition's first clock buffer.
+# jtag_tck's figures add the 0.03 to 0.04 ns of the buffer that the third ECO
+# puts at its port (flow/eco_tdo.tcl), estimated before that ECO.
 if {$role eq "fast"} {
   set input_pad {0.04 1.00}
   set clock_pad {0.09 0.12}
   set clock_pad_fall {0.75 1.05}
   set output_pad {1.50 1.95}
   set top_wire {0.0 0.05}
-  set tree {clk_core 1.30 clk_ref 0.97 ulpi_clk 0.58 jtag_tck 0.42}
+  set tree {clk_core 1.30 clk_ref 0.97 ulpi_clk 0.58 jtag_tck 0.45}
 } elseif {$role eq "typical"} {
   set input_pad {0.06 1.00}
   set clock_pad {0.10 0.17}
   set clock_pad_fall {0.86 1.00}
   set output_pad {2.26 2.70}
   set top_wire {0.0 0.07}
-  set tree {clk_core 1.95 clk_ref 1.45 ulpi_clk 0.87 jtag_tck 0.63}
+  set tree {clk_core 1.95 clk_ref 1.45 ulpi_clk 0.87 jtag_tck 0.67}
 } else {
   set input_pad {0.10 1.50}
   set clock_pad {0.22 0.32}
   set clock_pad_fall {1.10 1.50}
   set output_pad {4.00 4.75}
   set top_wire {0.0 0.10}
-  set tree {clk_core 3.12 clk_ref 2.29 ulpi_clk 1.36 jtag_tck 0.98}
+  set tree {clk_core 3.12 clk_ref 2.29 ulpi_clk 1.36 jtag_tck 1.02}
 }
 set top_clock_wire $top_wire
 

@@ -666,7 +666,11 @@ clocked straight from the ``jtag_tck`` port by an inverter of its own, ahead
 of the tree, a step of the flow after the clock tree.
 
 The tree figures are estimates until the tree is built; after it the
-constraints take the measured mean arrival instead. On ``clk_ref`` the link
+constraints take the measured mean arrival instead. ``make tree-figures``
+measures them on a finished partition, from the clock port's driving cell, and
+the SDC holds the latest. The driving cell's delay stays in the figure because
+the clock pad's slower edge costs the partition's first clock buffer about as
+much. On ``clk_ref`` the link
 inputs' 2 ns hold at the pins becomes 2 + 0.2 + 0.5 - 3.2 = -0.5 ns at the
 partition at the slow corner, so the hold repair inside the partition must add
 delay on those inputs.

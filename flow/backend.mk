@@ -100,14 +100,14 @@ eco2: $(CORE_OUT)/eco2.odb
 # changes and the tree figures measured on run 16 call for (flat timing of run
 # 16 missed hold by 0.035 ns on two scan inputs).
 $(CORE_OUT)/eco3.sha: $(CORE_OUT)/eco2.odb FORCE
-	$(call input_hash,$(CORE_OUT)/eco2.odb flow/eco.tcl flow/macro_pins.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/kit.tcl flow/rc.tcl $(CORE_SDC),)
+	$(call input_hash,$(CORE_OUT)/eco2.odb flow/eco.tcl flow/eco_tdo.tcl flow/macro_pins.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/kit.tcl flow/rc.tcl $(CORE_SDC),)
 
 $(CORE_OUT)/eco3.odb: $(CORE_OUT)/eco3.sha
 	mkdir -p $(CORE_OUT)/eco3
 	rm -f $(CORE_OUT)/eco3/eco_slow.odb $(CORE_OUT)/eco3/eco_fast.odb
 	$(CORE_ENV) EXTRACT_INPUT=$(CORE_OUT)/eco2.odb SPEF=$(CORE_OUT)/eco3/eco2_slow.spef RC_RULES=$(RC_RULES) RC_FACTOR=1.11 \
 		openroad -no_init -exit flow/extract.tcl > $(CORE_OUT)/eco3/extract_slow.log 2>&1 || { tail -20 $(CORE_OUT)/eco3/extract_slow.log; exit 1; }
-	$(CORE_ENV) OUT_DIR=$(CORE_OUT)/eco3 SDC_FILE=$(CORE_SDC) ECO_CORNER=slow ECO_CAP_MARGIN=20 ECO_INPUT=$(CORE_OUT)/eco2.odb ECO_SPEF=$(CORE_OUT)/eco3/eco2_slow.spef \
+	$(CORE_ENV) OUT_DIR=$(CORE_OUT)/eco3 SDC_FILE=$(CORE_SDC) ECO_CORNER=slow ECO_CAP_MARGIN=20 ECO_EDITS=flow/eco_tdo.tcl ECO_INPUT=$(CORE_OUT)/eco2.odb ECO_SPEF=$(CORE_OUT)/eco3/eco2_slow.spef \
 		openroad -no_init -exit flow/eco.tcl > $(CORE_OUT)/eco3/eco_slow.log 2>&1 || { tail -20 $(CORE_OUT)/eco3/eco_slow.log; exit 1; }
 	[ -f $(CORE_OUT)/eco3/eco_slow.odb ] || cp $(CORE_OUT)/eco2.odb $(CORE_OUT)/eco3/eco_slow.odb
 	$(CORE_ENV) EXTRACT_INPUT=$(CORE_OUT)/eco3/eco_slow.odb SPEF=$(CORE_OUT)/eco3/eco_slow.spef RC_RULES=$(RC_RULES) RC_FACTOR=0.89 \

@@ -62,6 +62,9 @@ foreach net [$block getNets] {
 
 # REPAIR
 global_route -start_incremental
+if {[info exists ::env(ECO_EDITS)]} {
+  source $::env(ECO_EDITS)
+}
 # The margins cover the nets that the ECO's own routing lengthens: run 14's
 # slow session repaired with none and left 5 slew and 6 capacitance misses
 # and one setup endpoint at -0.16 ns after its routing.
