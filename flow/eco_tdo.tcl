@@ -5,19 +5,40 @@
 # repair buffer between them (place6432) goes. The jtag_tck port also drove
 # the whole tree root across the partition (0.19 pF), which slowed the edge
 # at the TDO clock inverter: a buffer at the port now takes the tree, and the
-# port drives only that buffer and the inverter. The buffer adds about 0.05 ns
+# port drives only that buffer and the inverter. The buffer adds about 0.04 ns
 # to the jtag_tck tree, which its tree figures allow for.
 set block [ord::get_db_block]
+
+# REPAIR BUFFER
+# remove_buffers stops with GRT-0703 inside the incremental global route, so
+# the buffer's load moves to the flop's net by hand.
 set repair_buffer [$block findInst place6432]
 if {$repair_buffer eq "NULL"} {
-  error "eco tdo: no buffer place6432 between jtag_tdo_reg and the port buffer"
+  error "eco tdo: no buffer place6432"
 }
-set flop_output [[[$block findInst jtag_tdo_reg] findITerm Q] getNet]
-if {[[$repair_buffer findITerm A] getNet] ne $flop_output} {
+set flop_net [[[$block findInst jtag_tdo_reg] findITerm Q] getNet]
+set buffer_net [[$repair_buffer findITerm X] getNet]
+if {[[$repair_buffer findITerm A] getNet] ne $flop_net} {
   error "eco tdo: place6432 is not driven by jtag_tdo_reg"
 }
-remove_buffers place6432
+set loads {}
+foreach iterm [$buffer_net getITerms] {
+  if {[$iterm getInst] ne $repair_buffer} {
+    lappend loads $iterm
+  }
+}
+if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] getName] ne "output17946"
+    || [llength [$buffer_net getBTerms]] != 0} {
+  error "eco tdo: place6432 drives more than the port buffer output17946"
+}
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $flop_net
+}
+odb::dbInst_destroy $repair_buffer
+odb::dbNet_destroy $buffer_net
 
+# JTAG_TCK PORT
 set tree_roots {}
 foreach iterm [[$block findNet jtag_tck] getITerms] {
   set inst [$iterm getInst]
