@@ -576,3 +576,126 @@ Next
 - The link TX FIFO's clock gate ``_47022_`` drove its gated tree's root through a long
   wire (1.30 ns at global route): place the gated roots next to their gates.
 
+Run 17
+------
+
+Run 17 is run 16's database after one more ECO session pair (``eco3``),
+from its second slow-corner session on. Three things changed ahead of it.
+
+- The partition's tree figures, the mean register arrival of each clock
+  that the port budgets subtract, had been fixed before the trees grew with
+  the SRAM advance and the cut leaves. ``make tree-figures``
+  (``flow/tree_figures.tcl``) measured them on run 16's final database and
+  extraction, and the SDC now holds them. ``clk_core`` went from 2.41 to
+  3.12 ns at the slow corner and from 1.05 to 1.30 ns at the fast one.
+
+  ==========  ===============  ===============  ===============
+  clock       fast (ns)        typical (ns)     slow (ns)
+  ==========  ===============  ===============  ===============
+  clk_core    1.05 to 1.30     1.54 to 1.95     2.41 to 3.12
+  clk_ref     0.84 to 0.97     1.20 to 1.45     1.85 to 2.29
+  ulpi_clk    0.53 to 0.58     0.77 to 0.87     1.19 to 1.36
+  jtag_tck    0.37 to 0.45     0.53 to 0.67     0.82 to 1.02
+  ==========  ===============  ===============  ===============
+
+  This is what flat timing of run 16 had shown: the first flop of scan
+  chain 0 was clocked 1.60 ns after the clock pad's input, and the budget
+  had allowed 1.17 ns. The driving cell's delay stays in each figure, since
+  the clock pad's slower edge costs the partition's first clock buffer about
+  as much (0.18 ns flat against 0.08 ns in the partition's own run).
+- The new ``jtag_tck`` figure took 0.16 ns from ``jtag_tdo``'s setup at the
+  slow corner, and the session's first try read -0.13 ns there. Two edits by
+  hand (``flow/eco_tdo.tcl``) shorten the launch: the repair buffer
+  ``place6432`` between the TDO flop and its port buffer goes, since the two
+  now stand 7 um apart, and a ``buf_16`` at the ``jtag_tck`` port takes the
+  tree's two roots, so that the port drives only that buffer and the TDO
+  clock inverter instead of 0.19 pF across the partition. The ``jtag_tck``
+  figures above include 0.03 to 0.04 ns for that buffer, estimated before
+  the session. ``remove_buffers`` stopped with GRT-0703 inside the
+  incremental global route, so the buffer's load moves to the flop's net by
+  netlist edit.
+- The slow session repairs loads with a 20% margin (``ECO_CAP_MARGIN``),
+  for run 16's one load miss.
+
+The slow session read -0.17 ns setup (``jtag_tdo``) and -0.40 ns hold on 16
+endpoints (TNS -1.50 ns, the link and Ethernet inputs under their new
+budgets) before repair. It made the two edits, repaired 34 load misses with
+3 buffers, left ``jtag_tdo`` at -0.061 ns on the stale parasitics of the
+edited nets, and inserted 16 hold buffers: 20 cells and 23 nets. Detailed
+routing took four iterations (451, 358, 356, 3, 0) and three antenna rounds
+of one pass each (3, 1 and 1 nets): 130 minutes, of which the antenna rounds
+took about 95. The fast session read +3.11 ns setup and -0.06 ns hold on 9
+endpoints, inserted 9 hold buffers and routed them in one pass (412, 397,
+396, 0) with no antenna round: 34 minutes. The finish stage read +0.04 ns
+setup and +0.07 ns hold at the slow corner on its own extraction.
+
+``make tree-figures`` on run 17 gives the same figures for ``clk_core``,
+``clk_ref`` and ``ulpi_clk`` and, for ``jtag_tck``, 0.478, 0.696 and
+1.073 ns: the port buffer added 0.05 ns at the slow corner, 0.01 ns more
+than the estimate. The SDC keeps the estimate for this run, so its
+``jtag_tdo`` budget is 0.05 ns looser than the measured figure gives.
+
+Sign-off of run 17
+------------------
+
+``signoff run --record`` on run 17's final database (whole, 8 threads, from
+the project's root):
+
+==========================  ====================  ====================
+check                       run 16                run 17
+==========================  ====================  ====================
+setup, every mode           +0.004 ns             +0.081 ns
+                            (``jtag_tdo``)        (``jtag_tdo``)
+hold, slow corner           met                   +0.012 ns
+                                                  (``link_rx_data[15]``)
+hold, fast corner           +0.054 ns             +0.054 ns
+slew, capacitance           ``_31556_`` at        ``_31556_`` at
+                            302.2 fF              302.2 fF
+==========================  ====================  ====================
+
+With the measured ``jtag_tck`` figures ``jtag_tdo`` would read about
++0.03 ns. The load miss is unchanged. Its net runs from the ``mux4_1`` to a
+``mux2_1`` far across the retry RAMs and carries 267.5 fF in the final
+extraction, which sign-off raises by 12% for maximum RC. The ECO's own
+extraction, made before the finish stage's fill, read it under the 20%
+margin, so the fill's coupling is what takes it over.
+
+Flat timing of run 17 and chip run C5
+-------------------------------------
+
+The chip was built again around run 17 (run C5, same die). Its
+``signoff run --only`` with the layout and timing checks passed 13 checks,
+with routing (``top_layer``) and electrical (the ULPI pads) open as listed.
+``make flat-timing`` on both levels' sign-off extractions now passes in every
+mode:
+
+==========  ================  ================  ================
+mode        setup, slow (ns)  hold, slow (ns)   hold, fast (ns)
+==========  ================  ================  ================
+func, bist  +0.030            +0.105            +0.042
+shift,      +0.587            +0.106            +0.042
+jtag
+==========  ================  ================  ================
+
+The worst setup path is inside the partition
+(``read_address[0]_reg`` to ``link_tx_wr_data[26]_reg``), and so is the
+worst hold path (``u_usb_parser.length[10]_reg`` to
+``wr_patch_data[10]_reg``). The scan inputs, run 16's two misses, are no
+longer among the worst.
+
+The chip's DRC
+--------------
+
+The dmesg log shows why the chip's deck run on C3 stopped: the kernel's
+out-of-memory killer ended two KLayout processes of the extra rule sets at
+14.8 GB and 17.8 GB. Counting the shapes of the GDS that sign-off checks
+shows where the memory goes. The partition's own run treats the kit's SRAMs
+as black boxes, but at the chip the partition is a macro of our own whose
+GDS was not yet passed by a sign-off run, so its SRAMs' bit cells are
+checked flat: 12.1 million Activ shapes against 0.96 million in the
+partition's own check, 21.6 million contacts against 7.5 million, and
+16.3 million Metal1 shapes against 0.98 million. A rerun of the first extra
+rule set alone on C3's GDS was still deriving layers after two hours at
+14 GB. The sign-off's rules for macros say that a macro of our own with an
+earlier run in which drc and lvs passed on the same GDS is taken as
+checked, so the chip's deck run follows the partition's own passing run.
