@@ -47,6 +47,9 @@ run    change                                    stage        cells      WNS (ns
 16     stacked SRAM pairs a row apart and rows   GDS and      32,095     +0.004    0         met       0          0      985,885 um2
        2.4 um from SRAM edges, clock leaves cut  sign-off                                                   (router)
        by distance, buffers at SRAM pins
+17     run 16 with a third ECO session pair:     GDS and      32,095     +0.081    0         +0.012    0          0      986,355 um2
+       measured tree figures, TDO launch         sign-off                                                   (router)
+       edits, 20% load margin
 =====  ========================================  ===========  =========  ========  ========  ========  =========  =====  ============
 
 Runs 11 and 13 are timed at global route. Runs 12 and 14 are timed by
@@ -57,7 +60,8 @@ fast corner, and its setup miss is one endpoint. Run 15's figures are the
 sign-off's on the database after the ECO's fast-corner session: one setup
 endpoint misses, and hold passes at every corner. Run 15b's are from
 ``signoff run --only`` with the timing and layout checks, routing among
-them. Run 16's are from its whole sign-off run.
+them. Runs 16 and 17 are from their whole sign-off runs; run 17's hold
+figure is at the slow corner (+0.054 ns at the fast one).
 
 The chip top:
 
@@ -77,6 +81,9 @@ C4     around run 16's views                     GDS and      die 2,961 x 2,961 
                                                  partial      on the partition's Liberty;
                                                  sign-off     flat timing misses hold by
                                                               0.035 ns on two scan inputs
+C5     around run 17's views                     GDS and      die 2,961 x 2,961 um; flat
+                                                 sign-off     timing met (+0.030 ns setup,
+                                                              +0.042 ns hold)
 =====  ========================================  ===========  ================================
 
 Runs 8 and 9 are timed with the built trees. Run 8 never finished global
@@ -87,4 +94,4 @@ global route.
 Records: ``trial-netlist.rst`` (runs 1 to 4), ``placement-scan.rst`` (runs 5
 and 6), ``routing.rst`` (runs 8 and 9), ``chip-floorplan.rst`` (run C1),
 ``first-full-pass.rst`` (runs 11 to 13 and C2), ``timing-closure.rst`` (runs
-14 to 16, C3 and C4).
+14 to 17 and C3 to C5).

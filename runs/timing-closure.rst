@@ -653,6 +653,17 @@ slew, capacitance           ``_31556_`` at        ``_31556_`` at
                             302.2 fF              302.2 fF
 ==========================  ====================  ====================
 
+The run took 77 minutes with 8 threads and read ``SIGNOFF FAIL``: 26 checks
+passed, among them the deck (every rule), LVS, routing, antenna, clocks,
+slack in every mode at every corner, RTL, equivalence, gate-level
+simulation (24 runs), mutants, coverage, IR and power. Electrical failed on
+the one load, whose pending row had been taken out ahead of the run on the
+expectation that the 20% margin would clear it, and the constraint check
+failed because the partition's port bounds in its sign-off configuration
+still came from the old tree figures (for example the Ethernet inputs'
+largest delay, 8.09 ns at the slow corner against a bound of 8.5 ns). The
+bounds are now derived from the same figures as the constraints.
+
 With the measured ``jtag_tck`` figures ``jtag_tdo`` would read about
 +0.03 ns. The load miss is unchanged. Its net runs from the ``mux4_1`` to a
 ``mux2_1`` far across the retry RAMs and carries 267.5 fF in the final
@@ -699,3 +710,21 @@ rule set alone on C3's GDS was still deriving layers after two hours at
 14 GB. The sign-off's rules for macros say that a macro of our own with an
 earlier run in which drc and lvs passed on the same GDS is taken as
 checked, so the chip's deck run follows the partition's own passing run.
+
+Next
+----
+
+- Repair loads on an extraction that includes the fill, or give the
+  ECO's extraction the fill's share, so that the last load miss
+  (``_31556_``) is seen before sign-off.
+- Take the measured ``jtag_tck`` figures (0.48, 0.70 and 1.07 ns) into the
+  constraints, and rebuild from placement, so that every stage reads the
+  measured trees.
+- Three antenna rounds of one net each took 95 of the slow session's 130
+  minutes: place a diode at that net's driver in the session's first pass.
+- The IR run at the BIST groups' power (``make ir-bist``) reads the same
+  worst drop for every group, 0.76 mV on VDD, at a standard-cell row near
+  (759, 869) um, while the lowest SRAM supply pin is always one of the
+  active group's (0.22 mV). Run 12 read 0.39% on VSS on its older grid and
+  floorplan. Where that drop went between runs 12 and 17 has not been
+  looked at.
