@@ -418,10 +418,19 @@ foreach net_name {VDD VSS} {
     }
     set strap [list $x0 $y0 $x1 $y1]
     add_rect $swire $tm2 $strap
-    foreach ring_box [list $west_ring $east_ring] {
-      if {[lindex $ring_box 0] >= $x0 && [lindex $ring_box 2] <= $x1} {
-        add_via $swire $strap $ring_box
+
+    # Where the strap runs into its own net's pad strap, that strap's vias
+    # already join both to the ring: a second array there overlaps the
+    # first (C3 and C5: TV2.a and TV2.b, 50 markers each).
+    foreach side {west east} ring_box [list $west_ring $east_ring] {
+      if {[lindex $ring_box 0] < $x0 || [lindex $ring_box 2] > $x1} {
+        continue
       }
+      lassign [dict get $pad_straps $net_name $side] px0 py0 px1 py1
+      if {$y0 < $py1 && $y1 > $py0} {
+        continue
+      }
+      add_via $swire $strap $ring_box
     }
     foreach pin [dict get $partition_pins $net_name] {
       add_via $swire $strap $pin

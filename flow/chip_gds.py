@@ -154,7 +154,10 @@ def add_fill(name, layer, boxes):
 
 # ACTIV AND GATPOLY FILL
 # Distances from the kit's filler rules (AFil.c, c1, d, e and GFil.d, e).
-# The GatPoly strips cross the Activ squares, as in the kit's own fill.
+# Each GatPoly strip crosses one Activ square, centred, 4.0 um long: its end
+# caps of 0.2 um meet GFil.j (0.18 um) and the 0.8 um between strips meets
+# GFil.c. Strips on a grid of their own ended over squares (C5: 7,157 GFil.j
+# markers).
 activ = flat(1, 0)
 gatpoly = flat(5, 0)
 contact = flat(6, 0)
@@ -164,8 +167,13 @@ activ_keepout = (activ.sized(um(0.42)) + (gatpoly + contact).sized(um(1.1)) + nw
                  + trans.sized(um(1.0)) + flat(1, 23) + outlines.sized(um(1.5)))
 gatpoly_keepout = ((activ + gatpoly + contact + flat(14, 0) + flat(7, 21) + flat(28, 0)).sized(um(1.1))
                    + nwell.sized(um(1.1)) + trans.sized(um(1.1)) + flat(5, 23) + outlines.sized(um(1.5)))
-add_fill("Activ", 1, grid_fill(fill_area - activ_keepout, um(3.6), um(3.6), um(4.8), um(4.8)))
-add_fill("GatPoly", 5, grid_fill(fill_area - gatpoly_keepout, um(5.0), um(1.4), um(10.0), um(2.5), um(2.4), um(1.2)))
+activ_fill = grid_fill(fill_area - activ_keepout, um(3.6), um(3.6), um(4.8), um(4.8))
+gatpoly_strips = pya.Region()
+for square in activ_fill.each():
+    box = square.bbox()
+    gatpoly_strips.insert(pya.Box(box.left - um(0.2), box.bottom + um(1.1), box.right + um(0.2), box.bottom + um(2.5)))
+add_fill("Activ", 1, activ_fill)
+add_fill("GatPoly", 5, gatpoly_strips.inside(fill_area - gatpoly_keepout))
 
 # METAL FILL
 # Shapes of 5 x 2 um along the preferred direction, 1.2 um apart and 1.2 um

@@ -662,7 +662,11 @@ expectation that the 20% margin would clear it, and the constraint check
 failed because the partition's port bounds in its sign-off configuration
 still came from the old tree figures (for example the Ethernet inputs'
 largest delay, 8.09 ns at the slow corner against a bound of 8.5 ns). The
-bounds are now derived from the same figures as the constraints.
+bounds are now derived from the same figures as the constraints, and
+``signoff run --only sdc`` on run 17 passes with them (41 of 41 items). In
+the modes other than shift the scan outputs' bounds take the slow corner's
+minimum at both ends, since the corners' ranges no longer overlap (7.35 ns
+at the slow corner's minimum against 6.95 ns at the fast corner's maximum).
 
 With the measured ``jtag_tck`` figures ``jtag_tdo`` would read about
 +0.03 ns. The load miss is unchanged. Its net runs from the ``mux4_1`` to a

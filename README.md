@@ -74,7 +74,8 @@ Open (each miss has a row in `signoff/pending`):
   see, so even their 20% margin left it.
 - Run 17's whole run failed the constraint check on the partition's port
   bounds in `signoff/shebelle_core.toml`, which still came from the old tree
-  figures. They are now derived from the measured ones.
+  figures. They are now derived from the measured ones, and
+  `signoff run --only sdc` on run 17 passes with them (41 of 41 items).
 - The `jtag_tck` tree figures hold an estimate of the buffer that run 17
   put at that port; the measured figures are 0.01 to 0.05 ns higher, which
   leaves `jtag_tdo` about +0.03 ns instead of +0.081 ns.
