@@ -83,7 +83,10 @@ C4     around run 16's views                     GDS and      die 2,961 x 2,961 
                                                               0.035 ns on two scan inputs
 C5     around run 17's views                     GDS and      die 2,961 x 2,961 um; flat
                                                  sign-off     timing met (+0.030 ns setup,
-                                                              +0.042 ns hold)
+                                                              +0.042 ns hold); 26 checks
+                                                              pass, LVS among them; DRC
+                                                              fails on fill and two via
+                                                              arrays
 =====  ========================================  ===========  ================================
 
 Runs 8 and 9 are timed with the built trees. Run 8 never finished global

@@ -6,14 +6,14 @@ shebelle_chip,core_area_um2,5.08979e+06
 shebelle_chip,die_area_um2,8.76752e+06
 shebelle_chip,excepted_endpoints,128
 shebelle_chip,exceptions,11
-shebelle_chip,hold_slack_ns,0.211262
+shebelle_chip,hold_slack_ns,0.264743
 shebelle_chip,max_delays_ns,18.695
 shebelle_chip,period_ns,8.695
-shebelle_chip,power_mw,68.8603
-shebelle_chip,setup_slack_ns,0.455188
+shebelle_chip,power_mw,69.1346
+shebelle_chip,setup_slack_ns,0.634241
 shebelle_chip,synth_cells,78
 shebelle_chip,timed_endpoints,348
-shebelle_chip,wire_length_um,6453.01
+shebelle_chip,wire_length_um,6449.8
 shebelle_core,bench_link_load_pct,79.5
 shebelle_core,bench_offered_mbps,532.8
 shebelle_core,cell_area_um2,986355

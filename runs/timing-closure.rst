@@ -711,9 +711,39 @@ checked flat: 12.1 million Activ shapes against 0.96 million in the
 partition's own check, 21.6 million contacts against 7.5 million, and
 16.3 million Metal1 shapes against 0.98 million. A rerun of the first extra
 rule set alone on C3's GDS was still deriving layers after two hours at
-14 GB. The sign-off's rules for macros say that a macro of our own with an
-earlier run in which drc and lvs passed on the same GDS is taken as
-checked, so the chip's deck run follows the partition's own passing run.
+14 GB. A macro of our own needs an earlier run in which drc and lvs passed
+on the same GDS, and run 17's whole run is the first such run.
+
+The chip's whole run on C5 (``signoff run --record``, 6 threads, 60 minutes)
+read ``SIGNOFF FAIL``: 26 checks passed, among them LVS, slack on the
+partition's Liberty (+0.634 ns setup, +0.265 ns hold), clocks, IR, power,
+the bench, gate-level simulation, coverage and mutants. DRC failed, and
+routing (``top_layer``), electrical (the ULPI pads) and levels (the
+partition's run reads FAIL) are open as listed. The density rules passed.
+
+The run followed run 17's. Its checked GDS was 23.8 MB
+against C3's 141.8 MB, the partition now being taken as checked, and each
+of the extra rule sets took about a minute. The deck found three rules
+broken outside the partition:
+
+==========  =======  ==============================================
+rule        markers  cause
+==========  =======  ==============================================
+GFil.j      7,157    GatPoly fill strips on a grid of their own
+                     ended over Activ fill squares (end cap under
+                     0.18 um)
+TV2.a,      50 each  two TopVia2 arrays overlapping where a
+TV2.b                partition strap meets its own net's pad strap
+                     over the ring (west VSS near y = 1,345 um,
+                     east VDD near y = 1,990 um)
+==========  =======  ==============================================
+
+The Pad.fR markers of the kit's bond pads against their I/O cells were
+noted and not counted, as the sign-off's rules for IHP allow. C3's deck had
+reported the same TV2 markers before it stopped. The chip flow now centres
+one 4.0 um GatPoly strip across each Activ square (0.2 um end caps, 0.8 um
+between strips), and leaves out a partition strap's ring via where its own
+net's pad strap already joins both to the ring.
 
 Next
 ----

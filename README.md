@@ -26,9 +26,11 @@ whole `signoff run --record` from the project's root at commit 3bc580e: 26 check
 the one load, and the constraint check failed on partition port bounds that
 still came from the old tree figures; the bounds are now updated
 (commit c5783ca). The chip was built again around it (run C5), and its
-`signoff run --only` with the layout and timing checks passed 13 checks
-with routing and electrical open as listed. The chip's whole run had not
-finished at this commit.
+whole `signoff run --record` passed 26 checks, LVS, slack, clocks, IR,
+power, bench, gate-level simulation, coverage and mutants among them. Its
+DRC failed on the chip's own fill (7,157 GFil.j markers) and on two
+overlapping TopVia2 arrays (50 TV2.a and 50 TV2.b markers), which the chip
+flow now avoids; routing, electrical and levels are open as listed.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -56,7 +58,7 @@ finished at this commit.
 | MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on run 17's final netlist (signoff gatesim, 24 of 24); a stuck bit in macro 6 reported | `signoff` gatesim, `make mbist-fault` |
 | static IR drop in the partition | within the chip's 2% | 0.05%, fed at its TopMetal1 pins | run 17, `signoff` ir |
 | IR drop in MBIST, largest group (design review DR-11) | at most 1.2% in the partition | 0.070% on VDD, 0.048% on VSS, the same in every group (run 12: 0.39% on VSS) | run 17, `make ir-bist` |
-| sign-off at slow and fast corners | SIGNOFF PASS | not passed: run 17's whole run passed 26 checks, DRC and LVS among them, with electrical (one load) and the constraint check (stale port bounds, since updated) failed | run 17, `signoff run` |
+| sign-off at slow and fast corners | SIGNOFF PASS | not passed: run 17's whole run passed 26 checks, DRC and LVS among them, with electrical (one load) and the constraint check (stale port bounds, since updated) failed; chip run C5 passed 26, with DRC failed (fill and two via arrays) and routing, electrical and levels open | run 17 and C5, `signoff run` |
 
 Closed: the specification, the protocol models, the full RTL (frozen, below),
 the chip testbench and unit tests with coverage, the constraints of every mode
@@ -79,6 +81,10 @@ Open (each miss has a row in `signoff/pending`):
 - The `jtag_tck` tree figures hold an estimate of the buffer that run 17
   put at that port; the measured figures are 0.01 to 0.05 ns higher, which
   leaves `jtag_tdo` about +0.03 ns instead of +0.081 ns.
+- The chip's DRC on C5 failed on GFil.j (GatPoly fill strips ending over
+  Activ fill squares) and TV2.a and TV2.b (two TopVia2 arrays overlapping
+  where a partition strap meets its own net's pad strap). The chip flow is
+  fixed for both, and the chip is being built again.
 - The chip's routing check counts the bond pads' ports on TopMetal2 (listed
   as a fault of the check, with `make top-layer` in its place), and the
   8 bidirectional ULPI pads carry 10.29 pF, the 10 pF board load and the
