@@ -87,6 +87,10 @@ C5     around run 17's views                     GDS and      die 2,961 x 2,961 
                                                               pass, LVS among them; DRC
                                                               fails on fill and two via
                                                               arrays
+C6     C5 with one GatPoly fill strip across     GDS and      27 checks pass, DRC and LVS
+       each Activ fill square and no second      sign-off     among them; routing,
+       via array under the pad straps                         electrical and levels open
+                                                              as listed; flat timing as C5
 =====  ========================================  ===========  ================================
 
 Runs 8 and 9 are timed with the built trees. Run 8 never finished global
@@ -97,4 +101,4 @@ global route.
 Records: ``trial-netlist.rst`` (runs 1 to 4), ``placement-scan.rst`` (runs 5
 and 6), ``routing.rst`` (runs 8 and 9), ``chip-floorplan.rst`` (run C1),
 ``first-full-pass.rst`` (runs 11 to 13 and C2), ``timing-closure.rst`` (runs
-14 to 17 and C3 to C5).
+14 to 17 and C3 to C6).

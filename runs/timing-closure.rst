@@ -745,6 +745,15 @@ one 4.0 um GatPoly strip across each Activ square (0.2 um end caps, 0.8 um
 between strips), and leaves out a partition strap's ring via where its own
 net's pad strap already joins both to the ring.
 
+Chip run C6 is C5 with those two changes (33,378 GatPoly strips against
+32,491). Its whole run (``signoff run --record``, 6 threads, 55 minutes)
+reads ``SIGNOFF OPEN``: 27 checks pass, the deck among them with no marker
+counted (the 1,101 Pad.fR markers noted as before) and the density rules,
+LVS, slack (+0.634 ns setup, +0.265 ns hold on the partition's Liberty),
+clocks, IR, power, the bench, gate-level simulation, coverage and mutants.
+Routing (``top_layer``), electrical (the ULPI pads) and levels are open as
+listed. Flat timing of run 17 and C6 gives the same figures as with C5.
+
 Next
 ----
 

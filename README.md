@@ -29,8 +29,14 @@ still came from the old tree figures; the bounds are now updated
 whole `signoff run --record` passed 26 checks, LVS, slack, clocks, IR,
 power, bench, gate-level simulation, coverage and mutants among them. Its
 DRC failed on the chip's own fill (7,157 GFil.j markers) and on two
-overlapping TopVia2 arrays (50 TV2.a and 50 TV2.b markers), which the chip
-flow now avoids; routing, electrical and levels are open as listed.
+overlapping TopVia2 arrays (50 TV2.a and 50 TV2.b markers). With both
+fixed in the chip flow, run C6's whole run (at commit a092580) reads
+`SIGNOFF OPEN`: 27 checks pass, the deck among them, and only the listed
+items are open (routing's `top_layer`, the ULPI pads' load, and the level
+check, which waits for a partition run that passes). A clean run of
+`make ci` at commit a092580 passed 8 of 8 steps in 18.5 minutes with 4
+threads; later commits change only documents, the chip picture and
+`runs/signoff.csv`.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -53,12 +59,12 @@ flow now avoids; routing, electrical and levels are open as listed.
 | chip bench runs | 12 of 12 pass | 12 of 12 pass | `signoff` bench |
 | coverage | 90% of lines and branches | 95.2% of lines, 94.1% of branches | run 17, `signoff` coverage |
 | mutants caught | 26 of 30, 14 of 20 | partition 26 of 30, 17 of 20; chip 30 of 30, 19 of 20 | `runs/mutants.rst` |
-| chip die | square, core at 56% | 2,961 x 2,961 um around the 2,244 x 2,249 um partition | runs C2 to C5 |
-| flat timing, both levels in sta | no negative slack | met in every mode: setup +0.030 ns, hold +0.042 ns at the fast corner and +0.105 ns at the slow one (run 16 and C4: hold -0.035 ns on two scan inputs) | run 17 and C5, `make flat-timing` on the sign-off extractions |
+| chip die | square, core at 56% | 2,961 x 2,961 um around the 2,244 x 2,249 um partition | runs C2 to C6 |
+| flat timing, both levels in sta | no negative slack | met in every mode: setup +0.030 ns, hold +0.042 ns at the fast corner and +0.105 ns at the slow one (run 16 and C4: hold -0.035 ns on two scan inputs) | run 17 with C5 and C6, `make flat-timing` on the sign-off extractions |
 | MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on run 17's final netlist (signoff gatesim, 24 of 24); a stuck bit in macro 6 reported | `signoff` gatesim, `make mbist-fault` |
 | static IR drop in the partition | within the chip's 2% | 0.05%, fed at its TopMetal1 pins | run 17, `signoff` ir |
 | IR drop in MBIST, largest group (design review DR-11) | at most 1.2% in the partition | 0.070% on VDD, 0.048% on VSS, the same in every group (run 12: 0.39% on VSS) | run 17, `make ir-bist` |
-| sign-off at slow and fast corners | SIGNOFF PASS | not passed: run 17's whole run passed 26 checks, DRC and LVS among them, with electrical (one load) and the constraint check (stale port bounds, since updated) failed; chip run C5 passed 26, with DRC failed (fill and two via arrays) and routing, electrical and levels open | run 17 and C5, `signoff run` |
+| sign-off at slow and fast corners | SIGNOFF PASS | not passed: run 17's whole run passed 26 checks, DRC and LVS among them, with electrical (one load) and the constraint check (stale port bounds, since updated) failed; chip run C6 reads `SIGNOFF OPEN` with 27 passed, DRC and LVS among them, and routing, electrical and levels open as listed (C5: DRC failed on fill and two via arrays) | run 17 and C6, `signoff run` |
 
 Closed: the specification, the protocol models, the full RTL (frozen, below),
 the chip testbench and unit tests with coverage, the constraints of every mode
@@ -81,10 +87,6 @@ Open (each miss has a row in `signoff/pending`):
 - The `jtag_tck` tree figures hold an estimate of the buffer that run 17
   put at that port; the measured figures are 0.01 to 0.05 ns higher, which
   leaves `jtag_tdo` about +0.03 ns instead of +0.081 ns.
-- The chip's DRC on C5 failed on GFil.j (GatPoly fill strips ending over
-  Activ fill squares) and TV2.a and TV2.b (two TopVia2 arrays overlapping
-  where a partition strap meets its own net's pad strap). The chip flow is
-  fixed for both, and the chip is being built again.
 - The chip's routing check counts the bond pads' ports on TopMetal2 (listed
   as a fault of the check, with `make top-layer` in its place), and the
   8 bidirectional ULPI pads carry 10.29 pF, the 10 pF board load and the
