@@ -1,4 +1,4 @@
-.PHONY: cts grt route eco eco2 eco3 finish gds core-signoff tree-figures
+.PHONY: cts grt route eco eco2 eco3 eco4 finish gds core-signoff tree-figures
 
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -56,12 +56,12 @@ $(CORE_OUT)/eco.sha: $(CORE_OUT)/route.odb FORCE
 
 $(CORE_OUT)/eco.odb: $(CORE_OUT)/eco.sha
 	rm -f $(CORE_OUT)/eco_slow.odb $(CORE_OUT)/eco_fast.odb
-	$(CORE_ENV) EXTRACT_INPUT=$(CORE_OUT)/route.odb SPEF=$(CORE_OUT)/eco_route.spef RC_RULES=$(RC_RULES) RC_FACTOR=1.11 \
+	$(CORE_ENV) EXTRACT_INPUT=$(CORE_OUT)/route.odb SPEF=$(CORE_OUT)/eco_route.spef RC_RULES=$(RC_RULES) RC_FACTOR=1.12 \
 		openroad -no_init -exit flow/extract.tcl > $(CORE_OUT)/eco_extract_route.log 2>&1 || { tail -20 $(CORE_OUT)/eco_extract_route.log; exit 1; }
 	$(CORE_ENV) SDC_FILE=$(CORE_SDC) ECO_CORNER=slow ECO_INPUT=$(CORE_OUT)/route.odb ECO_SPEF=$(CORE_OUT)/eco_route.spef \
 		openroad -no_init -exit flow/eco.tcl > $(CORE_OUT)/eco_slow.log 2>&1 || { tail -20 $(CORE_OUT)/eco_slow.log; exit 1; }
 	[ -f $(CORE_OUT)/eco_slow.odb ] || cp $(CORE_OUT)/route.odb $(CORE_OUT)/eco_slow.odb
-	$(CORE_ENV) EXTRACT_INPUT=$(CORE_OUT)/eco_slow.odb SPEF=$(CORE_OUT)/eco_slow.spef RC_RULES=$(RC_RULES) RC_FACTOR=0.89 \
+	$(CORE_ENV) EXTRACT_INPUT=$(CORE_OUT)/eco_slow.odb SPEF=$(CORE_OUT)/eco_slow.spef RC_RULES=$(RC_RULES) RC_FACTOR=0.88 \
 		openroad -no_init -exit flow/extract.tcl > $(CORE_OUT)/eco_extract_slow.log 2>&1 || { tail -20 $(CORE_OUT)/eco_extract_slow.log; exit 1; }
 	$(CORE_ENV) SDC_FILE=$(CORE_SDC) ECO_CORNER=fast ECO_INPUT=$(CORE_OUT)/eco_slow.odb ECO_SPEF=$(CORE_OUT)/eco_slow.spef \
 		openroad -no_init -exit flow/eco.tcl > $(CORE_OUT)/eco_fast.log 2>&1 || { tail -20 $(CORE_OUT)/eco_fast.log; exit 1; }
@@ -83,7 +83,7 @@ $(CORE_OUT)/eco2.sha: $(CORE_OUT)/eco.odb FORCE
 $(CORE_OUT)/eco2.odb: $(CORE_OUT)/eco2.sha
 	mkdir -p $(CORE_OUT)/eco2
 	rm -f $(CORE_OUT)/eco2/eco_slow.odb
-	$(CORE_ENV) EXTRACT_INPUT=$(CORE_OUT)/eco.odb SPEF=$(CORE_OUT)/eco2/eco_fast.spef RC_RULES=$(RC_RULES) RC_FACTOR=1.11 \
+	$(CORE_ENV) EXTRACT_INPUT=$(CORE_OUT)/eco.odb SPEF=$(CORE_OUT)/eco2/eco_fast.spef RC_RULES=$(RC_RULES) RC_FACTOR=1.12 \
 		openroad -no_init -exit flow/extract.tcl > $(CORE_OUT)/eco2/extract.log 2>&1 || { tail -20 $(CORE_OUT)/eco2/extract.log; exit 1; }
 	$(CORE_ENV) OUT_DIR=$(CORE_OUT)/eco2 SDC_FILE=$(CORE_SDC) ECO_CORNER=slow ECO_INPUT=$(CORE_OUT)/eco.odb ECO_SPEF=$(CORE_OUT)/eco2/eco_fast.spef \
 		openroad -no_init -exit flow/eco.tcl > $(CORE_OUT)/eco2/eco_slow.log 2>&1 || { tail -20 $(CORE_OUT)/eco2/eco_slow.log; exit 1; }
@@ -105,12 +105,12 @@ $(CORE_OUT)/eco3.sha: $(CORE_OUT)/eco2.odb FORCE
 $(CORE_OUT)/eco3.odb: $(CORE_OUT)/eco3.sha
 	mkdir -p $(CORE_OUT)/eco3
 	rm -f $(CORE_OUT)/eco3/eco_slow.odb $(CORE_OUT)/eco3/eco_fast.odb
-	$(CORE_ENV) EXTRACT_INPUT=$(CORE_OUT)/eco2.odb SPEF=$(CORE_OUT)/eco3/eco2_slow.spef RC_RULES=$(RC_RULES) RC_FACTOR=1.11 \
+	$(CORE_ENV) EXTRACT_INPUT=$(CORE_OUT)/eco2.odb SPEF=$(CORE_OUT)/eco3/eco2_slow.spef RC_RULES=$(RC_RULES) RC_FACTOR=1.12 \
 		openroad -no_init -exit flow/extract.tcl > $(CORE_OUT)/eco3/extract_slow.log 2>&1 || { tail -20 $(CORE_OUT)/eco3/extract_slow.log; exit 1; }
 	$(CORE_ENV) OUT_DIR=$(CORE_OUT)/eco3 SDC_FILE=$(CORE_SDC) ECO_CORNER=slow ECO_CAP_MARGIN=20 ECO_EDITS=flow/eco_tdo.tcl ECO_INPUT=$(CORE_OUT)/eco2.odb ECO_SPEF=$(CORE_OUT)/eco3/eco2_slow.spef \
 		openroad -no_init -exit flow/eco.tcl > $(CORE_OUT)/eco3/eco_slow.log 2>&1 || { tail -20 $(CORE_OUT)/eco3/eco_slow.log; exit 1; }
 	[ -f $(CORE_OUT)/eco3/eco_slow.odb ] || cp $(CORE_OUT)/eco2.odb $(CORE_OUT)/eco3/eco_slow.odb
-	$(CORE_ENV) EXTRACT_INPUT=$(CORE_OUT)/eco3/eco_slow.odb SPEF=$(CORE_OUT)/eco3/eco_slow.spef RC_RULES=$(RC_RULES) RC_FACTOR=0.89 \
+	$(CORE_ENV) EXTRACT_INPUT=$(CORE_OUT)/eco3/eco_slow.odb SPEF=$(CORE_OUT)/eco3/eco_slow.spef RC_RULES=$(RC_RULES) RC_FACTOR=0.88 \
 		openroad -no_init -exit flow/extract.tcl > $(CORE_OUT)/eco3/extract_fast.log 2>&1 || { tail -20 $(CORE_OUT)/eco3/extract_fast.log; exit 1; }
 	$(CORE_ENV) OUT_DIR=$(CORE_OUT)/eco3 SDC_FILE=$(CORE_SDC) ECO_CORNER=fast ECO_INPUT=$(CORE_OUT)/eco3/eco_slow.odb ECO_SPEF=$(CORE_OUT)/eco3/eco_slow.spef \
 		openroad -no_init -exit flow/eco.tcl > $(CORE_OUT)/eco3/eco_fast.log 2>&1 || { tail -20 $(CORE_OUT)/eco3/eco_fast.log; exit 1; }
@@ -120,9 +120,36 @@ $(CORE_OUT)/eco3.odb: $(CORE_OUT)/eco3.sha
 
 eco3: $(CORE_OUT)/eco3.odb
 
+# FOURTH SESSION PAIR
+# Load repair on the extraction (flow/load_repair.tcl): run 17 left one net
+# at 302.2 fF against 300 fF at sign-off, which repair_design had found in the
+# slow sessions but sized on wire load models. The slow session puts a buffer
+# in front of each net over 90% of its driver's limit and repairs nothing else;
+# the fast session then repairs the hold that its changes call for.
+$(CORE_OUT)/eco4.sha: $(CORE_OUT)/eco3.odb FORCE
+	$(call input_hash,$(CORE_OUT)/eco3.odb flow/eco.tcl flow/load_repair.tcl flow/macro_pins.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/kit.tcl flow/rc.tcl $(CORE_SDC),)
+
+$(CORE_OUT)/eco4.odb: $(CORE_OUT)/eco4.sha
+	mkdir -p $(CORE_OUT)/eco4
+	rm -f $(CORE_OUT)/eco4/eco_slow.odb $(CORE_OUT)/eco4/eco_fast.odb
+	$(CORE_ENV) EXTRACT_INPUT=$(CORE_OUT)/eco3.odb SPEF=$(CORE_OUT)/eco4/eco3_slow.spef RC_RULES=$(RC_RULES) RC_FACTOR=1.12 \
+		openroad -no_init -exit flow/extract.tcl > $(CORE_OUT)/eco4/extract_slow.log 2>&1 || { tail -20 $(CORE_OUT)/eco4/extract_slow.log; exit 1; }
+	$(CORE_ENV) OUT_DIR=$(CORE_OUT)/eco4 SDC_FILE=$(CORE_SDC) ECO_CORNER=slow ECO_LOAD_MARGIN=10 ECO_LOADS_ONLY=1 ECO_INPUT=$(CORE_OUT)/eco3.odb ECO_SPEF=$(CORE_OUT)/eco4/eco3_slow.spef \
+		openroad -no_init -exit flow/eco.tcl > $(CORE_OUT)/eco4/eco_slow.log 2>&1 || { tail -20 $(CORE_OUT)/eco4/eco_slow.log; exit 1; }
+	[ -f $(CORE_OUT)/eco4/eco_slow.odb ] || cp $(CORE_OUT)/eco3.odb $(CORE_OUT)/eco4/eco_slow.odb
+	$(CORE_ENV) EXTRACT_INPUT=$(CORE_OUT)/eco4/eco_slow.odb SPEF=$(CORE_OUT)/eco4/eco_slow.spef RC_RULES=$(RC_RULES) RC_FACTOR=0.88 \
+		openroad -no_init -exit flow/extract.tcl > $(CORE_OUT)/eco4/extract_fast.log 2>&1 || { tail -20 $(CORE_OUT)/eco4/extract_fast.log; exit 1; }
+	$(CORE_ENV) OUT_DIR=$(CORE_OUT)/eco4 SDC_FILE=$(CORE_SDC) ECO_CORNER=fast ECO_INPUT=$(CORE_OUT)/eco4/eco_slow.odb ECO_SPEF=$(CORE_OUT)/eco4/eco_slow.spef \
+		openroad -no_init -exit flow/eco.tcl > $(CORE_OUT)/eco4/eco_fast.log 2>&1 || { tail -20 $(CORE_OUT)/eco4/eco_fast.log; exit 1; }
+	[ -f $(CORE_OUT)/eco4/eco_fast.odb ] || cp $(CORE_OUT)/eco4/eco_slow.odb $(CORE_OUT)/eco4/eco_fast.odb
+	mv $(CORE_OUT)/eco4/eco_fast.odb $@
+	@grep -h "^eco:\|^load repair:\|^worst slack\|^tns\|^antenna:" $(CORE_OUT)/eco4/eco_slow.log $(CORE_OUT)/eco4/eco_fast.log
+
+eco4: $(CORE_OUT)/eco4.odb
+
 # FILL, FINAL DATABASE AND NETLIST
-$(CORE_OUT)/final.sha: $(CORE_OUT)/eco3.odb FORCE
-	$(call input_hash,$(CORE_OUT)/eco3.odb flow/finish.tcl flow/fill_rules.json flow/kit.tcl $(CORE_SDC),)
+$(CORE_OUT)/final.sha: $(CORE_OUT)/eco4.odb FORCE
+	$(call input_hash,$(CORE_OUT)/eco4.odb flow/finish.tcl flow/fill_rules.json flow/kit.tcl $(CORE_SDC),)
 
 $(CORE_OUT)/final.odb: $(CORE_OUT)/final.sha
 	$(CORE_ENV) SDC_FILE=$(CORE_SDC) \

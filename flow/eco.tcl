@@ -79,13 +79,28 @@ set cap_margin 10
 if {[info exists ::env(ECO_CAP_MARGIN)]} {
   set cap_margin $::env(ECO_CAP_MARGIN)
 }
-if {$eco_corner eq "slow"} {
+# ECO_LOAD_MARGIN adds the load repair on the extraction (flow/load_repair.tcl)
+# at that margin in percent, and ECO_LOADS_ONLY makes it the session's only
+# repair: run 17 met setup and hold at sign-off, where the flow's own timing
+# read jtag_tdo at -0.06 ns and hold at the slow corner under its 0.05 ns
+# margin, so a session for one load repairs nothing else.
+set loads_only [expr {[info exists ::env(ECO_LOADS_ONLY)] && $::env(ECO_LOADS_ONLY)}]
+if {$eco_corner eq "slow" && !$loads_only} {
   repair_design -slew_margin 10 -cap_margin $cap_margin
+}
+if {$eco_corner eq "slow" && [info exists ::env(ECO_LOAD_MARGIN)]} {
+  source $::env(FLOW_DIR)/load_repair.tcl
+  set load_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+  puts "eco: [repair_loads_on_extraction $load_lib $::env(ECO_LOAD_MARGIN) sg13g2_buf_4] buffers for loads over [expr {100 - $::env(ECO_LOAD_MARGIN)}]% of their limits on the extraction"
+}
+if {$eco_corner eq "slow" && !$loads_only} {
   source $::env(FLOW_DIR)/macro_pins.tcl
   puts "eco: [repair_macro_pins 0.10 eco] buffers at SRAM pins within 10% of their limits"
   repair_timing -setup -setup_margin 0.10 -repair_tns 100
 }
-repair_timing -hold -hold_margin 0.05
+if {!$loads_only} {
+  repair_timing -hold -hold_margin 0.05
+}
 
 # ANTENNAS LEFT BY THE ROUTE STAGE
 # Diodes for the antenna misses already in the database join this session's

@@ -9,8 +9,8 @@ foreach via {Via1 Via2 Via3 Via4} {
 }
 extract_parasitics -ext_model_file $::env(RC_RULES)
 
-# The slow corner is timed at the rules' RC plus 11% and the fast corner at
-# minus 11%, as in the sign-off.
+# The slow corner is timed at the rules' RC times 1.12 and the fast corner at
+# 0.88, as in the sign-off (RC_FACTOR).
 set rc_factor $::env(RC_FACTOR)
 adjust_rc -res_factor $rc_factor -cc_factor $rc_factor -gndc_factor $rc_factor
 write_spef $::env(SPEF)

@@ -1,8 +1,8 @@
 source $::env(FLOW_DIR)/kit.tcl
 
 set out_dir $::env(OUT_DIR)
-# The database after the ECO stage's second slow-corner session.
-read_db $out_dir/eco3.odb
+# The database after the fourth ECO session pair (load repair).
+read_db $out_dir/eco4.odb
 
 # CONSTRAINTS
 set SIGNOFF_MODE func
@@ -60,9 +60,10 @@ foreach via {Via1 Via2 Via3 Via4} {
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 write_spef $out_dir/final.spef
 
-# The report is at the slow corner, timed at the rules' RC plus 11% as in the
-# sign-off. The timer keeps its estimates until the parasitics are read back.
-adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
+# The report is at the slow corner, timed at the rules' RC times 1.12 as in
+# the sign-off. The timer keeps its estimates until the parasitics are read
+# back.
+adjust_rc -res_factor 1.12 -cc_factor 1.12 -gndc_factor 1.12
 write_spef $out_dir/final_slow.spef
 read_spef $out_dir/final_slow.spef
 

@@ -8,10 +8,11 @@
 # layer from its DEF against each net's total capacitance and resistance in
 # the extraction that the sign-off made of it (5,091 nets longer than 150 um;
 # resistance includes the vias, at 20 ohm a cut as in that extraction).
-# The sign-off times the slow corner at the extraction's RC plus 11% and the
-# fast corner at minus 11%, so the figures are scaled for the corner that the
-# stage repairs.
-set rc_scale [dict get {slow 1.11 typ 1.0 fast 0.89} $::SIGNOFF_ROLE]
+# The sign-off times the slow corner at the extraction's capacitance times
+# 1.12 and the fast corner at 0.88 (its note on run 17; runs up to 17 took
+# 1.11 and 0.89), so the figures are scaled for the corner that the stage
+# repairs.
+set rc_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $::SIGNOFF_ROLE]
 foreach {layer resistance capacitance} {
   Metal2 1.31e-3 0.111e-3
   Metal3 1.35e-3 0.144e-3
