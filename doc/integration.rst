@@ -160,8 +160,10 @@ on the east side for the link transmit bus.
 Limitations
 -----------
 
-- Bulk IN has one packet in flight per endpoint. Its rate is set by the link
-  round trip and the idle time-out, and is about a third of full rate.
+- Facing a host, up to three bulk IN packets per endpoint are fetched ahead
+  once the host takes data. A packet fetched ahead is held at the head of the
+  USB TX FIFO until the host asks that endpoint again, and answers for other
+  endpoints wait behind it.
 - Isochronous packets get no local answer and are forwarded as they come.
 - Bus reset, suspend and the high-speed chirp are left to the USB PHY and the
   far-end software. The adapter assumes a high-speed bus.

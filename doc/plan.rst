@@ -59,11 +59,17 @@ Ingress and egress FIFO entry format
 
 The four Ethernet and USB FIFOs hold records in 32-bit entries. The first entry
 of a record holds the header in bits 15:0 (``kind`` in 15:12, ``length`` in
-11:0, bits 31:16 zero). The payload follows, four bytes an entry, the first
+11:0), the close bit in bit 16, and zero in bits 31:17. The payload follows, four bytes an entry, the first
 byte in bits 7:0. Unused bytes of the last entry are zero. The writer reserves
 the header entry, writes the payload, then writes the header into the reserved
 entry and commits the record in one step, so a reader never sees part of a
 record. A record that fails its check is discarded and never published.
+
+The close bit asks the encapsulator to close the segment as soon as the record
+is packed, as if the idle time-out had expired. Only the ULPI adapter sets it,
+on the IN token records it forwards facing a host, because nothing more comes
+on that endpoint until the far end has answered. The bit never reaches the
+link, and the egress record parser writes it as 0.
 
 Segments
 --------
@@ -74,7 +80,9 @@ four 64-bit words; byte ``8*k+j`` of the segment is in bits ``8*j+7:8*j`` of
 word ``k``. When a stream has an incomplete segment and no new byte has come for
 the idle time-out (``IDLE_TIMEOUT``, default 1150 ``clk_core`` cycles, 10 us),
 the segment is closed: one zero byte is written where the next header would
-start, the remaining bytes are zero, and the segment is sent. A segment that
+start, the remaining bytes are zero, and the segment is sent. A record with
+the close bit closes its segment in the same way once it is packed, unless
+the next record has already started to fill it. A segment that
 starts with a zero byte is never sent, so a closed segment always carries data.
 
 Link packets
@@ -294,6 +302,9 @@ stream bytes. A segment carries 32 bytes in 40 bytes of link, so the link load
 is 666 Mb/s of 800, or 83%, leaving about a sixth for replays. The bench's
 workload run measures this (see the testbench).
 
+Bulk IN reaches the same 13 packets per microframe, or 426 Mb/s of payload,
+with three packets in flight per endpoint (see USB local handshakes).
+
 USB local handshakes
 --------------------
 
@@ -318,8 +329,21 @@ Facing a host:
 - IN: when a data record from the far end waits for that endpoint, its packet
   is sent, and it is discarded once the host's ACK arrives (kept for the next IN
   otherwise). A returned STALL is sent as STALL. With nothing waiting, the
-  adapter answers NAK, and forwards the IN token record once; it forwards no
-  further IN for that endpoint until data, STALL or no-response returns.
+  adapter answers NAK.
+- Each entry counts the IN token records forwarded for it and not yet
+  answered by a returned record. An IN, whatever its answer, forwards its token
+  record with the close bit when that count plus a held data packet of the
+  entry is 0, or, once the host has taken data from the entry, when it is
+  below 3. So one IN is forwarded at a time until data flows, and then three
+  packets are in flight, which is what full-rate bulk IN needs across a link
+  round trip of about 10 us. Three returned 515-byte packets take 396 of the
+  512 entries of the USB TX FIFO, and a fourth would not fit. The entry stops
+  counting as taking data when a NAK, STALL or no-response record returns for
+  it, and at a link start, which also clears the count.
+- An IN that arrives while the adapter is reading a returned record from the
+  USB TX FIFO waits up to 32 cycles for that read before it is answered. At
+  full rate the host's next IN comes about ten cycles after its ACK, before the
+  next packet has been read, and a NAK would cost a whole transaction.
 - SOF is not forwarded. Tokens with a bad CRC5 and data packets with a bad
   CRC16 are dropped without an answer and counted.
 
@@ -358,7 +382,10 @@ Record order and answers:
   no-response record. NYET counts as ACK. STALL is returned as the token
   record and a handshake record.
 - Facing a host, a returned STALL answers the next IN on that endpoint once
-  with STALL. A returned no-response leaves the next IN unanswered. IN and OUT
+  with STALL, and clears the entry's count of forwarded INs. A STALL record
+  behind an IN token record that finds the count at 0 answers an IN that an
+  earlier STALL ended, and is dropped, so that it cannot stall the host's next
+  transfer after it has cleared the halt. A returned no-response leaves the next IN unanswered. IN and OUT
   with one endpoint number share one table entry. The table index is
   ``endpoint ^ address[3:0] ^ {0, address[6:4]}``.
 - The device side starts no transaction in the last 800 ``ulpi_clk`` cycles of
@@ -383,8 +410,8 @@ Counters: ``USB_RX_PACKETS`` counts each stored record that came from the bus,
 ``USB_RX_ERRORS`` PID, CRC5 and CRC16 failures, RxError, and data packets
 longer than 515 bytes.
 
-Limitations: bulk IN has one packet in flight per endpoint, so its rate is set
-by the link round trip; isochronous packets get no local answer and are
+Limitations: bulk IN data that the adapter fetched ahead is held until the host
+asks that endpoint again, and answers behind it wait meanwhile; isochronous packets get no local answer and are
 forwarded as they come; bus reset, suspend and the high-speed chirp are left to
 the PHY and the far-end software, and the adapter assumes a high-speed bus.
 Isochronous OUT is acknowledged, since it cannot be told from bulk. DATA2 and

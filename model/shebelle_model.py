@@ -39,8 +39,10 @@ def record(kind, payload):
     return record_header(kind, len(payload)) + bytes(payload)
 
 
-def fifo_entries(kind, payload):
-    entries = [(kind << 12) | len(payload)]
+# Bit 16 of the header entry asks the encapsulator to close the segment once
+# the record is packed. It never reaches the link.
+def fifo_entries(kind, payload, close=False):
+    entries = [(int(close) << 16) | (kind << 12) | len(payload)]
     padded = bytes(payload) + bytes(-len(payload) % 4)
     for start in range(0, len(padded), 4):
         entries.append(int.from_bytes(padded[start:start + 4], "little"))
@@ -82,12 +84,14 @@ class Segmenter:
     def __init__(self):
         self.partial = bytearray()
 
-    def add_record(self, kind, payload):
+    def add_record(self, kind, payload, close=False):
         self.partial += record(kind, payload)
         segments = []
         while len(self.partial) >= SEGMENT_BYTES:
             segments.append(bytes(self.partial[:SEGMENT_BYTES]))
             del self.partial[:SEGMENT_BYTES]
+        if close:
+            segments += self.idle_timeout()
         return segments
 
     def idle_timeout(self):
@@ -356,7 +360,7 @@ def vector_packet_lines():
 
 
 def vector_segment_lines():
-    lines = ["// stream step: 'record kind length' or 'idle', then each segment sent as word0 word1 word2 word3"]
+    lines = ["// stream step: 'record kind length', 'close kind length' (record with header bit 16) or 'idle', then each segment sent as word0 word1 word2 word3"]
     segmenter = Segmenter()
     steps = [
         ("record", KIND_USB_TOKEN, bytes([0x69, 0x82, 0x18])),
@@ -365,11 +369,12 @@ def vector_segment_lines():
         ("record", KIND_USB_HANDSHAKE, bytes([0x5A])),
         ("record", KIND_USB_NO_RESPONSE, bytes([0x05, 0x01])),
         ("idle",),
+        ("close", KIND_USB_TOKEN, bytes([0x69, 0x82, 0x18])),
     ]
     for step in steps:
-        if step[0] == "record":
-            segments = segmenter.add_record(step[1], step[2])
-            lines.append(f"// record kind {step[1]} length {len(step[2])} payload " + step[2].hex())
+        if step[0] in ("record", "close"):
+            segments = segmenter.add_record(step[1], step[2], close=step[0] == "close")
+            lines.append(f"// {step[0]} kind {step[1]} length {len(step[2])} payload " + step[2].hex())
         else:
             segments = segmenter.idle_timeout()
             lines.append("// idle")
@@ -379,11 +384,13 @@ def vector_segment_lines():
 
 
 def vector_fifo_lines():
-    lines = ["// kind length then the 32-bit entries of the record, header entry first"]
-    for kind, payload in ((KIND_USB_TOKEN, bytes([0x69, 0x82, 0x18])),
-                          (KIND_USB_HANDSHAKE, bytes([0xD2])),
-                          (KIND_ETH_FRAME, bytes(range(14)))):
-        lines.append(f"{kind:x} {len(payload):03x} " + " ".join(f"{entry:08x}" for entry in fifo_entries(kind, payload)))
+    lines = ["// close kind length then the 32-bit entries of the record, header entry first"]
+    for close, kind, payload in ((False, KIND_USB_TOKEN, bytes([0x69, 0x82, 0x18])),
+                                 (True, KIND_USB_TOKEN, bytes([0x69, 0x82, 0x18])),
+                                 (False, KIND_USB_HANDSHAKE, bytes([0xD2])),
+                                 (False, KIND_ETH_FRAME, bytes(range(14)))):
+        entries = fifo_entries(kind, payload, close)
+        lines.append(f"{int(close)} {kind:x} {len(payload):03x} " + " ".join(f"{entry:08x}" for entry in entries))
     return lines
 
 

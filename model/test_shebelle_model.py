@@ -104,6 +104,7 @@ def test_record_header_and_fifo_entries():
     assert model.record_header(model.KIND_USB_DATA, 515) == bytes([0x22, 0x03])
     assert model.record_header(model.KIND_ETH_FRAME, 1514) == bytes([0x15, 0xEA])
     assert model.fifo_entries(model.KIND_USB_TOKEN, bytes([0x69, 0x82, 0x18])) == [0x1003, 0x00188269]
+    assert model.fifo_entries(model.KIND_USB_TOKEN, bytes([0x69, 0x82, 0x18]), close=True) == [0x11003, 0x00188269]
 
 
 def test_segments_cut_across_records():
@@ -119,6 +120,18 @@ def test_segments_cut_across_records():
     assert len(closed) == 1
     assert closed[0][:10] == bytes([0xEE] * 10)
     assert closed[0][10:] == bytes(22)
+    assert segmenter.idle_timeout() == []
+
+
+def test_closing_record_pads_at_once():
+    segmenter = model.Segmenter()
+    assert segmenter.add_record(model.KIND_ETH_FRAME, bytes(range(20))) == []
+    closed = segmenter.add_record(model.KIND_USB_TOKEN, bytes([0x69, 0x82, 0x18]), close=True)
+    assert len(closed) == 1
+    assert closed[0][22:27] == bytes([0x10, 0x03, 0x69, 0x82, 0x18])
+    assert closed[0][27:] == bytes(5)
+    assert segmenter.add_record(model.KIND_USB_TOKEN, bytes(30), close=True)[0][:2] == bytes([0x10, 30])
+    assert segmenter.add_record(model.KIND_USB_DATA, bytes(30), close=True) == [bytes([0x20, 30]) + bytes(30)]
     assert segmenter.idle_timeout() == []
 
 

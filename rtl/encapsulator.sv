@@ -26,6 +26,7 @@ module encapsulator (
   logic        rd_en_late;        // request of the previous cycle, still in flight
   logic [10:0] arrive_left;       // entries of the current record not yet arrived
   logic [2:0]  tail_bytes;
+  logic        record_close;      // header bit 16, pad once the record is packed
   logic        dropping;
   logic [1:0]  flush_tail;        // entries requested before the flush, not yet arrived
 
@@ -35,6 +36,7 @@ module encapsulator (
   logic [31:0] arrive_data;
   logic [2:0]  arrive_count;
   logic        arrive_last;
+  logic        arrive_close;
   logic        push;
   logic [1:0]  in_flight;
   logic [1:0]  flush_tail_next;
@@ -65,6 +67,8 @@ module encapsulator (
     end
   end
 
+  assign arrive_close = arrive_last && (arrive_header ? rd_data[16] : record_close);
+
   assign push = rd_valid && !dropping && !flush;
 
   assign in_flight = 2'(rd_en) + 2'(rd_en_late);
@@ -74,12 +78,14 @@ module encapsulator (
     if (!rst_n) begin
       arrive_left <= 11'd0;
       tail_bytes <= 3'd4;
+      record_close <= 1'b0;
       dropping <= 1'b0;
       flush_tail <= 2'd0;
     end else begin
       arrive_left <= arrive_left_next;
       if (rd_valid && arrive_header) begin
         tail_bytes <= (rd_data[1:0] == 2'd0) ? 3'd4 : {1'b0, rd_data[1:0]};
+        record_close <= rd_data[16];
       end
 
       // A header still in flight at the flush opens a record that was
@@ -102,6 +108,7 @@ module encapsulator (
   logic [BUFFER_DEPTH-1:0][31:0] buffer_data;
   logic [BUFFER_DEPTH-1:0][2:0]  buffer_count;
   logic [BUFFER_DEPTH-1:0]       buffer_last;
+  logic [BUFFER_DEPTH-1:0]       buffer_close;
   logic [1:0]                    write_pointer;
   logic [1:0]                    read_pointer;
   logic [2:0]                    buffer_used;
@@ -131,6 +138,7 @@ module encapsulator (
       buffer_data[write_pointer] <= arrive_data;
       buffer_count[write_pointer] <= arrive_count;
       buffer_last[write_pointer] <= arrive_last;
+      buffer_close[write_pointer] <= arrive_close;
     end
   end
 
@@ -175,23 +183,29 @@ module encapsulator (
   // IDLE TIME-OUT
 
   logic        in_record;         // packer side is inside a record
+  logic        close_pending;     // a closing record was packed last
   logic [15:0] idle_count;
   logic        partial;
   logic        padding;
   logic        pad_request;
 
-  assign pad_request = (idle_count >= idle_timeout);
+  assign pad_request = (idle_count >= idle_timeout) || close_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_record <= 1'b0;
+      close_pending <= 1'b0;
       idle_count <= 16'd0;
     end else if (flush) begin
       in_record <= 1'b0;
+      close_pending <= 1'b0;
       idle_count <= 16'd0;
     end else begin
       if (pop) begin
         in_record <= !buffer_last[read_pointer];
+        close_pending <= buffer_close[read_pointer];
+      end else if (padding) begin
+        close_pending <= 1'b0;
       end
       if (!partial || padding || in_record || pop || buffer_used != 3'd0) begin
         idle_count <= 16'd0;

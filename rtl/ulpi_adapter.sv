@@ -119,6 +119,7 @@ module ulpi_adapter (
   logic [3:0]  short_kind;
   logic [1:0]  short_length;
   logic [23:0] short_bytes;
+  logic        short_close;
   logic        store_valid;
   logic [7:0]  store_data;
   logic        close_request;
@@ -133,6 +134,7 @@ module ulpi_adapter (
     .short_kind    (short_kind),
     .short_length  (short_length),
     .short_bytes   (short_bytes),
+    .short_close   (short_close),
     .byte_valid    (store_valid),
     .byte_data     (store_data),
     .close_request (close_request),
@@ -208,6 +210,8 @@ module ulpi_adapter (
   logic [3:0] lookup_index;
   logic       lookup_hit;
   logic [2:0] lookup_state;
+  logic [1:0] lookup_in_flight;
+  logic       lookup_streaming;
   logic       lookup_toggle;
   logic       lookup_toggle_valid;
   logic       table_write;
@@ -215,6 +219,8 @@ module ulpi_adapter (
   logic [6:0] table_address;
   logic [3:0] table_endpoint;
   logic [2:0] table_state;
+  logic [1:0] table_in_flight;
+  logic       table_streaming;
   logic       table_toggle;
   logic       table_toggle_valid;
 
@@ -226,6 +232,8 @@ module ulpi_adapter (
     .lookup_index        (lookup_index),
     .lookup_hit          (lookup_hit),
     .lookup_state        (lookup_state),
+    .lookup_in_flight    (lookup_in_flight),
+    .lookup_streaming    (lookup_streaming),
     .lookup_toggle       (lookup_toggle),
     .lookup_toggle_valid (lookup_toggle_valid),
     .write_en            (table_write),
@@ -233,6 +241,8 @@ module ulpi_adapter (
     .write_address       (table_address),
     .write_endpoint      (table_endpoint),
     .write_state         (table_state),
+    .write_in_flight     (table_in_flight),
+    .write_streaming     (table_streaming),
     .write_toggle        (table_toggle),
     .write_toggle_valid  (table_toggle_valid),
     .clear_pending       (link_flush)
@@ -244,6 +254,7 @@ module ulpi_adapter (
   logic [3:0]  host_short_kind;
   logic [1:0]  host_short_length;
   logic [23:0] host_short_bytes;
+  logic        host_short_close;
   logic        host_store_valid;
   logic [7:0]  host_store_data;
   logic        host_close_request;
@@ -263,6 +274,8 @@ module ulpi_adapter (
   logic [6:0]  host_table_address;
   logic [3:0]  host_table_endpoint;
   logic [2:0]  host_table_state;
+  logic [1:0]  host_table_in_flight;
+  logic        host_table_streaming;
   logic        host_table_toggle;
   logic        host_table_toggle_valid;
   logic        host_rx_packet;
@@ -286,6 +299,7 @@ module ulpi_adapter (
     .short_kind          (host_short_kind),
     .short_length        (host_short_length),
     .short_bytes         (host_short_bytes),
+    .short_close         (host_short_close),
     .store_valid         (host_store_valid),
     .store_data          (host_store_data),
     .close_request       (host_close_request),
@@ -311,6 +325,8 @@ module ulpi_adapter (
     .lookup_index        (lookup_index),
     .lookup_hit          (lookup_hit),
     .lookup_state        (lookup_state),
+    .lookup_in_flight    (lookup_in_flight),
+    .lookup_streaming    (lookup_streaming),
     .lookup_toggle       (lookup_toggle),
     .lookup_toggle_valid (lookup_toggle_valid),
     .table_write         (host_table_write),
@@ -318,6 +334,8 @@ module ulpi_adapter (
     .table_address       (host_table_address),
     .table_endpoint      (host_table_endpoint),
     .table_state         (host_table_state),
+    .table_in_flight     (host_table_in_flight),
+    .table_streaming     (host_table_streaming),
     .table_toggle        (host_table_toggle),
     .table_toggle_valid  (host_table_toggle_valid),
     .rx_packet           (host_rx_packet)
@@ -420,6 +438,7 @@ module ulpi_adapter (
       short_kind = device_short_kind;
       short_length = device_short_length;
       short_bytes = device_short_bytes;
+      short_close = 1'b0;
       store_valid = device_store_valid;
       store_data = device_store_data;
       close_request = device_close_request;
@@ -440,6 +459,8 @@ module ulpi_adapter (
       table_address = device_table_address;
       table_endpoint = device_table_endpoint;
       table_state = 3'd0;
+      table_in_flight = 2'd0;
+      table_streaming = 1'b0;
       table_toggle = device_table_toggle;
       table_toggle_valid = device_table_toggle_valid;
     end else begin
@@ -447,6 +468,7 @@ module ulpi_adapter (
       short_kind = host_short_kind;
       short_length = host_short_length;
       short_bytes = host_short_bytes;
+      short_close = host_short_close;
       store_valid = host_store_valid;
       store_data = host_store_data;
       close_request = host_close_request;
@@ -467,6 +489,8 @@ module ulpi_adapter (
       table_address = host_table_address;
       table_endpoint = host_table_endpoint;
       table_state = host_table_state;
+      table_in_flight = host_table_in_flight;
+      table_streaming = host_table_streaming;
       table_toggle = host_table_toggle;
       table_toggle_valid = host_table_toggle_valid;
     end

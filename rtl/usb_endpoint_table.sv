@@ -8,6 +8,8 @@ module usb_endpoint_table (
   output logic [3:0] lookup_index,
   output logic       lookup_hit,
   output logic [2:0] lookup_state,
+  output logic [1:0] lookup_in_flight,
+  output logic       lookup_streaming,
   output logic       lookup_toggle,
   output logic       lookup_toggle_valid,
 
@@ -16,18 +18,19 @@ module usb_endpoint_table (
   input  logic [6:0] write_address,
   input  logic [3:0] write_endpoint,
   input  logic [2:0] write_state,
+  input  logic [1:0] write_in_flight,
+  input  logic       write_streaming,
   input  logic       write_toggle,
   input  logic       write_toggle_valid,
 
   input  logic       clear_pending      // link start, forwarded INs are void
 );
 
-  // Entry state of a forwarded IN facing a host
-  localparam logic [2:0] STATE_IN_PENDING = 3'd1;
-
   logic [15:0][6:0] address;
   logic [15:0][3:0] endpoint;
   logic [15:0][2:0] state;
+  logic [15:0][1:0] in_flight;          // forwarded INs not yet answered
+  logic [15:0]      streaming;          // the host took data since the last refusal
   logic [15:0]      toggle;
   logic [15:0]      toggle_valid;
 
@@ -36,6 +39,8 @@ module usb_endpoint_table (
   assign lookup_index = lookup_endpoint ^ lookup_address[3:0] ^ {1'b0, lookup_address[6:4]};
   assign lookup_hit = (address[lookup_index] == lookup_address) && (endpoint[lookup_index] == lookup_endpoint);
   assign lookup_state = state[lookup_index];
+  assign lookup_in_flight = in_flight[lookup_index];
+  assign lookup_streaming = streaming[lookup_index];
   assign lookup_toggle = toggle[lookup_index];
   assign lookup_toggle_valid = toggle_valid[lookup_index];
 
@@ -46,22 +51,30 @@ module usb_endpoint_table (
       address <= '0;
       endpoint <= '0;
       state <= '0;
+      in_flight <= '0;
+      streaming <= '0;
       toggle <= '0;
       toggle_valid <= '0;
     end else begin
       if (clear_pending) begin
-        for (int i = 0; i < 16; i++) begin
-          if (state[i] == STATE_IN_PENDING) begin
-            state[i] <= 3'd0;
-          end
-        end
+        in_flight <= '0;
+        streaming <= '0;
       end
 
-      // A write in the clear cycle comes after the link start and stands
+      // A write in the clear cycle comes after the link start and stands,
+      // but its count was taken before the clear: only an IN forwarded in
+      // that cycle is still in flight.
       if (write_en) begin
         address[write_index] <= write_address;
         endpoint[write_index] <= write_endpoint;
         state[write_index] <= write_state;
+        if (clear_pending) begin
+          in_flight[write_index] <= 2'(write_in_flight > in_flight[write_index]);
+          streaming[write_index] <= 1'b0;
+        end else begin
+          in_flight[write_index] <= write_in_flight;
+          streaming[write_index] <= write_streaming;
+        end
         toggle[write_index] <= write_toggle;
         toggle_valid[write_index] <= write_toggle_valid;
       end

@@ -21,6 +21,7 @@ module usb_host_side (
   output logic [3:0]  short_kind,
   output logic [1:0]  short_length,
   output logic [23:0] short_bytes,
+  output logic        short_close,     // forwarded IN, its segment leaves at once
   output logic        store_valid,
   output logic [7:0]  store_data,
   output logic        close_request,
@@ -49,6 +50,8 @@ module usb_host_side (
   input  logic [3:0]  lookup_index,
   input  logic        lookup_hit,
   input  logic [2:0]  lookup_state,
+  input  logic [1:0]  lookup_in_flight,
+  input  logic        lookup_streaming,
   input  logic        lookup_toggle,
   input  logic        lookup_toggle_valid,
   output logic        table_write,
@@ -56,6 +59,8 @@ module usb_host_side (
   output logic [6:0]  table_address,
   output logic [3:0]  table_endpoint,
   output logic [2:0]  table_state,
+  output logic [1:0]  table_in_flight,
+  output logic        table_streaming,
   output logic        table_toggle,
   output logic        table_toggle_valid,
 
@@ -75,7 +80,6 @@ module usb_host_side (
   localparam logic [3:0] PID_STALL = 4'b1110;
 
   localparam logic [2:0] ENTRY_IDLE = 3'd0;
-  localparam logic [2:0] ENTRY_IN_PENDING = 3'd1;
   localparam logic [2:0] ENTRY_DATA_READY = 3'd2;
   localparam logic [2:0] ENTRY_STALL = 3'd3;
   localparam logic [2:0] ENTRY_NO_RESPONSE = 3'd4;
@@ -84,6 +88,12 @@ module usb_host_side (
   localparam logic [9:0] RECORD_ROOM = 10'd132;
   localparam logic [9:0] TOKEN_ROOM = 10'd2;
   localparam logic [7:0] WAIT_CYCLES = 8'd200;
+  // Three returned 515-byte packets fill 396 of the 512 entries of the USB
+  // TX FIFO, and a fourth would not fit.
+  localparam logic [2:0] IN_FLIGHT_LIMIT = 3'd3;
+  // An IN waits this long at most for a returned record being read, well
+  // inside the 102-cycle handshake limit
+  localparam logic [7:0] IN_WAIT_CYCLES = 8'd32;
 
   typedef enum logic [2:0] {
     HOST_IDLE,
@@ -92,7 +102,8 @@ module usb_host_side (
     HOST_COMMIT,
     HOST_HANDSHAKE,
     HOST_SEND_DATA,
-    HOST_WAIT_ACK
+    HOST_WAIT_ACK,
+    HOST_IN_WAIT
   } host_state_t;
 
   host_state_t host_state;
@@ -118,17 +129,30 @@ module usb_host_side (
   logic        accept;
   logic        storing;
   logic        data_seen;       // data PID of the OUT or SETUP received
+  logic        in_waited;       // this IN has waited for the return path once
   logic [7:0]  wait_count;
 
-  logic entry_usable;
-  logic room_record;
-  logic room_token;
-  logic repeated_toggle;
+  logic       entry_usable;
+  logic       room_record;
+  logic       room_token;
+  logic       repeated_toggle;
+  logic [1:0] entry_in_flight;
+  logic [2:0] entry_packets;     // forwarded INs, the held answer included
+  logic       entry_refused;
+  logic       forward_in;
 
-  assign entry_usable = lookup_hit || (lookup_state == ENTRY_IDLE);
+  assign entry_usable = lookup_hit || (lookup_state == ENTRY_IDLE && lookup_in_flight == 2'd0);
   assign room_record = (rx_wr_free >= RECORD_ROOM);
   assign room_token = (rx_wr_free >= TOKEN_ROOM);
   assign repeated_toggle = (token_pid != PID_SETUP) && lookup_toggle_valid && (lookup_toggle == pid[3]);
+
+  // One IN is forwarded at a time until the host has taken data from the
+  // endpoint, and then up to three, so that bulk IN runs at full rate.
+  assign entry_in_flight = lookup_hit ? lookup_in_flight : 2'd0;
+  assign entry_packets = 3'(entry_in_flight) + 3'(lookup_hit && lookup_state == ENTRY_DATA_READY);
+  assign entry_refused = lookup_hit && (lookup_state == ENTRY_STALL || lookup_state == ENTRY_NO_RESPONSE);
+  assign forward_in = (token_pid == PID_IN) && entry_usable && room_token && !entry_refused
+                      && ((entry_packets == 3'd0) || (lookup_streaming && lookup_hit && entry_packets < IN_FLIGHT_LIMIT));
 
   // RETURNED RECORDS
 
@@ -142,18 +166,28 @@ module usb_host_side (
   logic [6:0]    return_address;
   logic [3:0]    return_endpoint;
   logic [2:0]    return_entry_state;
+  logic          return_in;        // the answer's token record is an IN
   logic          packet_held;
   logic          return_grant;
+  logic          return_busy;
+  logic          in_defer;
 
   // A returned record updates the table only while the main sequence is idle.
   // A returned data packet stays in the USB TX FIFO, unreleased, with its
   // first entry at the read pointer until the host takes it.
-  assign return_grant = (return_state == RETURN_UPDATE) && (host_state == HOST_IDLE) && !token_end;
+  assign return_grant = (return_state == RETURN_UPDATE) && (host_state == HOST_IDLE || host_state == HOST_IN_WAIT)
+                        && !token_end;
 
   assign lookup_address = return_grant ? return_address : token_key_address;
   assign lookup_endpoint = return_grant ? return_endpoint : token_key_endpoint;
 
   assign fetch = enable && (return_state == RETURN_IDLE) && !packet_held && reader_idle && (tx_rd_count != 10'd0);
+
+  // The host's next IN comes about ten cycles after its ACK, before the next
+  // returned packet has been read. It waits for that, rather than taking a
+  // NAK and costing a whole IN at full rate.
+  assign return_busy = (return_state != RETURN_IDLE) || (!packet_held && tx_rd_count != 10'd0);
+  assign in_defer = (token_pid == PID_IN) && return_busy && !in_waited;
 
   // MAIN SEQUENCE
 
@@ -169,11 +203,12 @@ module usb_host_side (
 
   always_comb begin
     short_request = 1'b0;
+    short_close = 1'b0;
     if (start_store) begin
       short_request = 1'b1;
-    end else if (host_state == HOST_LOOKUP && token_pid == PID_IN && entry_usable && room_token
-                 && !(lookup_hit && lookup_state != ENTRY_IDLE)) begin
+    end else if (host_state == HOST_LOOKUP && forward_in && !in_defer) begin
       short_request = 1'b1;
+      short_close = 1'b1;
     end
   end
 
@@ -187,6 +222,7 @@ module usb_host_side (
       accept <= 1'b0;
       storing <= 1'b0;
       data_seen <= 1'b0;
+      in_waited <= 1'b0;
       wait_count <= 8'd0;
       close_request <= 1'b0;
       drop_request <= 1'b0;
@@ -213,6 +249,7 @@ module usb_host_side (
         token_key_address <= token_address;
         token_key_endpoint <= token_endpoint;
         token_record_bytes <= token_bytes;
+        in_waited <= 1'b0;
         host_state <= HOST_LOOKUP;
         if (storing) begin
           storing <= 1'b0;
@@ -229,7 +266,10 @@ module usb_host_side (
             accept <= 1'b0;
             data_seen <= 1'b0;
             host_state <= HOST_IDLE;
-            if (token_pid == PID_OUT || token_pid == PID_SETUP) begin
+            if (in_defer) begin
+              in_waited <= 1'b1;
+              host_state <= HOST_IN_WAIT;
+            end else if (token_pid == PID_OUT || token_pid == PID_SETUP) begin
               accept <= entry_usable && room_record;
               host_state <= HOST_WAIT_DATA;
             end else if (token_pid == PID_PING) begin
@@ -320,6 +360,12 @@ module usb_host_side (
             end
           end
 
+          HOST_IN_WAIT: begin
+            if (!return_busy || wait_count == IN_WAIT_CYCLES) begin
+              host_state <= HOST_LOOKUP;
+            end
+          end
+
           default: begin
             host_state <= HOST_IDLE;
           end
@@ -365,27 +411,48 @@ module usb_host_side (
   end
   assign setup_commit = (host_state == HOST_COMMIT) && writer_committed;
 
+  // A STALL that answers an IN with none in flight belongs to an IN that an
+  // earlier STALL already ended, and is dropped so that it cannot stall the
+  // host's next transfer after it has cleared the halt.
   always_comb begin
     table_write = 1'b0;
     table_index = lookup_index;
     table_address = lookup_address;
     table_endpoint = lookup_endpoint;
     table_state = lookup_hit ? lookup_state : ENTRY_IDLE;
+    table_in_flight = entry_in_flight;
+    table_streaming = lookup_hit && lookup_streaming;
     table_toggle = lookup_hit && lookup_toggle;
     table_toggle_valid = lookup_hit && lookup_toggle_valid;
 
     if (return_grant) begin
       table_write = 1'b1;
       table_state = return_entry_state;
-    end else if (host_state == HOST_LOOKUP) begin
+      table_streaming = 1'b0;
+      case (return_entry_state)
+        ENTRY_DATA_READY: begin
+          table_in_flight = entry_in_flight - 2'(entry_in_flight != 2'd0);
+          table_streaming = lookup_hit && lookup_streaming;
+        end
+        ENTRY_IDLE: begin
+          table_in_flight = entry_in_flight - 2'(entry_in_flight != 2'd0);
+        end
+        default: begin
+          table_in_flight = 2'd0;
+          if (return_entry_state == ENTRY_STALL && return_in && lookup_hit && lookup_in_flight == 2'd0) begin
+            table_write = 1'b0;
+          end
+        end
+      endcase
+    end else if (host_state == HOST_LOOKUP && !in_defer) begin
       if ((token_pid == PID_OUT || token_pid == PID_SETUP) && entry_usable) begin
         table_write = 1'b1;
-      end else if (token_pid == PID_IN && lookup_hit && (lookup_state == ENTRY_STALL || lookup_state == ENTRY_NO_RESPONSE)) begin
+      end else if (token_pid == PID_IN && entry_refused) begin
         table_write = 1'b1;
         table_state = ENTRY_IDLE;
-      end else if (short_request) begin
+      end else if (forward_in) begin
         table_write = 1'b1;
-        table_state = ENTRY_IN_PENDING;
+        table_in_flight = entry_in_flight + 2'd1;
       end
     end else if (setup_commit) begin
       table_write = 1'b1;
@@ -394,6 +461,7 @@ module usb_host_side (
     end else if (host_ack_seen) begin
       table_write = 1'b1;
       table_state = ENTRY_IDLE;
+      table_streaming = 1'b1;
     end
   end
 
@@ -405,6 +473,7 @@ module usb_host_side (
       return_address <= 7'd0;
       return_endpoint <= 4'd0;
       return_entry_state <= ENTRY_IDLE;
+      return_in <= 1'b0;
       packet_held <= 1'b0;
       data_length <= 10'd0;
     end else begin
@@ -426,6 +495,7 @@ module usb_host_side (
               KIND_USB_TOKEN: begin
                 return_address <= record_bytes[14:8];
                 return_endpoint <= record_bytes[18:15];
+                return_in <= (record_bytes[3:0] == PID_IN);
               end
 
               KIND_USB_DATA: begin

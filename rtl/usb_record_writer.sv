@@ -7,6 +7,7 @@ module usb_record_writer (
   input  logic [3:0]  short_kind,
   input  logic [1:0]  short_length,
   input  logic [23:0] short_bytes,
+  input  logic        short_close,     // the encapsulator closes its segment after it
 
   input  logic        byte_valid,      // data record bytes, the first opens it
   input  logic [7:0]  byte_data,
@@ -32,6 +33,7 @@ module usb_record_writer (
 
   logic [1:0]  short_step;   // 0 none, 1 header, 2 payload
   logic [3:0]  held_kind;
+  logic        held_close;
   logic [1:0]  held_length;
   logic [23:0] held_bytes;
 
@@ -73,7 +75,7 @@ module usb_record_writer (
     wr_commit = 1'b0;
     if (short_step == 2'd1) begin
       wr_en = 1'b1;
-      wr_data = {16'h0000, held_kind, 10'd0, held_length};
+      wr_data = {15'h0000, held_close, held_kind, 10'd0, held_length};
     end else if (short_step == 2'd2) begin
       wr_en = 1'b1;
       wr_data = {8'h00, held_bytes};
@@ -98,6 +100,7 @@ module usb_record_writer (
     if (!rst_n) begin
       short_step <= 2'd0;
       held_kind <= 4'h0;
+      held_close <= 1'b0;
       held_length <= 2'd0;
       held_bytes <= 24'h000000;
       open <= 1'b0;
@@ -117,6 +120,7 @@ module usb_record_writer (
       if (short_request) begin
         short_step <= 2'd1;
         held_kind <= short_kind;
+        held_close <= short_close;
         held_length <= short_length;
         held_bytes <= short_bytes;
       end else if (short_step == 2'd1) begin

@@ -30,7 +30,8 @@ module ulpi_phy (
   int host_queue[$];                    // kind << 16 | address << 4 | endpoint
   int host_lengths[$];
   int host_toggle[16];
-  bit in_outstanding[16];               // an IN token record forwarded, no data back yet
+  int in_forwarded[16];                 // IN token records forwarded, no data taken for them yet
+  bit in_streaming[16];                 // data taken since the endpoint last refused an IN
   bit trace;
   bit tolerate_silence;                 // a reset may leave a packet unanswered
   bit silence_allowed;                  // tolerate_silence at some time in this transaction
@@ -131,7 +132,8 @@ module ulpi_phy (
     device_address = 9;
     for (int i = 0; i < 16; i++) begin
       host_toggle[i] = 0;
-      in_outstanding[i] = 0;
+      in_forwarded[i] = 0;
+      in_streaming[i] = 0;
       device_naks[i] = 0;
       device_in_toggle[i] = 0;
     end
@@ -410,26 +412,36 @@ module ulpi_phy (
       fail($sformatf("IN after a no-response record answered with %02h", reply[0]));
     else
       in_unanswered++;
-    in_outstanding[endpoint] = 0;
+    in_forwarded[endpoint] = 0;
+    in_streaming[endpoint] = 0;
   endtask
 
+  // The chip forwards one IN token record at a time, and up to three once
+  // the host has taken data from the endpoint.
   task automatic host_in(int address, int endpoint, output int answer);
     bytes_t token;
     bytes_t reply;
     token = usb_token(PID_IN, address, endpoint);
-    if (!in_outstanding[endpoint] && far_board != null)
-      far_board.expect_record(KIND_USB_TOKEN, token);
-    in_outstanding[endpoint] = 1;
+    if (in_forwarded[endpoint] == 0 || (in_streaming[endpoint] && in_forwarded[endpoint] < 3)) begin
+      if (far_board != null)
+        far_board.expect_record(KIND_USB_TOKEN, token);
+      in_forwarded[endpoint]++;
+    end
     receive(token);
     host_handshake(answer, reply);
-    if (answer == PID_DATA0 || answer == PID_DATA1 || answer == PID_STALL)
-      in_outstanding[endpoint] = 0;
+    if (answer == PID_STALL) begin
+      in_forwarded[endpoint] = 0;
+      in_streaming[endpoint] = 0;
+    end
     if (answer == PID_DATA0 || answer == PID_DATA1) begin
       if (!check_data_crc(reply))
         fail("IN data with a bad CRC16");
       wait_cycles(in_ack_delay);
       receive(usb_handshake(PID_ACK));
       in_data_received++;
+      if (in_forwarded[endpoint] > 0)
+        in_forwarded[endpoint]--;
+      in_streaming[endpoint] = 1;
       if (in_board != null)
         in_board.check(KIND_USB_DATA, reply);
     end else if (answer == PID_NAK)

@@ -196,7 +196,9 @@ module bulk_in_rate_tb;
     logic [31:0] control;
 
     if (!$value$plusargs("window_us=%f", window_us)) window_us = 1000.0;
-    if (!$value$plusargs("target_mbps=%f", target_mbps)) target_mbps = 426.0;
+    // Full rate exactly, 13 x 512 bytes per 125 us (425.98 Mb/s). The rounded
+    // 426 would ask for more than the bus carries in 1 ms.
+    if (!$value$plusargs("target_mbps=%f", target_mbps)) target_mbps = 13.0 * PAYLOAD * 8.0 / 125.0;
     if (!$value$plusargs("break=%d", break_test)) break_test = 0;
 
     // Models set their defaults in their own initial blocks
@@ -244,8 +246,8 @@ module bulk_in_rate_tb;
       $display("round trip: IN token record at the far end %0.1f us after the host took data, data taken %0.1f us after that",
                forward_ns / split_count / 1000.0, return_ns / split_count / 1000.0);
     end
-    $display("FIGURE bulk_in_mbps %0.1f", mbps);
-    if (mbps < target_mbps) fail($sformatf("bulk IN at %0.1f Mb/s, full rate is %0.1f Mb/s", mbps, target_mbps));
+    $display("FIGURE bulk_in_mbps %0.2f", mbps);
+    if (mbps < target_mbps) fail($sformatf("bulk IN at %0.2f Mb/s, the bar is %0.2f Mb/s", mbps, target_mbps));
 
     // Drain what is in flight
     feed_on = 0;

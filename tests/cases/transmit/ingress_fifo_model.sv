@@ -20,11 +20,11 @@ module ingress_fifo_model (
     rd_count = 10'd0;
   end
 
-  task automatic push_record(input logic [3:0] kind, input byte unsigned payload[]);
+  task automatic push_record(input logic [3:0] kind, input byte unsigned payload[], input bit close = 1'b0);
     int length;
     logic [31:0] entry;
     length = payload.size();
-    entries.push_back({16'h0, kind, 12'(length)});
+    entries.push_back({15'h0, close, kind, 12'(length)});
     for (int offset = 0; offset < length; offset += 4) begin
       entry = 32'h0;
       for (int lane = 0; lane < 4; lane++) begin

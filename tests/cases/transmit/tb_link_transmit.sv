@@ -440,7 +440,7 @@ module tb_link_transmit;
     return header;
   endfunction
 
-  task automatic push_record(input int stream, input int length);
+  task automatic push_record(input int stream, input int length, input bit close = 1'b0);
     byte unsigned payload[];
     logic [3:0]   kind;
     payload = new[length];
@@ -455,7 +455,7 @@ module tb_link_transmit;
       stream_bytes_usb.push_back({kind, 4'(length >> 8)});
       stream_bytes_usb.push_back(8'(length));
       foreach (payload[index]) stream_bytes_usb.push_back(payload[index]);
-      u_usb_fifo.push_record(kind, payload);
+      u_usb_fifo.push_record(kind, payload, close);
     end
   endtask
 
@@ -692,6 +692,36 @@ module tb_link_transmit;
     push_record(0, 40);
     wait_cycles(1000);
     if (sent_next[0] != 3) fail($sformatf("%0d segments after the second record, expected 3", sent_next[0]));
+  endtask
+
+  // A record with header bit 16 closes its segment at once, and the next
+  // record without it waits for the idle time-out again
+  task automatic test_close_pad();
+    int sent_at;
+    idle_timeout = 16'd2000;
+    bring_up();
+    push_record(1, 3, !broken);
+    sent_at = -1;
+    for (int waited = 0; waited < 200 && sent_at < 0; waited++) begin
+      @(posedge clk);
+      if (sent_next[1] == 1) sent_at = waited;
+    end
+    if (sent_at < 0) fail("closing record not sent within 200 cycles");
+    pad_stream(1);
+    push_record(1, 3);
+    wait_cycles(1500);
+    if (sent_next[1] != 1) fail($sformatf("%0d segments before the idle time-out, expected 1", sent_next[1]));
+    wait_cycles(800);
+    if (sent_next[1] != 2) fail($sformatf("%0d segments after the idle time-out, expected 2", sent_next[1]));
+    pad_stream(1);
+    push_record(1, 25);
+    push_record(1, 3, 1'b1);
+    wait_cycles(200);
+    if (sent_next[1] != 3) fail($sformatf("%0d segments after a closing record that ends one, expected 3", sent_next[1]));
+    push_record(1, 3, 1'b1);
+    wait_cycles(200);
+    if (sent_next[1] != 4) fail($sformatf("%0d segments after the last closing record, expected 4", sent_next[1]));
+    pad_stream(1);
   endtask
 
   // START EXCHANGE
@@ -1130,6 +1160,7 @@ module tb_link_transmit;
       "timeout":      test_timeout();
       "round_robin":  test_round_robin();
       "idle_pad":     test_idle_pad();
+      "close_pad":    test_close_pad();
       "link_start":   test_link_start();
       "start_wait":   test_start_wait();
       "request_down": test_request_down();

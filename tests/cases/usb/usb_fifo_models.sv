@@ -6,6 +6,7 @@ module usb_fifo_models
   input  logic        ulpi_clk,
   input  logic        rst_n,
   input  bit          phy_on,
+  input  logic        usb_role,
   input  int          cycle,
   input  logic        ulpi_data_oe,
   input  logic        rx_wr_en,
@@ -83,7 +84,7 @@ module usb_fifo_models
     header = rx_mem[rx_read % 512];
     kind = int'(header[15:12]);
     length = int'(header[11:0]);
-    if (header[31:16] != 16'h0000) fail("record header bits 31:16 not zero");
+    if (header[31:17] != 15'h0000) fail("record header bits 31:17 not zero");
     entries = (length + 3) / 4;
     for (int i = 0; i < entries; i++) begin
       logic [31:0] entry;
@@ -94,6 +95,12 @@ module usb_fifo_models
       end
     end
     rx_read = rx_read + 1 + entries;
+
+    // Facing a host, a forwarded IN token record closes its segment, and no
+    // other record does.
+    if (header[16] != (!usb_role && kind == 1 && length == 3 && bytes[0][3:0] == PID_IN)) begin
+      fail($sformatf("record kind %0d length %0d with header bit 16 %0d", kind, length, header[16]));
+    end
   endtask
 
   // USB TX FIFO MODEL (read side)
