@@ -171,22 +171,34 @@ These cases were worked against the plan as written in the specification.
        blocks every other USB packet. A device that needs an IN on endpoint 2
        before it accepts the OUT on endpoint 1 then deadlocks.
      - serious
-     - Open. It needs packet slots per endpoint or per-endpoint credit in the
-       USB TX path, which changes the FIFO and the record format.
-     - Unit test ``tests/cases/usb_blocking``, which fails on the design as
-       it stands (the OUT is NAKed seven times in 45,000 cycles and the IN
-       never goes out) and is listed as a miss.
+     - Held. Facing a device, a NAKed or unanswered OUT is set aside in one
+       of four slots (FIFO position, address and endpoint), and the records
+       behind it go on. Records of an endpoint with a slot are passed over.
+       After each SOF the reader seeks back to each slot, sends the OUT again
+       and then that endpoint's passed-over records. The USB TX FIFO gets a
+       seek and a release to a given position. A fifth endpoint that NAKs
+       while four slots are held still waits in place (specification, USB
+       local handshakes).
+     - Unit test ``tests/cases/usb_blocking``: the IN on endpoint 2 goes out
+       27 cycles after the first OUT, and the OUT is acknowledged at its
+       second try. A second case queues two OUTs on endpoint 1 ahead of the
+       IN and checks their order. ``tests/cases/fifo`` covers seeks and
+       releases to a position.
    * - DR-15
      - Bulk IN has one packet in flight per endpoint, and the reply waits for
        the idle time-out before its segment goes out, so bulk IN reaches
        about a third of full rate.
      - moderate
-     - Open, and listed as a limitation (specification, USB local
-       handshakes, and the integration notes).
-     - Chip-level test ``tests/cases/system``, which measures 122.9 Mb/s
-       against 426 Mb/s and is listed as a miss. Each IN token record waits
-       the 10 us idle time-out on the way out and the reply's tail waits it
-       on the way back.
+     - Held. Facing a host, an entry forwards one IN at a time until the
+       host has taken data from it, and then keeps up to three in flight,
+       which three returned 515-byte packets in the 512-entry USB TX FIFO
+       allow. A forwarded IN token record sets the close bit of its FIFO
+       header, so its segment leaves at once. An IN that meets a returned
+       record being read waits up to 32 cycles for it rather than taking a
+       NAK (specification, USB local handshakes).
+     - Chip-level test ``tests/cases/system``: 425.98 Mb/s, 104 packets of
+       512 bytes in 1 ms with no NAK, against 122.9 Mb/s before. Unit test
+       ``tests/cases/transmit`` run ``close_pad`` for the close bit.
    * - DR-16
      - A credit packet lost while a stream is idle leaves the sender without
        credit for good, since nothing else carries that stream's credit.

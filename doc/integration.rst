@@ -167,9 +167,12 @@ Limitations
 - Isochronous packets get no local answer and are forwarded as they come.
 - Bus reset, suspend and the high-speed chirp are left to the USB PHY and the
   far-end software. The adapter assumes a high-speed bus.
-- A device that needs a transfer on one endpoint before it accepts a NAKed OUT
-  on another can deadlock the USB path, because the far end holds all USB
-  traffic in one FIFO.
+- Facing a device, a NAKed OUT is set aside and retried after each SOF while
+  other endpoints go on, in up to four slots. A device that waits for a
+  transfer queued more than about 1.5 KB behind the OUT it refuses, or more
+  than four endpoints that refuse at once while each waits for another, can
+  still deadlock the USB path, since the set-aside OUT holds the USB TX FIFO
+  behind it.
 - Port A of the six 2P SRAMs is not exercised by MBIST.
 - A link start loses the segments in flight and the records they belong to.
   Frames and packets before and after it are delivered whole.

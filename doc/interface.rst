@@ -189,6 +189,12 @@ traffic runs                        delivered, traffic resumes
 MBIST start during traffic          all functions reset, traffic stops; after the
                                     run a link start, traffic resumes
 counter clear and increment         increment wins
+OUT NAKed by a device with records  the OUT is set aside and sent again after each
+of other endpoints behind it        SOF, the other endpoints' records go on, and
+(``USB_ROLE`` 1)                    each endpoint keeps its own order
+IN from the host while a returned   the IN waits up to 32 cycles for the record,
+record is being read (``USB_ROLE``  then is answered from it
+0)
 start request while up, no packet   answered with a start reply; nothing
                                     restarts (no data or control packet was
                                     taken since going up or since the last

@@ -349,13 +349,30 @@ Facing a host:
 
 Facing a device:
 
-- Token and data records from the far end are sent on the bus in order. The
-  adapter sends SOF every 125 us with its own frame number.
-- OUT or SETUP and data: ACK ends the transaction. NAK or no answer within the
-  bus time-out sends it again from the USB TX FIFO (the reader rewinds to the
-  record, which it releases only when the transaction ends), after at least
-  one microframe's SOF. While an OUT waits for its handshake, the next token
-  record and data header are read ahead, unreleased.
+- Token and data records from the far end are sent on the bus in order, each
+  endpoint's in its own order. The adapter sends SOF every 125 us with its own
+  frame number.
+- OUT or SETUP and data: ACK ends the transaction. NAK, or no answer within
+  the bus time-out, sets the OUT aside in one of four slots. A slot holds the
+  FIFO position of the OUT's token record, its address and endpoint, and its
+  count of unanswered tries. The records behind it go on. A record whose
+  address and endpoint (IN or OUT) has a slot is passed over with its data,
+  so one endpoint keeps its order while the others proceed. While an OUT
+  waits for its handshake, the next token record and data header are read
+  ahead.
+- After each SOF every held slot gets one scan, outside the last 800 cycles of
+  the microframe. The reader seeks to the slot's position, sends the OUT
+  again, and then sends the passed-over records of that endpoint in order, up
+  to the frontier (the first record that normal reading has not reached). A
+  NAK or silence in the scan moves the slot to that OUT and ends the scan, and
+  reaching the frontier frees the slot. Either way the reader then seeks back
+  to the frontier.
+- With all four slots held, a further NAKed OUT waits at the frontier and is
+  sent again after the next SOF, as in a single queue, so more than four
+  endpoints that NAK at once can still hold each other up.
+- Entries are released only up to the start of the oldest transaction that
+  may still be sent, so nothing is released while a slot is held, and records
+  read ahead stay unreleased.
 - IN: a data packet with a good CRC16 is acknowledged and returned as a data
   record. NAK repeats the IN after the next SOF, until data, STALL or
   no-response. STALL is returned as a handshake record, no answer within
@@ -377,8 +394,8 @@ Record order and answers:
   by its data record, or a token record followed by a handshake record. A
   no-response record stands alone.
 - Facing a device, a forwarded IN that the device NAKs is ended with a NAK
-  handshake record when other records wait behind it, and otherwise repeated
-  after each SOF. An OUT or SETUP that gets no answer three times gives a
+  handshake record when other records wait behind it or a slot is held, and
+  otherwise repeated after each SOF. An OUT or SETUP that gets no answer three times gives a
   no-response record. NYET counts as ACK. STALL is returned as the token
   record and a handshake record.
 - Facing a host, a returned STALL answers the next IN on that endpoint once
@@ -411,7 +428,11 @@ Counters: ``USB_RX_PACKETS`` counts each stored record that came from the bus,
 longer than 515 bytes.
 
 Limitations: bulk IN data that the adapter fetched ahead is held until the host
-asks that endpoint again, and answers behind it wait meanwhile; isochronous packets get no local answer and are
+asks that endpoint again, and answers behind it wait meanwhile. Facing a
+device, a set-aside OUT keeps every entry behind it in the USB TX FIFO, so a
+device that waits for a transfer queued more than about 1.5 KB behind the OUT
+it refuses still deadlocks, and so do more than four endpoints that refuse at
+once while each waits for another; isochronous packets get no local answer and are
 forwarded as they come; bus reset, suspend and the high-speed chirp are left to
 the PHY and the far-end software, and the adapter assumes a high-speed bus.
 Isochronous OUT is acknowledged, since it cannot be told from bulk. DATA2 and
@@ -567,7 +588,15 @@ write side when it is 1).
   stepping one entry per read-clock cycle under the published-pointer rule,
   and ``wr_free`` counts from it. The USB TX FIFO uses both, so the ULPI
   adapter can send a data packet straight from the FIFO and send it again.
-  Every other FIFO ties ``rd_release`` to 1 and ``rd_rewind`` to 0.
+- Seek and release to a position: ``rd_position`` is the local read pointer.
+  ``rd_seek`` sets it to ``rd_seek_ptr``, never in a cycle with ``rd_en``, and
+  ``rd_count`` follows one cycle later. ``rd_release_to`` sets the released
+  pointer to ``rd_release_ptr``. Both pointers lie between the released
+  pointer and the published one, and ``rd_release`` wins over
+  ``rd_release_to``. The ULPI adapter uses them facing a device, to read a
+  set-aside OUT again and to pass over records.
+- Every FIFO but the USB TX FIFO ties ``rd_release`` to 1 and the other read
+  controls to 0.
 
 Single-port SRAM wrapper
 ~~~~~~~~~~~~~~~~~~~~~~~~

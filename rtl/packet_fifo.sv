@@ -19,6 +19,11 @@ module packet_fifo #(
   input  logic                 rd_en,
   input  logic                 rd_release,
   input  logic                 rd_rewind,
+  input  logic                 rd_release_to,
+  input  logic [ADDR_BITS:0]   rd_release_ptr,
+  input  logic                 rd_seek,
+  input  logic [ADDR_BITS:0]   rd_seek_ptr,
+  output logic [ADDR_BITS:0]   rd_position,
   output logic                 rd_valid,
   output logic [31:0]          rd_data,
   output logic [ADDR_BITS:0]   rd_count,
@@ -199,9 +204,28 @@ module packet_fifo #(
   assign rd_ptr_advanced = rd_ptr + PTR_BITS'(rd_ram_men);
 
   // A release in the same cycle as a rewind wins, and a request in the
-  // release cycle is part of the release.
-  assign release_ptr_next = rd_release ? rd_ptr_advanced : release_ptr;
-  assign rd_ptr_next = (rd_rewind && !rd_release) ? release_ptr : rd_ptr_advanced;
+  // release cycle is part of the release. A seek never meets a request.
+  always_comb begin
+    if (rd_release) begin
+      release_ptr_next = rd_ptr_advanced;
+    end else if (rd_release_to) begin
+      release_ptr_next = rd_release_ptr;
+    end else begin
+      release_ptr_next = release_ptr;
+    end
+  end
+
+  always_comb begin
+    if (rd_rewind && !rd_release) begin
+      rd_ptr_next = release_ptr;
+    end else if (rd_seek) begin
+      rd_ptr_next = rd_seek_ptr;
+    end else begin
+      rd_ptr_next = rd_ptr_advanced;
+    end
+  end
+
+  assign rd_position = rd_ptr;
 
   // The writer sees the released pointer one entry per cycle, as the reader
   // sees the committed one.

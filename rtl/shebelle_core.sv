@@ -254,6 +254,11 @@ module shebelle_core #(
   logic       usb_tx_rd_en;
   logic       usb_tx_rd_release;
   logic       usb_tx_rd_rewind;
+  logic       usb_tx_rd_release_to;
+  logic [9:0] usb_tx_rd_release_ptr;
+  logic       usb_tx_rd_seek;
+  logic [9:0] usb_tx_rd_seek_ptr;
+  logic [9:0] usb_tx_rd_position;
   logic       usb_tx_rd_valid;
   logic [31:0] usb_tx_rd_data;
   logic [9:0]  usb_tx_rd_count;
@@ -295,6 +300,11 @@ module shebelle_core #(
     .rd_en         (eth_rx_rd_en),
     .rd_release    (1'b1),
     .rd_rewind     (1'b0),
+    .rd_release_to (1'b0),
+    .rd_release_ptr('0),
+    .rd_seek       (1'b0),
+    .rd_seek_ptr   ('0),
+    .rd_position   (),
     .rd_valid      (eth_rx_rd_valid),
     .rd_data       (eth_rx_rd_data),
     .rd_count      (eth_rx_rd_count),
@@ -320,6 +330,11 @@ module shebelle_core #(
     .rd_en         (eth_tx_rd_en),
     .rd_release    (1'b1),
     .rd_rewind     (1'b0),
+    .rd_release_to (1'b0),
+    .rd_release_ptr('0),
+    .rd_seek       (1'b0),
+    .rd_seek_ptr   ('0),
+    .rd_position   (),
     .rd_valid      (eth_tx_rd_valid),
     .rd_data       (eth_tx_rd_data),
     .rd_count      (eth_tx_rd_count),
@@ -345,6 +360,11 @@ module shebelle_core #(
     .rd_en         (usb_rx_rd_en),
     .rd_release    (1'b1),
     .rd_rewind     (1'b0),
+    .rd_release_to (1'b0),
+    .rd_release_ptr('0),
+    .rd_seek       (1'b0),
+    .rd_seek_ptr   ('0),
+    .rd_position   (),
     .rd_valid      (usb_rx_rd_valid),
     .rd_data       (usb_rx_rd_data),
     .rd_count      (usb_rx_rd_count),
@@ -370,6 +390,11 @@ module shebelle_core #(
     .rd_en         (usb_tx_rd_en),
     .rd_release    (usb_tx_rd_release),
     .rd_rewind     (usb_tx_rd_rewind),
+    .rd_release_to (usb_tx_rd_release_to),
+    .rd_release_ptr(usb_tx_rd_release_ptr),
+    .rd_seek       (usb_tx_rd_seek),
+    .rd_seek_ptr   (usb_tx_rd_seek_ptr),
+    .rd_position   (usb_tx_rd_position),
     .rd_valid      (usb_tx_rd_valid),
     .rd_data       (usb_tx_rd_data),
     .rd_count      (usb_tx_rd_count),
@@ -395,6 +420,11 @@ module shebelle_core #(
     .rd_en         (link_tx_rd_en),
     .rd_release    (1'b1),
     .rd_rewind     (1'b0),
+    .rd_release_to (1'b0),
+    .rd_release_ptr('0),
+    .rd_seek       (1'b0),
+    .rd_seek_ptr   ('0),
+    .rd_position   (),
     .rd_valid      (link_tx_rd_valid),
     .rd_data       (link_tx_rd_data),
     .rd_count      (link_tx_rd_count),
@@ -420,6 +450,11 @@ module shebelle_core #(
     .rd_en         (link_rx_rd_en),
     .rd_release    (1'b1),
     .rd_rewind     (1'b0),
+    .rd_release_to (1'b0),
+    .rd_release_ptr('0),
+    .rd_seek       (1'b0),
+    .rd_seek_ptr   ('0),
+    .rd_position   (),
     .rd_valid      (link_rx_rd_valid),
     .rd_data       (link_rx_rd_data),
     .rd_count      (link_rx_rd_count),
@@ -486,6 +521,11 @@ module shebelle_core #(
     .tx_rd_en           (usb_tx_rd_en),
     .tx_rd_release      (usb_tx_rd_release),
     .tx_rd_rewind       (usb_tx_rd_rewind),
+    .tx_rd_release_to   (usb_tx_rd_release_to),
+    .tx_rd_release_ptr  (usb_tx_rd_release_ptr),
+    .tx_rd_seek         (usb_tx_rd_seek),
+    .tx_rd_seek_ptr     (usb_tx_rd_seek_ptr),
+    .tx_rd_position     (usb_tx_rd_position),
     .tx_rd_valid        (usb_tx_rd_valid),
     .tx_rd_data         (usb_tx_rd_data),
     .tx_rd_count        (usb_tx_rd_count),

@@ -23,6 +23,11 @@ module ulpi_adapter (
   output logic        tx_rd_en,
   output logic        tx_rd_release,
   output logic        tx_rd_rewind,
+  output logic        tx_rd_release_to,
+  output logic [9:0]  tx_rd_release_ptr,
+  output logic        tx_rd_seek,
+  output logic [9:0]  tx_rd_seek_ptr,
+  input  logic [9:0]  tx_rd_position,
   input  logic        tx_rd_valid,
   input  logic [31:0] tx_rd_data,
   input  logic [9:0]  tx_rd_count,
@@ -353,14 +358,15 @@ module ulpi_adapter (
   logic        device_drop_request;
   logic        device_fetch;
   logic        device_hold_data;
-  logic        device_keep_records;
   logic        device_send_short;
   logic [1:0]  device_send_length;
   logic [23:0] device_send_bytes;
   logic        device_send_data;
   logic [9:0]  device_data_length;
   logic        device_rd_release;
-  logic        device_rd_rewind;
+  logic [9:0]  device_rd_release_ptr;
+  logic        device_rd_seek;
+  logic [9:0]  device_rd_seek_ptr;
   logic [6:0]  device_lookup_address;
   logic [3:0]  device_lookup_endpoint;
   logic        device_table_write;
@@ -397,7 +403,6 @@ module ulpi_adapter (
     .writer_committed    (writer_committed),
     .fetch               (device_fetch),
     .hold_data           (device_hold_data),
-    .keep_records        (device_keep_records),
     .reader_idle         (reader_idle),
     .record_valid        (record_valid),
     .record_kind         (record_kind),
@@ -412,7 +417,10 @@ module ulpi_adapter (
     .sender_done         (sender_done),
     .sender_sent         (sender_sent),
     .rd_release          (device_rd_release),
-    .rd_rewind           (device_rd_rewind),
+    .rd_release_ptr      (device_rd_release_ptr),
+    .rd_seek             (device_rd_seek),
+    .rd_seek_ptr         (device_rd_seek_ptr),
+    .rd_position         (tx_rd_position),
     .lookup_address      (device_lookup_address),
     .lookup_endpoint     (device_lookup_endpoint),
     .lookup_index        (lookup_index),
@@ -428,9 +436,6 @@ module ulpi_adapter (
   );
 
   // ROLE SELECT
-
-  logic side_rd_release;
-  logic side_rd_rewind;
 
   always_comb begin
     if (usb_role) begin
@@ -450,8 +455,6 @@ module ulpi_adapter (
       send_bytes = device_send_bytes;
       send_data = device_send_data;
       data_length = device_data_length;
-      side_rd_release = device_rd_release;
-      side_rd_rewind = device_rd_rewind;
       lookup_address = device_lookup_address;
       lookup_endpoint = device_lookup_endpoint;
       table_write = device_table_write;
@@ -480,8 +483,6 @@ module ulpi_adapter (
       send_bytes = host_send_bytes;
       send_data = host_send_data;
       data_length = host_data_length;
-      side_rd_release = host_rd_release;
-      side_rd_rewind = host_rd_rewind;
       lookup_address = host_lookup_address;
       lookup_endpoint = host_lookup_endpoint;
       table_write = host_table_write;
@@ -499,12 +500,17 @@ module ulpi_adapter (
   // USB TX FIFO READ PORT
 
   // The reader and the packet sender take turns, so their requests never
-  // meet. A record the reader finishes is released at once, unless it was
-  // read ahead behind an OUT that may still be repeated. A held data packet
-  // is released when its side is done with it.
+  // meet. Facing a host, a record the reader finishes is released at once,
+  // and a held data packet when the host has taken it. Facing a device,
+  // entries are released up to a given position, and the reader seeks back
+  // to an OUT that was set aside.
   assign tx_rd_en = reader_rd_en | sender_rd_en;
-  assign tx_rd_release = (record_valid && !(usb_role && device_keep_records)) || side_rd_release;
-  assign tx_rd_rewind = side_rd_rewind;
+  assign tx_rd_release = !usb_role && (record_valid || host_rd_release);
+  assign tx_rd_rewind = !usb_role && host_rd_rewind;
+  assign tx_rd_release_to = usb_role && device_rd_release;
+  assign tx_rd_release_ptr = device_rd_release_ptr;
+  assign tx_rd_seek = usb_role && device_rd_seek;
+  assign tx_rd_seek_ptr = device_rd_seek_ptr;
 
   // COUNTER EVENTS
 

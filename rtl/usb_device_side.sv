@@ -29,7 +29,6 @@ module usb_device_side (
 
   output logic        fetch,
   output logic        hold_data,
-  output logic        keep_records,    // records read ahead stay unreleased
   input  logic        reader_idle,
   input  logic        record_valid,
   input  logic [3:0]  record_kind,
@@ -44,8 +43,11 @@ module usb_device_side (
   input  logic        sender_busy,
   input  logic        sender_done,
   input  logic        sender_sent,
-  output logic        rd_release,      // OUT or SETUP data no longer needed
-  output logic        rd_rewind,       // OUT or SETUP data to be sent again
+  output logic        rd_release,      // entries before rd_release_ptr done with
+  output logic [9:0]  rd_release_ptr,
+  output logic        rd_seek,
+  output logic [9:0]  rd_seek_ptr,
+  input  logic [9:0]  rd_position,
 
   output logic [6:0]  lookup_address,
   output logic [3:0]  lookup_endpoint,
@@ -82,6 +84,7 @@ module usb_device_side (
   localparam logic [7:0] BUS_TIMEOUT = 8'd102;
   localparam logic [9:0] RECORD_ROOM = 10'd132;
   localparam logic [9:0] RETURN_ROOM = 10'd4;
+  localparam int SLOTS = 4;
 
   // MICROFRAME AND SOF
 
@@ -167,7 +170,80 @@ module usb_device_side (
   logic        next_fetching;
 
   assign next_fetching = (next_state == NEXT_TOKEN_FETCH) || (next_state == NEXT_DATA_FETCH);
-  assign keep_records = next_fetching;
+
+  // SET-ASIDE OUTS
+
+  // A NAKed OUT is set aside in a slot with the FIFO position of its token
+  // record, and the records behind it go on. Records of an endpoint with a
+  // slot are passed over, so that one endpoint keeps its order. After a SOF a
+  // scan reads from the slot's position up to the frontier, sends the OUT
+  // again and then the passed-over records of its endpoint. Nothing is
+  // released while a slot is held.
+  logic [SLOTS-1:0]       slot_valid;
+  logic [SLOTS-1:0][9:0]  slot_start;
+  logic [SLOTS-1:0][10:0] slot_key;          // endpoint and address
+  logic [SLOTS-1:0][1:0]  slot_no_answer;
+  logic [SLOTS-1:0]       slot_due;          // a SOF went out since its last try
+  logic                   scanning;
+  logic [1:0]             scan_slot;
+  logic                   scan_first;        // next token record is the slot's own
+  logic [9:0]             frontier;          // where the scan returns to
+  logic                   frontier_wait;     // OUT at the frontier waits for a SOF
+  logic                   keep_count;        // refetched OUT keeps its no-answer count
+  logic [1:0]             frontier_no_answer;
+  logic [9:0]             fetch_position;
+  logic [9:0]             transaction_start;
+  logic [9:0]             ahead_position;
+  logic [9:0]             next_start;
+  logic                   skipping;          // passing over an OUT and its data
+  logic [1:0]             seek_wait;
+
+  logic                   slots_held;
+  logic                   slot_free;
+  logic [1:0]             free_slot;
+  logic                   slot_ready;
+  logic [1:0]             ready_slot;
+  logic                   record_passed;     // token record of a passed-over endpoint
+  logic                   next_passed;
+  logic                   at_frontier;
+  logic                   scan_start;
+  logic                   scan_end;
+  logic                   at_rest;
+  logic                   ahead_held;        // a token record read ahead, not yet sent
+
+  function automatic logic key_held(input logic [10:0] key);
+    logic held;
+    held = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      held = held | (slot_valid[i] && slot_key[i] == key);
+    end
+    return held;
+  endfunction
+
+  always_comb begin
+    slot_free = 1'b0;
+    free_slot = 2'd0;
+    slot_ready = 1'b0;
+    ready_slot = 2'd0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (!slot_valid[i]) begin
+        slot_free = 1'b1;
+        free_slot = 2'(i);
+      end
+      if (slot_valid[i] && slot_due[i]) begin
+        slot_ready = 1'b1;
+        ready_slot = 2'(i);
+      end
+    end
+  end
+
+  assign slots_held = |slot_valid;
+  assign record_passed = scanning ? (record_bytes[18:8] != slot_key[scan_slot]) : key_held(record_bytes[18:8]);
+  assign next_passed = key_held(next_token[18:8]);
+  assign at_frontier = scanning && (rd_position == frontier);
+  assign at_rest = enable && (device_state == DEVICE_IDLE) && !scanning && !slots_held && !retry_pending
+                   && (next_state == NEXT_EMPTY) && (seek_wait == 2'd0);
+  assign ahead_held = (next_state == NEXT_OUT) || (next_state == NEXT_READY_OUT) || (next_state == NEXT_READY_IN);
 
   assign token_pid = token[3:0];
   assign lookup_address = token[14:8];
@@ -230,9 +306,17 @@ module usb_device_side (
   assign start_store = (device_state == DEVICE_IN_WAIT) && data_pid && !storing && !repeated
                        && !(lookup_toggle_valid && lookup_toggle == pid[3]);
 
-  assign main_fetch = enable && reader_idle && (tx_rd_count != 10'd0) && (next_state == NEXT_EMPTY)
-                      && ((device_state == DEVICE_IDLE && !retry_pending && !sof_due) || device_state == DEVICE_FETCH_NEXT);
-  assign ahead_fetch = enable && reader_idle && (tx_rd_count != 10'd0) && (device_state == DEVICE_OUT_WAIT)
+  // A scan starts only at the frontier between transactions, with the
+  // read-ahead empty, and ends when it reaches the frontier again
+  assign scan_start = enable && (device_state == DEVICE_IDLE) && !scanning && slot_ready && !retry_pending
+                      && (next_state == NEXT_EMPTY) && (seek_wait == 2'd0) && window_open && !sof_send;
+  assign scan_end = (device_state == DEVICE_IDLE) && at_frontier && !retry_pending && (seek_wait == 2'd0);
+
+  assign main_fetch = enable && reader_idle && (tx_rd_count != 10'd0) && (next_state == NEXT_EMPTY) && (seek_wait == 2'd0)
+                      && ((device_state == DEVICE_IDLE && !retry_pending && !sof_due && !scan_start && !scan_end
+                           && !(frontier_wait && !scanning && !sof_seen))
+                          || device_state == DEVICE_FETCH_NEXT);
+  assign ahead_fetch = enable && reader_idle && (tx_rd_count != 10'd0) && (device_state == DEVICE_OUT_WAIT) && !scanning
                        && ((next_state == NEXT_EMPTY) || (next_state == NEXT_OUT));
   assign fetch = main_fetch || ahead_fetch;
 
@@ -311,16 +395,45 @@ module usb_device_side (
       close_request <= 1'b0;
       drop_request <= 1'b0;
       rd_release <= 1'b0;
-      rd_rewind <= 1'b0;
+      rd_release_ptr <= 10'd0;
+      rd_seek <= 1'b0;
+      rd_seek_ptr <= 10'd0;
+      seek_wait <= 2'd0;
       rx_packet <= 1'b0;
+      slot_valid <= '0;
+      slot_start <= '0;
+      slot_key <= '0;
+      slot_no_answer <= '0;
+      slot_due <= '0;
+      scanning <= 1'b0;
+      scan_slot <= 2'd0;
+      scan_first <= 1'b0;
+      frontier <= 10'd0;
+      frontier_wait <= 1'b0;
+      keep_count <= 1'b0;
+      frontier_no_answer <= 2'd0;
+      fetch_position <= 10'd0;
+      transaction_start <= 10'd0;
+      skipping <= 1'b0;
     end else begin
       send_short <= 1'b0;
       send_data <= 1'b0;
       close_request <= 1'b0;
       drop_request <= 1'b0;
       rd_release <= 1'b0;
-      rd_rewind <= 1'b0;
+      rd_seek <= 1'b0;
       rx_packet <= 1'b0;
+
+      if (seek_wait != 2'd0) begin
+        seek_wait <= seek_wait - 2'd1;
+      end
+
+      // Entries are released only up to the start of the oldest transaction
+      // that may still be sent, so a set-aside OUT can be read again
+      if (at_rest) begin
+        rd_release <= 1'b1;
+        rd_release_ptr <= rd_position;
+      end
 
       if (link_flush) begin
         flush_seen <= 1'b1;
@@ -328,6 +441,7 @@ module usb_device_side (
 
       if (sof_busy && sender_done) begin
         sof_seen <= 1'b1;
+        slot_due <= slot_valid;
       end
 
       if (sof_send) begin
@@ -360,21 +474,51 @@ module usb_device_side (
             end
           end else if (next_state == NEXT_READY_OUT) begin
             token <= next_token;
+            transaction_start <= next_start;
             data_length <= next_length;
             no_answer_count <= 2'd0;
             flush_seen <= link_flush;
-            device_state <= DEVICE_OUT_START;
+            if (next_passed) begin
+              rd_seek <= 1'b1;
+              rd_seek_ptr <= rd_position + 10'((next_length + 10'd3) >> 2);
+              seek_wait <= 2'd2;
+            end else begin
+              device_state <= DEVICE_OUT_START;
+            end
           end else if (next_state == NEXT_READY_IN) begin
             token <= next_token;
+            transaction_start <= next_start;
             no_answer_count <= 2'd0;
             flush_seen <= link_flush;
-            device_state <= DEVICE_IN_START;
+            if (!next_passed) begin
+              device_state <= DEVICE_IN_START;
+            end
           end else if (next_state == NEXT_OUT) begin
             token <= next_token;
+            transaction_start <= next_start;
             no_answer_count <= 2'd0;
             flush_seen <= link_flush;
+            skipping <= next_passed;
             device_state <= DEVICE_FETCH_NEXT;
+          end else if (scan_start) begin
+            frontier <= rd_position;
+            rd_seek <= 1'b1;
+            rd_seek_ptr <= slot_start[ready_slot];
+            seek_wait <= 2'd2;
+            scanning <= 1'b1;
+            scan_slot <= ready_slot;
+            scan_first <= 1'b1;
+            slot_due[ready_slot] <= 1'b0;
+          end else if (scan_end) begin
+            // The scan met no NAK, so the slot's endpoint has nothing left
+            // behind the frontier
+            scanning <= 1'b0;
+            slot_valid[scan_slot] <= 1'b0;
           end else if (main_fetch) begin
+            fetch_position <= rd_position;
+            if (!scanning) begin
+              frontier_wait <= 1'b0;
+            end
             device_state <= DEVICE_FETCH;
           end
         end
@@ -384,22 +528,44 @@ module usb_device_side (
             device_state <= DEVICE_IDLE;
             if (record_kind == KIND_USB_TOKEN) begin
               token <= record_bytes;
-              no_answer_count <= 2'd0;
+              transaction_start <= fetch_position;
+              skipping <= record_passed;
+              scan_first <= 1'b0;
+              if (!scanning) begin
+                keep_count <= 1'b0;
+              end
+              if (scan_first) begin
+                no_answer_count <= slot_no_answer[scan_slot];
+              end else if (keep_count && !scanning) begin
+                no_answer_count <= frontier_no_answer;
+              end else begin
+                no_answer_count <= 2'd0;
+              end
               flush_seen <= link_flush;
               if (record_bytes[3:0] == PID_IN) begin
-                device_state <= DEVICE_IN_START;
+                if (!record_passed) begin
+                  device_state <= DEVICE_IN_START;
+                end
               end else if (record_bytes[3:0] == PID_OUT || record_bytes[3:0] == PID_SETUP) begin
                 device_state <= DEVICE_FETCH_NEXT;
               end
             end else if (record_kind == KIND_USB_DATA && device_state == DEVICE_FETCH_DATA) begin
               data_length <= record_length[9:0];
-              device_state <= DEVICE_OUT_START;
+              if (skipping) begin
+                skipping <= 1'b0;
+                rd_seek <= 1'b1;
+                rd_seek_ptr <= rd_position + 10'((record_length[9:0] + 10'd3) >> 2);
+                seek_wait <= 2'd2;
+              end else begin
+                device_state <= DEVICE_OUT_START;
+              end
             end
           end
         end
 
         DEVICE_FETCH_NEXT: begin
           if (main_fetch) begin
+            fetch_position <= rd_position;
             device_state <= DEVICE_FETCH_DATA;
           end
         end
@@ -457,17 +623,37 @@ module usb_device_side (
           end
         end
 
-        // The read pointer moves only once a read-ahead record is complete
+        // The read pointer moves only once a read-ahead record is complete.
+        // With every slot taken, the OUT waits at the frontier for a SOF.
         DEVICE_OUT_END: begin
           if (!next_fetching) begin
-            if (out_result == RESULT_RETRY) begin
-              rd_rewind <= 1'b1;
-              retry_pending <= 1'b1;
+            device_state <= DEVICE_IDLE;
+            if (out_result == RESULT_RETRY && scanning) begin
+              slot_start[scan_slot] <= transaction_start;
+              slot_no_answer[scan_slot] <= no_answer_count;
+              rd_seek <= 1'b1;
+              rd_seek_ptr <= frontier;
+              seek_wait <= 2'd2;
+              scanning <= 1'b0;
+            end else if (out_result == RESULT_RETRY && slot_free) begin
+              slot_valid[free_slot] <= 1'b1;
+              slot_start[free_slot] <= transaction_start;
+              slot_key[free_slot] <= token[18:8];
+              slot_no_answer[free_slot] <= no_answer_count;
+              slot_due[free_slot] <= 1'b0;
+            end else if (out_result == RESULT_RETRY) begin
+              rd_seek <= 1'b1;
+              rd_seek_ptr <= transaction_start;
+              seek_wait <= 2'd2;
+              frontier_wait <= 1'b1;
+              keep_count <= 1'b1;
+              frontier_no_answer <= no_answer_count;
               sof_seen <= 1'b0;
-              device_state <= DEVICE_IDLE;
             end else begin
-              rd_release <= 1'b1;
-              device_state <= DEVICE_IDLE;
+              if (!slots_held && !scanning) begin
+                rd_release <= 1'b1;
+                rd_release_ptr <= ahead_held ? next_start : rd_position;
+              end
               if (out_result == RESULT_STALL) begin
                 return_kind <= KIND_USB_HANDSHAKE;
                 return_pid <= {~PID_STALL, PID_STALL};
@@ -531,7 +717,7 @@ module usb_device_side (
             return_pid <= {~PID_STALL, PID_STALL};
             return_step <= 2'd0;
             device_state <= DEVICE_RETURN;
-          end else if (handshake_end && pid == PID_NAK && tx_rd_count != 10'd0) begin
+          end else if (handshake_end && pid == PID_NAK && (tx_rd_count != 10'd0 || slots_held || scanning)) begin
             // End the IN with NAK when other records wait behind it, so that
             // one idle endpoint cannot hold up the whole stream.
             return_kind <= KIND_USB_HANDSHAKE;
@@ -595,6 +781,11 @@ module usb_device_side (
         device_state <= DEVICE_IDLE;
         retry_pending <= 1'b0;
         storing <= 1'b0;
+        slot_valid <= '0;
+        scanning <= 1'b0;
+        frontier_wait <= 1'b0;
+        keep_count <= 1'b0;
+        skipping <= 1'b0;
       end
     end
   end
@@ -606,7 +797,13 @@ module usb_device_side (
       next_state <= NEXT_EMPTY;
       next_token <= 24'h000000;
       next_length <= 10'd0;
+      ahead_position <= 10'd0;
+      next_start <= 10'd0;
     end else begin
+      if (ahead_fetch) begin
+        ahead_position <= rd_position;
+      end
+
       case (next_state)
         NEXT_EMPTY: begin
           if (ahead_fetch) begin
@@ -627,6 +824,7 @@ module usb_device_side (
             next_state <= NEXT_UNUSED;
             if (record_kind == KIND_USB_TOKEN) begin
               next_token <= record_bytes;
+              next_start <= ahead_position;
               if (record_bytes[3:0] == PID_IN) begin
                 next_state <= NEXT_READY_IN;
               end else if (record_bytes[3:0] == PID_OUT || record_bytes[3:0] == PID_SETUP) begin
@@ -643,10 +841,12 @@ module usb_device_side (
         end
       endcase
 
-      // The IDLE dispatch and a repeat of the OUT clear the slot
+      // The IDLE dispatch and an OUT waiting at the frontier clear the
+      // read-ahead, which an OUT set aside keeps
       if ((device_state == DEVICE_IDLE && !retry_pending && next_state != NEXT_EMPTY
            && !next_fetching)
-          || (device_state == DEVICE_OUT_END && !next_fetching && out_result == RESULT_RETRY)
+          || (device_state == DEVICE_OUT_END && !next_fetching && out_result == RESULT_RETRY
+              && (scanning || !slot_free))
           || !enable) begin
         next_state <= NEXT_EMPTY;
       end

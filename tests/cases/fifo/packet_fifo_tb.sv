@@ -29,6 +29,11 @@ module packet_fifo_tb;
   logic                rd_en = 1'b0;
   logic                rd_release = 1'b1;
   logic                rd_rewind = 1'b0;
+  logic                rd_release_to = 1'b0;
+  logic [ADDR_BITS:0]  rd_release_ptr = '0;
+  logic                rd_seek = 1'b0;
+  logic [ADDR_BITS:0]  rd_seek_ptr = '0;
+  logic [ADDR_BITS:0]  rd_position;
   logic                rd_valid;
   logic [31:0]         rd_data;
   logic [ADDR_BITS:0]  rd_count;
@@ -49,6 +54,11 @@ module packet_fifo_tb;
     .rd_en         (rd_en),
     .rd_release    (rd_release),
     .rd_rewind     (rd_rewind),
+    .rd_release_to (rd_release_to),
+    .rd_release_ptr(rd_release_ptr),
+    .rd_seek       (rd_seek),
+    .rd_seek_ptr   (rd_seek_ptr),
+    .rd_position   (rd_position),
     .rd_valid      (rd_valid),
     .rd_data       (rd_data),
     .rd_count      (rd_count),
@@ -78,6 +88,12 @@ module packet_fifo_tb;
   int refused_after_reset = 0;
   int release_count = 0;
   int rewind_count = 0;
+  int seek_count = 0;
+  int release_to_count = 0;
+  int seek_offset = 0;     // entries past the released pointer
+  int release_offset = 0;
+  int furthest_offset = 0; // furthest entry requested past the released pointer
+  bit seek_off = 1'b0;     // +seek_off: the seek given to the FIFO is one entry off
   int partial_rewinds = 0;
   int entries_reread = 0;
   int release_steps = 0;
@@ -253,10 +269,19 @@ module packet_fifo_tb;
       model_release_ptr = 0;
     end else begin
       model_rd_ptr = model_rd_ptr + int'(rd_en);
+      if (rd_seek) begin
+        model_rd_ptr = model_release_ptr + seek_offset;
+      end
       if (rd_release) begin
         model_release_ptr = model_rd_ptr;
+      end else if (rd_release_to) begin
+        model_release_ptr = model_release_ptr + release_offset;
       end else if (rd_rewind) begin
         model_rd_ptr = model_release_ptr;
+      end
+      #0.01;
+      if (rd_position != (ADDR_BITS + 1)'(model_rd_ptr)) begin
+        fail($sformatf("rd_position %0d, expected %0d", rd_position, (ADDR_BITS + 1)'(model_rd_ptr)));
       end
     end
   end
@@ -406,6 +431,8 @@ module packet_fifo_tb;
       rd_en = 1'b0;
       rd_release = 1'b1;
       rd_rewind = 1'b0;
+      rd_release_to = 1'b0;
+      rd_seek = 1'b0;
 
       if (!rd_rst_n) begin
         request_pipe = '0;
@@ -489,6 +516,31 @@ module packet_fifo_tb;
         read_offset = 0;
         inside_record = released_inside;
       end
+
+      // Seek back over requested entries, or ahead again as far as entries
+      // were requested, so that every entry is read at least once. Or release
+      // part of what was requested. Both in cycles without a request.
+      if (read_offset > furthest_offset) furthest_offset = read_offset;
+      if (rd_release || rd_rewind) furthest_offset = read_offset;
+      if (rewind_mode && !finish_record && !rd_en && !rd_release && !rd_rewind) begin
+        if ($urandom % 30 == 0) begin
+          seek_offset = $urandom % (furthest_offset + 1);
+          rd_seek = 1'b1;
+          rd_seek_ptr = (ADDR_BITS + 1)'(model_release_ptr + seek_offset + int'(seek_off));
+          if (seek_offset != read_offset) seek_count++;
+          read_offset = seek_offset;
+          inside_record = (seek_offset == 0) ? released_inside : !stream[seek_offset - 1].last;
+        end else if ($urandom % 30 == 0 && read_offset != 0) begin
+          release_offset = 1 + $urandom % read_offset;
+          rd_release_to = 1'b1;
+          rd_release_ptr = (ADDR_BITS + 1)'(model_release_ptr + release_offset);
+          release_to_count++;
+          released_inside = !stream[release_offset - 1].last;
+          repeat (release_offset) void'(stream.pop_front());
+          read_offset = read_offset - release_offset;
+          furthest_offset = furthest_offset - release_offset;
+        end
+      end
     end
   end
 
@@ -527,6 +579,7 @@ module packet_fifo_tb;
       $display("corrupting the model copy of entry %0d", corrupt_at);
     end
     rewind_mode = $test$plusargs("rewind");
+    seek_off = $test$plusargs("seek_off");
 
     #(3 * WR_PERIOD + 3 * RD_PERIOD);
     wr_rst_n = 1'b1;
@@ -593,12 +646,16 @@ module packet_fifo_tb;
     if (rewind_mode && (rewind_count < 50 || partial_rewinds < 20)) begin
       fail($sformatf("only %0d rewinds, %0d of them inside a record", rewind_count, partial_rewinds));
     end
+    if (rewind_mode && (seek_count < 50 || release_to_count < 50)) begin
+      fail($sformatf("only %0d seeks and %0d releases to a position", seek_count, release_to_count));
+    end
 
     $display("entries written %0d read %0d, packets committed %0d discarded %0d, largest commit %0d, pointer steps %0d",
              entries_written, entries_read, packets_committed, packets_discarded, largest_commit, gray_steps);
     if (rewind_mode) begin
       $display("releases %0d, rewinds %0d (%0d inside a record, %0d entries read again), released pointer steps %0d",
                release_count, rewind_count, partial_rewinds, entries_reread, release_steps);
+      $display("seeks %0d, releases to a position %0d", seek_count, release_to_count);
     end
     if (errors == 0) begin
       $display("PASS packet_fifo ADDR_BITS=%0d CORE_WRITES=%0d wr %.3f ns rd %.3f ns%s",

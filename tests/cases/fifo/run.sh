@@ -41,16 +41,16 @@ for config in \
   for mode in "" "+rewind"; do
     log=$dir$mode.log
     if "$dir/sim" $mode $extra > "$log" 2>&1; then
-      grep -E "^(entries|releases|PASS|FAIL)" "$log"
+      grep -E "^(entries|releases|seeks|PASS|FAIL)" "$log"
     else
-      grep -E "^(ERROR|entries|releases|PASS|FAIL)" "$log"
+      grep -E "^(ERROR|entries|releases|seeks|PASS|FAIL)" "$log"
       failed=1
     fi
   done
 done
 
 if [ $break_runs = 1 ]; then
-  for broken in "+corrupt=500" "+jump" "+rewind +corrupt=500" "+rewind +rd_jump" "+rewind +publish_read"; do
+  for broken in "+corrupt=500" "+jump" "+rewind +corrupt=500" "+rewind +rd_jump" "+rewind +publish_read" "+rewind +seek_off"; do
     if "$build/usb_tx/sim" $broken > "$build/broken.log" 2>&1; then
       echo "$broken: passed, but must fail"
       failed=1

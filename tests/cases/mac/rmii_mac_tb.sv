@@ -57,7 +57,9 @@ module rmii_mac_tb;
     .wr_en (rx_wr_en), .wr_data (rx_wr_data),
     .wr_patch_en (rx_wr_patch_en), .wr_patch_data (rx_wr_patch_data),
     .wr_commit (rx_wr_commit), .wr_discard (rx_wr_discard), .wr_free (rx_wr_free),
-    .rd_en (rx_rd_en), .rd_release (1'b1), .rd_rewind (1'b0), .rd_valid (rx_rd_valid), .rd_data (rx_rd_data), .rd_count (rx_rd_count),
+    .rd_en (rx_rd_en), .rd_release (1'b1), .rd_rewind (1'b0),
+    .rd_release_to (1'b0), .rd_release_ptr ('0), .rd_seek (1'b0), .rd_seek_ptr ('0), .rd_position (),
+    .rd_valid (rx_rd_valid), .rd_data (rx_rd_data), .rd_count (rx_rd_count),
     .bist_en (1'b0), .bist_wen (1'b0), .bist_ren (1'b0), .bist_addr (9'd0),
     .bist_data (1'b0), .bist_clear (1'b0), .bist_fail (bist_fail[0])
   );
@@ -68,7 +70,9 @@ module rmii_mac_tb;
     .wr_en (tx_wr_en), .wr_data (tx_wr_data),
     .wr_patch_en (tx_wr_patch_en), .wr_patch_data (tx_wr_patch_data),
     .wr_commit (tx_wr_commit), .wr_discard (1'b0), .wr_free (tx_wr_free),
-    .rd_en (tx_rd_en), .rd_release (1'b1), .rd_rewind (1'b0), .rd_valid (tx_rd_valid), .rd_data (tx_rd_data), .rd_count (tx_rd_count),
+    .rd_en (tx_rd_en), .rd_release (1'b1), .rd_rewind (1'b0),
+    .rd_release_to (1'b0), .rd_release_ptr ('0), .rd_seek (1'b0), .rd_seek_ptr ('0), .rd_position (),
+    .rd_valid (tx_rd_valid), .rd_data (tx_rd_data), .rd_count (tx_rd_count),
     .bist_en (1'b0), .bist_wen (1'b0), .bist_ren (1'b0), .bist_addr (9'd0),
     .bist_data (1'b0), .bist_clear (1'b0), .bist_fail (bist_fail[1])
   );

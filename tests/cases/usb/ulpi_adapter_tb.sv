@@ -27,6 +27,11 @@ module ulpi_adapter_tb;
   logic        tx_rd_en;
   logic        tx_rd_release;
   logic        tx_rd_rewind;
+  logic        tx_rd_release_to;
+  logic [9:0]  tx_rd_release_ptr;
+  logic        tx_rd_seek;
+  logic [9:0]  tx_rd_seek_ptr;
+  logic [9:0]  tx_rd_position;
   logic        tx_rd_valid;
   logic [31:0] tx_rd_data;
   logic [9:0]  tx_rd_count;
@@ -86,6 +91,7 @@ module ulpi_adapter_tb;
     fifos.push_token(token_pid, address, endpoint);
     fifos.push_data(pid, size, seed);
     expected_out.push_back('{pid: pid, size: size, seed: seed});
+    expected_endpoint.push_back(int'(endpoint));
   endtask
 
   // DEVICE MODEL
@@ -106,10 +112,19 @@ module ulpi_adapter_tb;
   logic [7:0] device_out_copy [600];
   int device_out_length = 0;
 
-  // Payload expected in the next OUT data packet, held until it is ACKed or
-  // STALLed
+  // Payload expected in the next OUT data packet of each endpoint, held
+  // until it is ACKed or STALLed. Endpoints keep their own order only, since
+  // a NAKed or unanswered OUT is set aside.
   out_data_t expected_out [$];
-  int out_silences = 0;
+  int expected_endpoint [$];
+  int out_silences [16];
+
+  function automatic int expected_index(input int endpoint);
+    foreach (expected_endpoint[i]) begin
+      if (expected_endpoint[i] == endpoint) return i;
+    end
+    return -1;
+  endfunction
 
   initial begin
     int seen_count;
@@ -133,6 +148,9 @@ module ulpi_adapter_tb;
           PID_OUT, PID_SETUP: begin
             int start_count;
             int waited;
+            int endpoint;
+            int index;
+            endpoint = int'({phy.link_packet[2][2:0], phy.link_packet[1][7]});
             start_count = phy.link_count;
             waited = 0;
             while (phy.link_count == start_count && waited < 800) begin
@@ -147,8 +165,9 @@ module ulpi_adapter_tb;
               device_out_packets++;
               device_out_length = phy.link_length;
               for (int i = 0; i < phy.link_length; i++) device_out_copy[i] = phy.link_packet[i];
-              if (expected_out.size() != 0) begin
-                phy.check_link_data("OUT data", expected_out[0].pid, expected_out[0].size, expected_out[0].seed);
+              index = expected_index(endpoint);
+              if (index >= 0) begin
+                phy.check_link_data("OUT data", expected_out[index].pid, expected_out[index].size, expected_out[index].seed);
               end
               wait_cycles(8);
               answer = 0;
@@ -160,11 +179,12 @@ module ulpi_adapter_tb;
               if (answer == 1) phy.send_handshake(PID_NAK);
               if (answer == 2) phy.send_handshake(PID_STALL);
               // The adapter gives up after three silent tries
-              out_silences = (answer == 3) ? out_silences + 1 : 0;
-              if ((answer == 0 || answer == 2 || out_silences == 3) && expected_out.size() != 0) begin
-                void'(expected_out.pop_front());
+              out_silences[endpoint] = (answer == 3) ? out_silences[endpoint] + 1 : 0;
+              if ((answer == 0 || answer == 2 || out_silences[endpoint] == 3) && index >= 0) begin
+                expected_out.delete(index);
+                expected_endpoint.delete(index);
               end
-              if (out_silences == 3) out_silences = 0;
+              if (out_silences[endpoint] == 3) out_silences[endpoint] = 0;
             end
           end
 
@@ -509,12 +529,13 @@ module ulpi_adapter_tb;
     int length;
     logic [7:0] bytes [600];
 
-    // Three silent tries of a SETUP give one no-response record, and the
-    // OUT queued behind it goes out next
+    // Three silent tries of a SETUP give one no-response record. The SETUP is
+    // set aside after its first try, so the OUT queued behind it goes out
+    // and is acknowledged before the SETUP's second try.
     device_answers[0] = 3;
-    device_answers[1] = 3;
-    device_answers[2] = break_test != 0 ? 0 : 3;
-    device_answers[3] = 0;
+    device_answers[1] = 0;
+    device_answers[2] = 3;
+    device_answers[3] = break_test != 0 ? 0 : 3;
     device_answer_count = 4;
     push_out(PID_SETUP, 7'd10, 4'd0, PID_DATA0, 8, 31);
     push_out(PID_OUT, 7'd10, 4'd1, PID_DATA1, 64, 32);

@@ -19,6 +19,11 @@ module usb_fifo_models
   input  logic        tx_rd_en,
   input  logic        tx_rd_release,
   input  logic        tx_rd_rewind,
+  input  logic        tx_rd_release_to,
+  input  logic [9:0]  tx_rd_release_ptr,
+  input  logic        tx_rd_seek,
+  input  logic [9:0]  tx_rd_seek_ptr,
+  output logic [9:0]  tx_rd_position,
   output logic        tx_rd_valid,
   output logic [31:0] tx_rd_data,
   output logic [9:0]  tx_rd_count
@@ -107,16 +112,26 @@ module usb_fifo_models
 
   // rd_count counts from the local read pointer, the writer's room from the
   // released one. A release wins over a rewind in the same cycle, and a read
-  // in that cycle is part of either.
+  // in that cycle is part of either. A release to a position and a seek give
+  // 10-bit pointers, taken here within half the pointer range of the read
+  // count. Released entries are overwritten at once, so a read of one shows.
   logic [31:0] tx_mem [512];
   int tx_write = 0;
   int tx_read = 0;
   int tx_released = 0;
   int tx_rewinds = 0;
+  int tx_seeks = 0;
   logic [1:0]  tx_valid_pipe = 2'b00;
   logic [31:0] tx_data_pipe [2];
 
   assign tx_rd_count = 10'(tx_write - tx_read);
+  assign tx_rd_position = 10'(tx_read);
+
+  function automatic int pointer_count(input logic [9:0] pointer);
+    logic [9:0] offset;
+    offset = pointer - 10'(tx_read);
+    return tx_read + (offset[9] ? int'(offset) - 1024 : int'(offset));
+  endfunction
   assign tx_rd_valid = tx_valid_pipe[1];
   assign tx_rd_data = tx_data_pipe[1];
 
@@ -134,9 +149,29 @@ module usb_fifo_models
     end
     if (rst_n && tx_rd_release) begin
       tx_released <= next_read;
+    end else if (rst_n && tx_rd_release_to) begin
+      int target;
+      target = pointer_count(tx_rd_release_ptr);
+      if (target < tx_released || target > next_read) begin
+        fail($sformatf("release to entry %0d, released %0d, read %0d", target, tx_released, next_read));
+      end else begin
+        for (int i = tx_released; i < target; i++) tx_mem[i % 512] = 32'hDEAD_0000 | 32'(i);
+        tx_released <= target;
+      end
     end else if (rst_n && tx_rd_rewind) begin
       if (next_read != tx_released) tx_rewinds <= tx_rewinds + 1;
       next_read = tx_released;
+    end
+    if (rst_n && tx_rd_seek) begin
+      int target;
+      target = pointer_count(tx_rd_seek_ptr);
+      if (tx_rd_en) fail("seek in the cycle of a read request");
+      if (target < tx_released || target > tx_write) begin
+        fail($sformatf("seek to entry %0d, released %0d, written %0d", target, tx_released, tx_write));
+      end else begin
+        next_read = target;
+        tx_seeks <= tx_seeks + 1;
+      end
     end
     tx_read <= next_read;
   end

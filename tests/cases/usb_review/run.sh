@@ -46,6 +46,9 @@ if [ "$suite" = blocking ]; then
   run device_blocked_out PASS +test=device_blocked_out
   run device_blocked_out_relax PASS +test=device_blocked_out +relax=1
   run device_blocked_out_relax_break FAIL +test=device_blocked_out +relax=1 +break=1
+  run device_blocked_stream PASS +test=device_blocked_stream
+  run device_blocked_stream_stall PASS +test=device_blocked_stream +stall=1
+  run device_blocked_stream_break FAIL +test=device_blocked_stream +break=1
 fi
 
 [ $failed = 0 ] && echo "ALL PASS" || { echo "SOME FAILED"; exit 1; }

@@ -27,6 +27,11 @@ module ulpi_review_tb;
   logic        tx_rd_en;
   logic        tx_rd_release;
   logic        tx_rd_rewind;
+  logic        tx_rd_release_to;
+  logic [9:0]  tx_rd_release_ptr;
+  logic        tx_rd_seek;
+  logic [9:0]  tx_rd_seek_ptr;
+  logic [9:0]  tx_rd_position;
   logic        tx_rd_valid;
   logic [31:0] tx_rd_data;
   logic [9:0]  tx_rd_count;
@@ -439,6 +444,44 @@ module ulpi_review_tb;
     fifos.expect_no_record("IN on endpoint 2");
   endtask
 
+  task automatic test_device_blocked_stream();
+    int first;
+
+    // Two OUTs on endpoint 1 wait behind the first, which the device NAKs
+    // until it has seen an IN on endpoint 2. The second OUT must be passed
+    // over with the first, and both must follow the IN in their own order. A
+    // broken run expects them the other way round.
+    out_gate[1] = 2;
+    in_answer[2] = ANSWER_DATA;
+    in_size[2] = 40;
+    in_seed[2] = 60;
+    if (break_test != 0) begin
+      fifos.push_token(PID_OUT, 7'd4, 4'd1);
+      fifos.push_data(PID_DATA0, 96, 80);
+      push_out(PID_OUT, 7'd4, 4'd1, PID_DATA1, 200, 81);
+      expected_out.push_back('{pid: PID_DATA0, size: 96, seed: 80});
+    end else begin
+      push_out(PID_OUT, 7'd4, 4'd1, PID_DATA0, 96, 80);
+      push_out(PID_OUT, 7'd4, 4'd1, PID_DATA1, 200, 81);
+    end
+    fifos.push_token(PID_IN, 7'd4, 4'd2);
+
+    repeat (2 * MICROFRAME) if (out_first_cycle[1] < 0) @(posedge ulpi_clk);
+    first = out_first_cycle[1];
+    repeat (3 * MICROFRAME) if (in_first_cycle[2] < 0) @(posedge ulpi_clk);
+    repeat (3 * MICROFRAME) if (expected_out.size() != 0) @(posedge ulpi_clk);
+    wait_cycles(300);
+    $display("device_blocked_stream: OUT ep1 tried %0d times (%0d NAKed), IN ep2 first at %0d cycles after the first OUT",
+             out_tries[1], out_naks[1], in_first_cycle[2] < 0 ? -1 : in_first_cycle[2] - first);
+    if (in_first_cycle[2] < 0 || in_first_cycle[2] - first > 3 * MICROFRAME) begin
+      fail("IN on endpoint 2 did not reach the device within three microframes of the first OUT");
+    end
+    if (out_tries[1] != 3 || out_naks[1] != 1) fail($sformatf("OUT ep1 tried %0d times, NAKed %0d, expected 3 and 1", out_tries[1], out_naks[1]));
+    fifos.expect_token_record("IN on endpoint 2", PID_IN, 7'd4, 4'd2);
+    fifos.expect_data_record("IN on endpoint 2", PID_DATA0, 40, 60);
+    fifos.expect_no_record("IN on endpoint 2");
+  endtask
+
   // MAIN
 
   initial begin
@@ -472,6 +515,7 @@ module ulpi_review_tb;
       "device_nak_behind": test_device_nak_behind();
       "device_flush": test_device_flush();
       "device_blocked_out": test_device_blocked_out();
+      "device_blocked_stream": test_device_blocked_stream();
       default: fail({"unknown test ", test_name});
     endcase
 
