@@ -47,6 +47,7 @@ run of `make ci` at commit f189459 passed 8 of 8 steps in 22.1 minutes with
 | link load, first transmissions | at most 85% | 79.5% | chip bench `workload` |
 | NAK to first replayed word | at most 8 cycles | 5 cycles | unit test `tests/cases/transmit` |
 | USB handshake delay | at most 1.7 us (102 cycles) | 13 cycles | unit test `tests/cases/usb` |
+| bulk IN, facing a host | 13 x 512 bytes per microframe (425.98 Mb/s) | 425.98 Mb/s, 104 packets in 1 ms | chip-level test `tests/cases/system` |
 | chip bench runs | 12 of 12 pass | 12 of 12 pass | `signoff` bench |
 | coverage | 90% of lines and branches | 95.1% of lines, 93.0% of branches | `signoff` coverage |
 | mutants caught | 26 of 30, 14 of 20 | partition 26 of 30, 17 of 20; chip 30 of 30, 19 of 20 | `runs/mutants.rst` |
@@ -94,9 +95,11 @@ Open (each miss has a row in `signoff/pending`):
   reach of the kit's tables for these pads. Its DRC stopped after four
   hours, when KLayout was killed on the chip's first extra rule set, so the
   chip's rules were not judged.
-- Two listed function misses: a NAKed OUT at the head of the USB TX FIFO
-  blocks other endpoints (design review DR-14), and bulk IN reaches 122.9 of
-  426 Mb/s (DR-15).
+- The function fixes for design review DR-14 (a NAKed OUT is set aside so
+  other endpoints go on) and DR-15 (bulk IN at 425.98 Mb/s, three packets in
+  flight) change the RTL after run 16, by 1,302 cells (244 flip-flops) at
+  synthesis, so the layout figures above are from the design before them
+  until the next back-end run.
 
 The design review table is in `doc/design_review.rst`.
 
