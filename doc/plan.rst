@@ -349,8 +349,9 @@ Facing a host:
 
 Facing a device:
 
-- Token and data records from the far end are sent on the bus in order, each
-  endpoint's in its own order. The adapter sends SOF every 125 us with its own
+- Token and data records from the far end are sent on the bus in FIFO order,
+  except that an endpoint with a set-aside OUT (below) falls behind the others
+  and keeps its own order. The adapter sends SOF every 125 us with its own
   frame number.
 - OUT or SETUP and data: ACK ends the transaction. NAK, or no answer within
   the bus time-out, sets the OUT aside in one of four slots. A slot holds the
