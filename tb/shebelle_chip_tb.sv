@@ -1636,10 +1636,12 @@ module shebelle_chip_tb;
     settle_us(3);
     expect_register(REG_CONTROL, 32'h17, 32'h10, "USB_ROLE");
 
-    // OUT: NAK twice, then ACK
+    // OUT: NAK twice, then ACK. The chip sets the first OUT aside at its
+    // NAK, and the two behind it on the same endpoint must wait for it.
     u_ulpi.device_naks[2] = 2;
     far_usb_out(2, 100);
     far_usb_out(2, 512);
+    far_usb_out(2, 64);
     settle_us(300);
     check(u_ulpi.device_naks_given >= 2, "device NAKs not seen");
     check(u_ulpi.sofs_seen >= 2, "no SOF every microframe");

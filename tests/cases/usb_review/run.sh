@@ -34,7 +34,7 @@ run() {
 suite=${1:-answers}
 
 # Forwarded IN answered with NAK, STALL or nothing
-[ "$suite" = answers ] && for test in host_stall host_nak_record host_no_response host_flush \
+[ "$suite" = answers ] && for test in host_stall host_nak_record host_no_response host_flush host_in_flight \
             device_in_late device_stall device_nak_behind device_flush; do
   run $test PASS +test=$test
   run ${test}_stall PASS +test=$test +stall=1
@@ -49,6 +49,9 @@ if [ "$suite" = blocking ]; then
   run device_blocked_stream PASS +test=device_blocked_stream
   run device_blocked_stream_stall PASS +test=device_blocked_stream +stall=1
   run device_blocked_stream_break FAIL +test=device_blocked_stream +break=1
+  run device_slots_full PASS +test=device_slots_full
+  run device_slots_full_stall PASS +test=device_slots_full +stall=1
+  run device_slots_full_break FAIL +test=device_slots_full +break=1
 fi
 
 [ $failed = 0 ] && echo "ALL PASS" || { echo "SOME FAILED"; exit 1; }

@@ -91,6 +91,7 @@ module ulpi_review_tb;
     fifos.push_token(token_pid, address, endpoint);
     fifos.push_data(pid, size, seed);
     expected_out.push_back('{pid: pid, size: size, seed: seed});
+    expected_endpoint.push_back(int'(endpoint));
   endtask
 
   task automatic push_no_response(input logic [6:0] address, input logic [3:0] endpoint);
@@ -120,7 +121,16 @@ module ulpi_review_tb;
   localparam int ANSWER_STALL = 2;
   localparam int ANSWER_SILENT = 3;
 
+  // OUT payloads in the order each endpoint must send them
   out_data_t expected_out [$];
+  int expected_endpoint [$];
+
+  function automatic int expected_index(input int endpoint);
+    foreach (expected_endpoint[i]) begin
+      if (expected_endpoint[i] == endpoint) return i;
+    end
+    return -1;
+  endfunction
 
   // Behaviour per endpoint
   int in_answer [16];
@@ -129,6 +139,7 @@ module ulpi_review_tb;
   int in_size [16];
   int in_seed [16];
   int out_gate [16];                    // OUT NAKed until an IN on this endpoint was seen, -1 for none
+  int out_ready_cycle [16];             // OUT NAKed until this cycle
 
   // What the device saw
   int in_tokens [16];
@@ -154,6 +165,7 @@ module ulpi_review_tb;
       in_size[i] = 0;
       in_seed[i] = 0;
       out_gate[i] = -1;
+      out_ready_cycle[i] = 0;
       in_tokens[i] = 0;
       in_naks[i] = 0;
       in_first_cycle[i] = -1;
@@ -190,6 +202,7 @@ module ulpi_review_tb;
           PID_OUT, PID_SETUP: begin
             int start_count;
             int waited;
+            int index;
             start_count = phy.link_count;
             waited = 0;
             while (phy.link_count == start_count && waited < 800) begin
@@ -202,17 +215,21 @@ module ulpi_review_tb;
             end else begin
               if (out_first_cycle[endpoint] < 0) out_first_cycle[endpoint] = cycle;
               out_tries[endpoint]++;
-              if (expected_out.size() != 0) begin
-                phy.check_link_data("OUT data", expected_out[0].pid, expected_out[0].size, expected_out[0].seed);
+              index = expected_index(endpoint);
+              if (index >= 0) begin
+                phy.check_link_data("OUT data", expected_out[index].pid, expected_out[index].size, expected_out[index].seed);
               end
               wait_cycles(8);
-              if (out_gate[endpoint] >= 0 && in_tokens[out_gate[endpoint]] == 0) begin
+              if ((out_gate[endpoint] >= 0 && in_tokens[out_gate[endpoint]] == 0) || cycle < out_ready_cycle[endpoint]) begin
                 out_naks[endpoint]++;
                 phy.send_handshake(PID_NAK);
               end else begin
                 out_ack_cycle[endpoint] = cycle;
                 phy.send_handshake(PID_ACK);
-                if (expected_out.size() != 0) void'(expected_out.pop_front());
+                if (index >= 0) begin
+                  expected_out.delete(index);
+                  expected_endpoint.delete(index);
+                end
               end
             end
           end
@@ -329,6 +346,59 @@ module ulpi_review_tb;
     phy.send_token(PID_IN, 7'd3, 4'd7, 1'b0);
     phy.expect_handshake("IN after link start", PID_NAK);
     fifos.expect_token_record("IN after link start", PID_IN, 7'd3, 4'd7);
+  endtask
+
+  task automatic test_host_in_flight();
+    bit seen;
+
+    // One IN is forwarded until the host has taken data from the endpoint,
+    // then up to three. A NAK record stops the streaming, a STALL clears the
+    // count, and a STALL for an IN that it already ended is dropped. A broken
+    // run never ACKs the data, so the endpoint never streams.
+    phy.send_token(PID_IN, 7'd3, 4'd2, 1'b0);
+    phy.expect_handshake("first IN", PID_NAK);
+    fifos.expect_token_record("first IN", PID_IN, 7'd3, 4'd2);
+    fifos.push_token(PID_IN, 7'd3, 4'd2);
+    fifos.push_data(PID_DATA0, 64, 90);
+    wait_cycles(200);
+    phy.send_token(PID_IN, 7'd3, 4'd2, 1'b0);
+    phy.expect_packet("IN with data", PID_DATA0, phy.handshake_bound, seen);
+    if (seen) phy.check_link_data("IN with data", PID_DATA0, 64, 90);
+    wait_cycles(10);
+    if (break_test == 0) phy.send_handshake(PID_ACK);
+    wait_cycles(250);
+    fifos.expect_no_record("IN with data");
+
+    for (int i = 0; i < 4; i++) begin
+      phy.send_token(PID_IN, 7'd3, 4'd2, 1'b0);
+      phy.expect_handshake("IN while streaming", PID_NAK);
+      wait_cycles(10);
+      if (i < 3) fifos.expect_token_record("IN while streaming", PID_IN, 7'd3, 4'd2);
+      else fifos.expect_no_record("IN with three in flight");
+    end
+
+    fifos.push_token(PID_IN, 7'd3, 4'd2);
+    fifos.push_handshake(PID_NAK);
+    wait_cycles(100);
+    phy.send_token(PID_IN, 7'd3, 4'd2, 1'b0);
+    phy.expect_handshake("IN after a NAK record", PID_NAK);
+    wait_cycles(10);
+    fifos.expect_no_record("IN after a NAK record");
+
+    fifos.push_token(PID_IN, 7'd3, 4'd2);
+    fifos.push_handshake(PID_STALL);
+    wait_cycles(100);
+    phy.send_token(PID_IN, 7'd3, 4'd2, 1'b0);
+    phy.expect_handshake("IN after STALL", PID_STALL);
+    wait_cycles(10);
+    fifos.expect_no_record("IN after STALL");
+    fifos.push_token(PID_IN, 7'd3, 4'd2);
+    fifos.push_handshake(PID_STALL);
+    wait_cycles(100);
+    phy.send_token(PID_IN, 7'd3, 4'd2, 1'b0);
+    phy.expect_handshake("IN after a late STALL", PID_NAK);
+    wait_cycles(10);
+    fifos.expect_token_record("IN after a late STALL", PID_IN, 7'd3, 4'd2);
   endtask
 
   // DEVICE-FACING TESTS
@@ -460,6 +530,7 @@ module ulpi_review_tb;
       fifos.push_data(PID_DATA0, 96, 80);
       push_out(PID_OUT, 7'd4, 4'd1, PID_DATA1, 200, 81);
       expected_out.push_back('{pid: PID_DATA0, size: 96, seed: 80});
+      expected_endpoint.push_back(1);
     end else begin
       push_out(PID_OUT, 7'd4, 4'd1, PID_DATA0, 96, 80);
       push_out(PID_OUT, 7'd4, 4'd1, PID_DATA1, 200, 81);
@@ -480,6 +551,37 @@ module ulpi_review_tb;
     fifos.expect_token_record("IN on endpoint 2", PID_IN, 7'd4, 4'd2);
     fifos.expect_data_record("IN on endpoint 2", PID_DATA0, 40, 60);
     fifos.expect_no_record("IN on endpoint 2");
+  endtask
+
+  task automatic test_device_slots_full();
+    int ready;
+
+    // Five endpoints NAK their OUTs for two microframes. Four OUTs are set
+    // aside, the fifth waits at the frontier and holds up the IN behind it
+    // until the device takes it. A broken run never takes the fifth.
+    ready = cycle + 2 * MICROFRAME;
+    for (int endpoint = 1; endpoint <= 5; endpoint++) begin
+      out_ready_cycle[endpoint] = (endpoint == 5 && break_test != 0) ? NEVER : ready;
+      push_out(PID_OUT, 7'd4, 4'(endpoint), PID_DATA0, 16 * endpoint, 100 + endpoint);
+    end
+    in_answer[6] = ANSWER_DATA;
+    in_size[6] = 24;
+    in_seed[6] = 110;
+    fifos.push_token(PID_IN, 7'd4, 4'd6);
+
+    repeat (6 * MICROFRAME) if (expected_out.size() != 0 || in_data_cycle[6] < 0) @(posedge ulpi_clk);
+    wait_cycles(300);
+    $display("device_slots_full: OUT tries %0d %0d %0d %0d %0d, IN ep6 first at %0d cycles after the OUTs were ready",
+             out_tries[1], out_tries[2], out_tries[3], out_tries[4], out_tries[5],
+             in_first_cycle[6] < 0 ? -1 : in_first_cycle[6] - ready);
+    if (in_first_cycle[6] < 0) fail("IN on endpoint 6 never reached the device");
+    else if (in_first_cycle[6] < out_ack_cycle[5]) fail("IN on endpoint 6 went ahead of the OUT waiting at the frontier");
+    for (int endpoint = 1; endpoint <= 5; endpoint++) begin
+      if (out_tries[endpoint] < 2) fail($sformatf("OUT on endpoint %0d tried %0d times", endpoint, out_tries[endpoint]));
+    end
+    fifos.expect_token_record("IN on endpoint 6", PID_IN, 7'd4, 4'd6);
+    fifos.expect_data_record("IN on endpoint 6", PID_DATA0, 24, 110);
+    fifos.expect_no_record("IN on endpoint 6");
   endtask
 
   // MAIN
@@ -516,6 +618,8 @@ module ulpi_review_tb;
       "device_flush": test_device_flush();
       "device_blocked_out": test_device_blocked_out();
       "device_blocked_stream": test_device_blocked_stream();
+      "device_slots_full": test_device_slots_full();
+      "host_in_flight": test_host_in_flight();
       default: fail({"unknown test ", test_name});
     endcase
 
