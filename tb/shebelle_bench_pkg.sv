@@ -314,6 +314,42 @@ package shebelle_bench_pkg;
         mismatch(kind, bytes);
     endfunction
 
+    function void remove(int index, int offset);
+      for (int i = 0; i < lengths[index]; i++)
+        data.delete(offset);
+      kinds.delete(index);
+      lengths.delete(index);
+      droppable.delete(index);
+      offered_at.delete(index);
+    endfunction
+
+    // A device takes each endpoint's OUT packets in order, but an endpoint
+    // whose OUT the chip has set aside falls behind the others. The match may
+    // therefore lie past records of other endpoints, and past droppable ones.
+    function void check_pair_in_endpoint(bytes_t token, bytes_t packet);
+      int offset;
+      logic [10:0] field;
+      logic [10:0] record_field;
+      field = {token[2][2:0], token[1]};
+      record_field = ~field;
+      offset = 0;
+      for (int index = 0; index + 1 < kinds.size(); index++) begin
+        if (kinds[index] == KIND_USB_TOKEN && lengths[index] == 3)
+          record_field = {data[offset + 2][2:0], data[offset + 1]};
+        if (same_record(index, offset, KIND_USB_TOKEN, token)
+            && same_record(index + 1, offset + lengths[index], KIND_USB_DATA, packet)) begin
+          remove(index + 1, offset + lengths[index]);
+          remove(index, offset);
+          delivered += 2;
+          return;
+        end
+        if (!droppable[index] && record_field == field)
+          break;
+        offset += lengths[index];
+      end
+      mismatch(KIND_USB_TOKEN, token);
+    endfunction
+
     function void final_check();
       foreach (kinds[i])
         report_lost(i, droppable[i] ? "lost" : "missing");

@@ -1636,14 +1636,25 @@ module shebelle_chip_tb;
     settle_us(3);
     expect_register(REG_CONTROL, 32'h17, 32'h10, "USB_ROLE");
 
-    // OUT: NAK twice, then ACK. The chip sets the first OUT aside at its
-    // NAK, and the two behind it on the same endpoint must wait for it.
+    // OUT: NAK twice on endpoint 2 and once on endpoints 3, 5 and 6, then
+    // ACK. The chip sets each first OUT aside at its NAK, which fills its four
+    // slots, and the OUTs behind them on the same endpoints must wait for
+    // them.
     u_ulpi.device_naks[2] = 2;
+    u_ulpi.device_naks[3] = 1;
+    u_ulpi.device_naks[5] = 1;
+    u_ulpi.device_naks[6] = 1;
     far_usb_out(2, 100);
+    far_usb_out(3, 40);
+    far_usb_out(5, 40);
+    far_usb_out(6, 40);
     far_usb_out(2, 512);
+    far_usb_out(3, 24);
+    far_usb_out(5, 24);
+    far_usb_out(6, 24);
     far_usb_out(2, 64);
     settle_us(300);
-    check(u_ulpi.device_naks_given >= 2, "device NAKs not seen");
+    check(u_ulpi.device_naks_given >= 5, "device NAKs not seen");
     check(u_ulpi.sofs_seen >= 2, "no SOF every microframe");
     check(u_ulpi.phy_registers[4] == 8'h40, $sformatf("Function Control written %02h", u_ulpi.phy_registers[4]));
     check(u_ulpi.phy_registers[10] == 8'h06, $sformatf("OTG Control written %02h", u_ulpi.phy_registers[10]));

@@ -649,7 +649,7 @@ module ulpi_phy (
         device_acks++;
         receive(usb_handshake(PID_ACK));
         if (device_board != null)
-          device_board.check_pair(KIND_USB_TOKEN, token, KIND_USB_DATA, data);
+          device_board.check_pair_in_endpoint(token, data);
       end
     end else if (pid == PID_IN) begin
       wait_cycles(8);
