@@ -196,6 +196,8 @@ module usb_device_side (
   logic [9:0]             ahead_position;
   logic [9:0]             next_start;
   logic                   skipping;          // passing over an OUT and its data
+  logic                   skip_pending;      // data to pass over once it is published
+  logic [7:0]             skip_entries;
   logic [1:0]             seek_wait;
 
   logic                   slots_held;
@@ -309,11 +311,12 @@ module usb_device_side (
   // A scan starts only at the frontier between transactions, with the
   // read-ahead empty, and ends when it reaches the frontier again
   assign scan_start = enable && (device_state == DEVICE_IDLE) && !scanning && slot_ready && !retry_pending
-                      && (next_state == NEXT_EMPTY) && (seek_wait == 2'd0) && window_open && !sof_send;
-  assign scan_end = (device_state == DEVICE_IDLE) && at_frontier && !retry_pending && (seek_wait == 2'd0);
+                      && (next_state == NEXT_EMPTY) && (seek_wait == 2'd0) && !skip_pending && window_open && !sof_send;
+  assign scan_end = (device_state == DEVICE_IDLE) && at_frontier && !retry_pending && (seek_wait == 2'd0)
+                    && !skip_pending;
 
   assign main_fetch = enable && reader_idle && (tx_rd_count != 10'd0) && (next_state == NEXT_EMPTY) && (seek_wait == 2'd0)
-                      && ((device_state == DEVICE_IDLE && !retry_pending && !sof_due && !scan_start && !scan_end
+                      && ((device_state == DEVICE_IDLE && !retry_pending && !sof_due && !skip_pending && !scan_start && !scan_end
                            && !(frontier_wait && !scanning && !sof_seen))
                           || device_state == DEVICE_FETCH_NEXT);
   assign ahead_fetch = enable && reader_idle && (tx_rd_count != 10'd0) && (device_state == DEVICE_OUT_WAIT) && !scanning
@@ -412,6 +415,8 @@ module usb_device_side (
       frontier_wait <= 1'b0;
       keep_count <= 1'b0;
       frontier_no_answer <= 2'd0;
+      skip_pending <= 1'b0;
+      skip_entries <= 8'd0;
       fetch_position <= 10'd0;
       transaction_start <= 10'd0;
       skipping <= 1'b0;
@@ -472,6 +477,15 @@ module usb_device_side (
                 device_state <= DEVICE_OUT_START;
               end
             end
+          // A record is published an entry per write cycle, so the reader
+          // seeks past data it passes over only once all of it is published
+          end else if (skip_pending) begin
+            if (tx_rd_count >= 10'(skip_entries) && seek_wait == 2'd0) begin
+              skip_pending <= 1'b0;
+              rd_seek <= 1'b1;
+              rd_seek_ptr <= rd_position + 10'(skip_entries);
+              seek_wait <= 2'd2;
+            end
           end else if (next_state == NEXT_READY_OUT) begin
             token <= next_token;
             transaction_start <= next_start;
@@ -479,9 +493,8 @@ module usb_device_side (
             no_answer_count <= 2'd0;
             flush_seen <= link_flush;
             if (next_passed) begin
-              rd_seek <= 1'b1;
-              rd_seek_ptr <= rd_position + 10'((next_length + 10'd3) >> 2);
-              seek_wait <= 2'd2;
+              skip_pending <= 1'b1;
+              skip_entries <= 8'((next_length + 10'd3) >> 2);
             end else begin
               device_state <= DEVICE_OUT_START;
             end
@@ -553,9 +566,8 @@ module usb_device_side (
               data_length <= record_length[9:0];
               if (skipping) begin
                 skipping <= 1'b0;
-                rd_seek <= 1'b1;
-                rd_seek_ptr <= rd_position + 10'((record_length[9:0] + 10'd3) >> 2);
-                seek_wait <= 2'd2;
+                skip_pending <= 1'b1;
+                skip_entries <= 8'((record_length[9:0] + 10'd3) >> 2);
               end else begin
                 device_state <= DEVICE_OUT_START;
               end
@@ -786,6 +798,7 @@ module usb_device_side (
         frontier_wait <= 1'b0;
         keep_count <= 1'b0;
         skipping <= 1'b0;
+        skip_pending <= 1'b0;
       end
     end
   end
