@@ -97,7 +97,7 @@ Open (each miss has a row in `signoff/pending`):
   chip's rules were not judged.
 - The function fixes for design review DR-14 (a NAKed OUT is set aside so
   other endpoints go on) and DR-15 (bulk IN at 425.98 Mb/s, three packets in
-  flight) change the RTL after run 16, by 1,302 cells (244 flip-flops) at
+  flight) change the RTL after run 16, by 1,183 cells (253 flip-flops) at
   synthesis, so the layout figures above are from the design before them
   until the next back-end run.
 
