@@ -239,3 +239,29 @@ The partition's mutant check, ``signoff run signoff/shebelle_core.toml --only
 lock,design,bench,mutants``, on the new bench still gives 26 of 30 and 17 of
 20, with the survivors argued in the partition's section (1, 4, 17, 28, 97, 107
 and 108).
+
+After the USB fixes
+-------------------
+
+The set-aside OUTs (design review DR-14) and the IN count (DR-15) add logic
+to the ULPI adapter, and the partition's draw moved with it. The first run on
+the new RTL caught 25 of 30 over all modules. Its new survivor 4 was the
+passed-over check at the frontier (a record byte stuck in ``slot_key[i] ==
+key``), which the chip bench's ``usb_device`` run could not see while it set
+aside one endpoint only. That run now NAKs OUTs on four endpoints, each with
+OUTs queued behind it, and the device model checks each endpoint's own
+order. A hand-written copy of the mutant at each of the four slots fails the
+run, and the next check gave 26 of 30 and 17 of 20, a pass.
+
+The fix that followed (a seek past passed-over data waits until all of it is
+published) left the draw as it was. Mutant 11, ``link_is_up`` stuck at 1 in
+the framer's start-request branch, which that check proved equivalent, is now
+left undecided within the check's 20 s proof limit:
+
+::
+
+  fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+The control draw gives 17 of 20, a pass. The other survivors are 1, 5 (the
+collar's address bit, numbered 4 above), 17 and 28, as argued above. A run
+with ``patience = 3`` gave the same figures, since the proof limit is fixed.
