@@ -323,31 +323,70 @@ package shebelle_bench_pkg;
       offered_at.delete(index);
     endfunction
 
-    // A device takes each endpoint's OUT packets in order, but an endpoint
-    // whose OUT the chip has set aside falls behind the others. The match may
-    // therefore lie past records of other endpoints, and past droppable ones.
-    function void check_pair_in_endpoint(bytes_t token, bytes_t packet);
+    // Facing a device, records go out in FIFO order, except that an endpoint
+    // whose OUT the chip has set aside falls behind the others and keeps its
+    // own order. The device model marks an endpoint when it refuses an OUT,
+    // and the mark goes once no record of that endpoint is pending, because
+    // its slot is free by then. A delivered record may pass only droppable
+    // records and records of other marked endpoints.
+    bit behind[int];                      // address and endpoint, as in a token
+
+    function int token_field(int index, int offset);
+      return {data[offset + 2][2:0], data[offset + 1]};
+    endfunction
+
+    function void fall_behind(bytes_t token);
+      behind[{token[2][2:0], token[1]}] = 1'b1;
+    endfunction
+
+    function void catch_up(int field);
       int offset;
-      logic [10:0] field;
-      logic [10:0] record_field;
-      field = {token[2][2:0], token[1]};
-      record_field = ~field;
       offset = 0;
-      for (int index = 0; index + 1 < kinds.size(); index++) begin
-        if (kinds[index] == KIND_USB_TOKEN && lengths[index] == 3)
-          record_field = {data[offset + 2][2:0], data[offset + 1]};
-        if (same_record(index, offset, KIND_USB_TOKEN, token)
-            && same_record(index + 1, offset + lengths[index], KIND_USB_DATA, packet)) begin
-          remove(index + 1, offset + lengths[index]);
-          remove(index, offset);
-          delivered += 2;
+      foreach (kinds[i]) begin
+        if (kinds[i] == KIND_USB_TOKEN && lengths[i] == 3 && token_field(i, offset) == field)
           return;
+        offset += lengths[i];
+      end
+      behind.delete(field);
+    endfunction
+
+    function bit check_in_endpoint(bytes_t token, bit paired, bytes_t packet);
+      int offset;
+      int field;
+      int record_field;
+      field = {token[2][2:0], token[1]};
+      record_field = -1;
+      offset = 0;
+      for (int index = 0; index < kinds.size(); index++) begin
+        if (kinds[index] == KIND_USB_TOKEN && lengths[index] == 3)
+          record_field = token_field(index, offset);
+        if (same_record(index, offset, KIND_USB_TOKEN, token)
+            && (!paired || (index + 1 < kinds.size()
+                            && same_record(index + 1, offset + lengths[index], KIND_USB_DATA, packet)))) begin
+          if (paired) begin
+            remove(index + 1, offset + lengths[index]);
+            delivered++;
+          end
+          remove(index, offset);
+          delivered++;
+          catch_up(field);
+          return 1;
         end
-        if (!droppable[index] && record_field == field)
+        if (!droppable[index] && (record_field == field || !behind.exists(record_field)))
           break;
         offset += lengths[index];
       end
       mismatch(KIND_USB_TOKEN, token);
+      return 0;
+    endfunction
+
+    function void check_pair_in_endpoint(bytes_t token, bytes_t packet);
+      void'(check_in_endpoint(token, 1, packet));
+    endfunction
+
+    function void check_token_in_endpoint(bytes_t token);
+      bytes_t none;
+      void'(check_in_endpoint(token, 0, none));
     endfunction
 
     function void final_check();

@@ -703,7 +703,7 @@ module shebelle_chip_tb;
   endtask
 
   // IN through a device-facing chip: the data comes back behind its token.
-  int far_in_toggle;
+  int far_in_toggle[16];                // the device's next toggle per endpoint
 
   function automatic void far_usb_in(int endpoint, int length);
     bytes_t token;
@@ -711,8 +711,8 @@ module shebelle_chip_tb;
     int pid;
     for (int i = 0; i < length; i++)
       payload.push_back(byte'($urandom));
-    pid = far_in_toggle ? PID_DATA1 : PID_DATA0;
-    far_in_toggle ^= 1;
+    pid = far_in_toggle[endpoint] ? PID_DATA1 : PID_DATA0;
+    far_in_toggle[endpoint] ^= 1;
     token = usb_token(PID_IN, u_ulpi.device_address, endpoint);
     u_ulpi.queue_device_in(endpoint, pid, payload);
     usb_from_far.expect_record(KIND_USB_TOKEN, token);
@@ -724,7 +724,7 @@ module shebelle_chip_tb;
   initial begin : far_usb
     far_usb_out_on = 0;
     far_usb_toggle = 0;
-    far_in_toggle = 0;
+    far_in_toggle = '{default: 0};
     forever begin
       repeat (800) @(negedge clk_ref);
       // The device answers an IN from the oldest payload queued for its
@@ -1624,6 +1624,35 @@ module shebelle_chip_tb;
   endtask
 
   // USB, FACING A DEVICE
+
+  // The OUTs of an endpoint that is never refused go on past a refused OUT
+  // in its own microframe, when that refusal leaves time for them
+  function automatic void check_endpoint_went_on(int free_endpoint, int held_endpoint);
+    int refused;
+    int sofs;
+    int phase;
+    int free_acks;
+    refused = -1;
+    free_acks = 0;
+    foreach (u_ulpi.out_try_field[i]) begin
+      if (refused < 0 && (u_ulpi.out_try_field[i] >> 7) == held_endpoint && !u_ulpi.out_try_acked[i])
+        refused = i;
+    end
+    if (refused < 0) begin
+      check(0, $sformatf("no OUT on endpoint %0d refused", held_endpoint));
+      return;
+    end
+    sofs = u_ulpi.out_try_sofs[refused];
+    phase = u_ulpi.out_try_phase[refused];
+    foreach (u_ulpi.out_try_field[i]) begin
+      if ((u_ulpi.out_try_field[i] >> 7) == free_endpoint && u_ulpi.out_try_acked[i]
+          && (u_ulpi.out_try_sofs[i] == sofs || phase > 7500 - 1200))
+        free_acks++;
+    end
+    check(free_acks == 2, $sformatf("%0d OUTs on endpoint %0d acknowledged in the microframe of the refusal on endpoint %0d, expected 2",
+                                    free_acks, free_endpoint, held_endpoint));
+  endfunction
+
   task automatic run_usb_device();
     bytes_t payload;
     bytes_t token;
@@ -1639,12 +1668,14 @@ module shebelle_chip_tb;
     // OUT: NAK twice on endpoint 2 and once on endpoints 3, 5 and 6, then
     // ACK. The chip sets each first OUT aside at its NAK, which fills its four
     // slots, and the OUTs behind them on the same endpoints must wait for
-    // them.
+    // them. Endpoint 7 is never refused, so its OUTs must go on past the held
+    // ones, and the IN on endpoint 2 must wait for the OUTs ahead of it.
     u_ulpi.device_naks[2] = 2;
     u_ulpi.device_naks[3] = 1;
     u_ulpi.device_naks[5] = 1;
     u_ulpi.device_naks[6] = 1;
     far_usb_out(2, 100);
+    far_usb_out(7, 32);
     far_usb_out(3, 40);
     far_usb_out(5, 40);
     far_usb_out(6, 40);
@@ -1653,8 +1684,11 @@ module shebelle_chip_tb;
     far_usb_out(5, 24);
     far_usb_out(6, 24);
     far_usb_out(2, 64);
-    settle_us(300);
+    far_usb_in(2, 48);
+    far_usb_out(7, 48);
+    settle_us(350);
     check(u_ulpi.device_naks_given >= 5, "device NAKs not seen");
+    check_endpoint_went_on(7, 2);
     check(u_ulpi.sofs_seen >= 2, "no SOF every microframe");
     check(u_ulpi.phy_registers[4] == 8'h40, $sformatf("Function Control written %02h", u_ulpi.phy_registers[4]));
     check(u_ulpi.phy_registers[10] == 8'h06, $sformatf("OTG Control written %02h", u_ulpi.phy_registers[10]));

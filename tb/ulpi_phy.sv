@@ -46,6 +46,11 @@ module ulpi_phy (
   int device_in_lengths[16][$];
   byte unsigned device_in_data[16][$];
   int device_in_toggle[16];
+  int refused_at_sof[int];              // SOFs seen when an OUT was NAKed, by address and endpoint
+  int out_try_field[$];                 // every OUT the device answered: address and endpoint,
+  bit out_try_acked[$];                 // ACK or NAK,
+  int out_try_sofs[$];                  // SOFs seen before it,
+  int out_try_phase[$];                 // and cycles since the last SOF
   int last_sof_cycle;
   int last_frame_number;
   int same_frame_count;                 // eight microframes share a frame number
@@ -90,6 +95,7 @@ module ulpi_phy (
   bit tx_packet_cut[$];                 // a reset was asserted while it was sent
   bit tx_saw_reset;
   bit last_packet_cut;
+  int last_packet_start;
   byte unsigned tx_packet_data[$];
 
   assign ulpi_data = drive_bus ? bus_out : 8'hzz;
@@ -228,6 +234,8 @@ module ulpi_phy (
         silence_allowed = 1;
         release_cycles = 12;
         last_sof_cycle = -1;
+        sof_grid_cycle = -1;
+        refused_at_sof.delete();
       end else if (release_cycles > 0) begin
         silence_allowed = 1;
         release_cycles--;
@@ -326,7 +334,8 @@ module ulpi_phy (
       return;
     found = 1;
     length = tx_packet_lengths.pop_front();
-    delay = tx_packet_starts.pop_front() - rx_end_cycle;
+    last_packet_start = tx_packet_starts.pop_front();
+    delay = last_packet_start - rx_end_cycle;
     last_packet_cut = tx_packet_cut.pop_front();
     for (int i = 0; i < length; i++)
       packet.push_back(tx_packet_data.pop_front());
@@ -566,6 +575,13 @@ module ulpi_phy (
       device_in_data[endpoint].push_back(packet[i]);
   endfunction
 
+  function automatic void log_out_try(int field, bit acked);
+    out_try_field.push_back(field);
+    out_try_acked.push_back(acked);
+    out_try_sofs.push_back(sofs_seen);
+    out_try_phase.push_back(cycle - last_sof_cycle);
+  endfunction
+
   task automatic device_transaction(bytes_t token);
     bit found;
     bytes_t data;
@@ -619,16 +635,31 @@ module ulpi_phy (
       sofs_seen++;
       return;
     end
+
+    // No transaction starts in the last 800 cycles of a microframe
+    if (sof_grid_cycle >= 0 && !silence_allowed
+        && (last_packet_start - sof_grid_cycle) % MICROFRAME > MICROFRAME - 800 + 8) begin
+      fail($sformatf("token PID %0h started %0d cycles after the SOF", pid,
+                     (last_packet_start - sof_grid_cycle) % MICROFRAME));
+    end
     if (address != device_address)
       return;
 
     if (pid == PID_OUT || pid == PID_SETUP) begin
+      // A refused OUT is tried again only after a SOF, once per microframe
+      if (refused_at_sof.exists(field)) begin
+        if (refused_at_sof[field] == sofs_seen && !silence_allowed)
+          fail($sformatf("OUT to endpoint %0d sent again before a SOF", endpoint));
+        refused_at_sof.delete(field);
+      end
       next_transmit(800, found, data, delay);
       if (!found || (data[0][3:0] != PID_DATA0 && data[0][3:0] != PID_DATA1)) begin
         if (silence_allowed)
           $display("ulpi %0d: OUT token from the link without data in a reset window", cycle);
         else
           fail("OUT token from the link not followed by data");
+        if (device_board != null)
+          device_board.fall_behind(token);
         return;
       end
       // A device ignores a data packet with a bad CRC16. One cut by a USB
@@ -638,15 +669,22 @@ module ulpi_phy (
           $display("ulpi %0d: data packet of %0d bytes cut by a reset, ignored", cycle, data.size());
         else
           fail($sformatf("data from the link with a bad CRC16 (%0d bytes, PID %02h)", data.size(), data[0]));
+        if (device_board != null)
+          device_board.fall_behind(token);
         return;
       end
       wait_cycles(8);
       if (device_naks[endpoint] > 0) begin
         device_naks[endpoint]--;
         device_naks_given++;
+        refused_at_sof[field] = sofs_seen;
+        log_out_try(field, 0);
+        if (device_board != null)
+          device_board.fall_behind(token);
         receive(usb_handshake(PID_NAK));
       end else begin
         device_acks++;
+        log_out_try(field, 1);
         receive(usb_handshake(PID_ACK));
         if (device_board != null)
           device_board.check_pair_in_endpoint(token, data);
@@ -670,7 +708,7 @@ module ulpi_phy (
             void'(device_in_data[endpoint].pop_front());
           device_acks++;
           if (device_board != null)
-            device_board.check(KIND_USB_TOKEN, token);
+            device_board.check_token_in_endpoint(token);
         end else if (silence_allowed)
           // The data stays queued and answers the next IN, because a USB
           // soft reset in the transaction may end it with no handshake.
