@@ -52,6 +52,9 @@ if [ "$suite" = blocking ]; then
   run device_slots_full PASS +test=device_slots_full
   run device_slots_full_stall PASS +test=device_slots_full +stall=1
   run device_slots_full_break FAIL +test=device_slots_full +break=1
+  run device_slot_address PASS +test=device_slot_address
+  run device_slot_address_stall PASS +test=device_slot_address +stall=1
+  run device_slot_address_break FAIL +test=device_slot_address +break=1
 fi
 
 [ $failed = 0 ] && echo "ALL PASS" || { echo "SOME FAILED"; exit 1; }

@@ -91,7 +91,7 @@ module ulpi_review_tb;
     fifos.push_token(token_pid, address, endpoint);
     fifos.push_data(pid, size, seed);
     expected_out.push_back('{pid: pid, size: size, seed: seed});
-    expected_endpoint.push_back(int'(endpoint));
+    expected_endpoint.push_back(int'(address) * 16 + int'(endpoint));
   endtask
 
   task automatic push_no_response(input logic [6:0] address, input logic [3:0] endpoint);
@@ -121,13 +121,14 @@ module ulpi_review_tb;
   localparam int ANSWER_STALL = 2;
   localparam int ANSWER_SILENT = 3;
 
-  // OUT payloads in the order each endpoint must send them
+  // OUT payloads in the order each endpoint must send them, by address and
+  // endpoint
   out_data_t expected_out [$];
   int expected_endpoint [$];
 
-  function automatic int expected_index(input int endpoint);
+  function automatic int expected_index(input int key);
     foreach (expected_endpoint[i]) begin
-      if (expected_endpoint[i] == endpoint) return i;
+      if (expected_endpoint[i] == key) return i;
     end
     return -1;
   endfunction
@@ -140,6 +141,7 @@ module ulpi_review_tb;
   int in_seed [16];
   int out_gate [16];                    // OUT NAKed until an IN on this endpoint was seen, -1 for none
   int out_ready_cycle [16];             // OUT NAKed until this cycle
+  int out_address_ready [128];          // OUT to this address NAKed until this cycle
 
   // What the device saw
   int in_tokens [16];
@@ -152,6 +154,11 @@ module ulpi_review_tb;
   int out_first_cycle [16];
   int out_ack_cycle [16];
   int in_repeat_errors = 0;
+  int out_sof_mark [2048];              // by address and endpoint
+  int out_repeat_errors = 0;
+  int out_try_key [$];                  // every OUT try in order, by address and endpoint
+  int out_try_cycle [$];
+  bit out_try_acked [$];
   int device_sof_count = 0;
   int device_last_sof = 0;
   int device_sof_gap_errors = 0;
@@ -179,14 +186,21 @@ module ulpi_review_tb;
   end
 
   initial begin
+    for (int i = 0; i < 128; i++) out_address_ready[i] = 0;
+    for (int i = 0; i < 2048; i++) out_sof_mark[i] = -1;
+  end
+
+  initial begin
     int seen_count;
     seen_count = 0;
     forever begin
       @(posedge ulpi_clk);
       if (device_active && phy.link_count != seen_count) begin
         int endpoint;
+        int address;
         seen_count = phy.link_count;
         endpoint = int'({phy.link_packet[2][2:0], phy.link_packet[1][7]});
+        address = int'(phy.link_packet[1][6:0]);
         case (phy.link_packet[0][3:0])
           PID_SOF: begin
             logic [10:0] frame;
@@ -203,6 +217,9 @@ module ulpi_review_tb;
             int start_count;
             int waited;
             int index;
+            // A refused OUT may come again only after the next SOF
+            if (out_sof_mark[address * 16 + endpoint] == device_sof_count) out_repeat_errors++;
+            out_sof_mark[address * 16 + endpoint] = -1;
             start_count = phy.link_count;
             waited = 0;
             while (phy.link_count == start_count && waited < 800) begin
@@ -215,16 +232,22 @@ module ulpi_review_tb;
             end else begin
               if (out_first_cycle[endpoint] < 0) out_first_cycle[endpoint] = cycle;
               out_tries[endpoint]++;
-              index = expected_index(endpoint);
+              index = expected_index(address * 16 + endpoint);
               if (index >= 0) begin
                 phy.check_link_data("OUT data", expected_out[index].pid, expected_out[index].size, expected_out[index].seed);
               end
               wait_cycles(8);
-              if ((out_gate[endpoint] >= 0 && in_tokens[out_gate[endpoint]] == 0) || cycle < out_ready_cycle[endpoint]) begin
+              out_try_key.push_back(address * 16 + endpoint);
+              out_try_cycle.push_back(cycle);
+              if ((out_gate[endpoint] >= 0 && in_tokens[out_gate[endpoint]] == 0) || cycle < out_ready_cycle[endpoint]
+                  || cycle < out_address_ready[address]) begin
                 out_naks[endpoint]++;
+                out_sof_mark[address * 16 + endpoint] = device_sof_count;
+                out_try_acked.push_back(1'b0);
                 phy.send_handshake(PID_NAK);
               end else begin
                 out_ack_cycle[endpoint] = cycle;
+                out_try_acked.push_back(1'b1);
                 phy.send_handshake(PID_ACK);
                 if (index >= 0) begin
                   expected_out.delete(index);
@@ -530,7 +553,7 @@ module ulpi_review_tb;
       fifos.push_data(PID_DATA0, 96, 80);
       push_out(PID_OUT, 7'd4, 4'd1, PID_DATA1, 200, 81);
       expected_out.push_back('{pid: PID_DATA0, size: 96, seed: 80});
-      expected_endpoint.push_back(1);
+      expected_endpoint.push_back(4 * 16 + 1);
     end else begin
       push_out(PID_OUT, 7'd4, 4'd1, PID_DATA0, 96, 80);
       push_out(PID_OUT, 7'd4, 4'd1, PID_DATA1, 200, 81);
@@ -584,6 +607,36 @@ module ulpi_review_tb;
     fifos.expect_no_record("IN on endpoint 6");
   endtask
 
+  task automatic test_device_slot_address();
+    int first_retry;
+    int other_ack;
+
+    // Address 4 refuses OUTs to endpoint 1 for a microframe. A slot holds
+    // the address with the endpoint, so the OUT to endpoint 1 of address 5
+    // goes on at once, and the second OUT to address 4 waits for the first.
+    // A broken run has address 5 refuse as well.
+    out_address_ready[4] = cycle + MICROFRAME;
+    if (break_test != 0) out_address_ready[5] = cycle + MICROFRAME;
+    push_out(PID_OUT, 7'd4, 4'd1, PID_DATA0, 48, 120);
+    push_out(PID_OUT, 7'd5, 4'd1, PID_DATA1, 56, 121);
+    push_out(PID_OUT, 7'd4, 4'd1, PID_DATA1, 64, 122);
+
+    repeat (4 * MICROFRAME) if (expected_out.size() != 0) @(posedge ulpi_clk);
+    wait_cycles(300);
+    first_retry = -1;
+    other_ack = -1;
+    foreach (out_try_key[i]) begin
+      if (out_try_key[i] == 4 * 16 + 1 && i > 0 && first_retry < 0) first_retry = out_try_cycle[i];
+      if (out_try_key[i] == 5 * 16 + 1 && out_try_acked[i] && other_ack < 0) other_ack = out_try_cycle[i];
+    end
+    $display("device_slot_address: %0d OUT tries, address 5 acknowledged at %0d, address 4 tried again at %0d",
+             out_try_key.size(), other_ack, first_retry);
+    if (out_try_key.size() == 0 || out_try_key[0] != 4 * 16 + 1) fail("first OUT was not the one to address 4");
+    if (other_ack < 0) fail("OUT to address 5 never acknowledged");
+    else if (first_retry < 0 || other_ack > first_retry) fail("OUT to address 5 waited for the refused OUT to address 4");
+    fifos.expect_no_record("OUTs to two addresses");
+  endtask
+
   // MAIN
 
   initial begin
@@ -619,12 +672,15 @@ module ulpi_review_tb;
       "device_blocked_out": test_device_blocked_out();
       "device_blocked_stream": test_device_blocked_stream();
       "device_slots_full": test_device_slots_full();
+      "device_slot_address": test_device_slot_address();
       "host_in_flight": test_host_in_flight();
       default: fail({"unknown test ", test_name});
     endcase
 
     wait_cycles(20);
     if (usb_role && device_sof_gap_errors != 0) fail("SOF interval outside 7500 cycles");
+    if (in_repeat_errors != 0) fail($sformatf("%0d IN repeats without a SOF in between", in_repeat_errors));
+    if (out_repeat_errors != 0) fail($sformatf("%0d OUT repeats without a SOF in between", out_repeat_errors));
     if (expected_out.size() != 0) fail($sformatf("%0d OUT packets never acknowledged", expected_out.size()));
     if (fifos.tx_read != fifos.tx_write || fifos.tx_released != fifos.tx_write) begin
       fail($sformatf("USB TX FIFO: %0d entries written, %0d read, %0d released", fifos.tx_write, fifos.tx_read, fifos.tx_released));
