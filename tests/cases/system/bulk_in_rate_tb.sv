@@ -196,8 +196,9 @@ module bulk_in_rate_tb;
     logic [31:0] control;
 
     if (!$value$plusargs("window_us=%f", window_us)) window_us = 1000.0;
-    // Full rate exactly, 13 x 512 bytes per 125 us (425.98 Mb/s). The rounded
-    // 426 would ask for more than the bus carries in 1 ms.
+    // The bar is full rate exactly, 13 x 512 bytes per 125 us, or 425.984
+    // Mb/s. The specification's 426 Mb/s is this figure rounded, and 426.0
+    // would ask for a 105th packet in 1 ms, more than the bus carries.
     if (!$value$plusargs("target_mbps=%f", target_mbps)) target_mbps = 13.0 * PAYLOAD * 8.0 / 125.0;
     if (!$value$plusargs("break=%d", break_test)) break_test = 0;
 
@@ -246,8 +247,8 @@ module bulk_in_rate_tb;
       $display("round trip: IN token record at the far end %0.1f us after the host took data, data taken %0.1f us after that",
                forward_ns / split_count / 1000.0, return_ns / split_count / 1000.0);
     end
-    $display("FIGURE bulk_in_mbps %0.2f", mbps);
-    if (mbps < target_mbps) fail($sformatf("bulk IN at %0.2f Mb/s, the bar is %0.2f Mb/s", mbps, target_mbps));
+    $display("FIGURE bulk_in_mbps %0.3f", mbps);
+    if (mbps < target_mbps) fail($sformatf("bulk IN at %0.3f Mb/s, the bar is %0.3f Mb/s", mbps, target_mbps));
 
     // Drain what is in flight
     feed_on = 0;
