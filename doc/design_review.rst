@@ -182,10 +182,14 @@ These cases were worked against the plan as written in the specification.
      - Unit test ``tests/cases/usb_blocking``: the IN on endpoint 2 goes out
        27 cycles after the first OUT, and the OUT is acknowledged at its
        second try. A second case queues two OUTs on endpoint 1 ahead of the
-       IN and checks their order, and ``device_slots_full`` a fifth NAKing
-       endpoint. Chip testbench run ``usb_device`` fills the four slots, each
-       with OUTs behind it. ``tests/cases/fifo`` covers seeks and releases to
-       a position.
+       IN and checks their order, ``device_slots_full`` a fifth NAKing
+       endpoint, and ``device_slot_address`` two addresses on one endpoint
+       number. Every device case checks that a refused OUT comes again only
+       after a SOF. Chip testbench run ``usb_device`` fills the four slots,
+       each with OUTs behind it, and checks that a never-refused endpoint
+       goes on in the same microframe, that an IN waits behind the held OUTs
+       of its endpoint, and that records keep FIFO order otherwise.
+       ``tests/cases/fifo`` covers seeks and releases to a position.
    * - DR-15
      - Bulk IN has one packet in flight per endpoint, and the reply waits for
        the idle time-out before its segment goes out, so bulk IN reaches
@@ -198,7 +202,7 @@ These cases were worked against the plan as written in the specification.
        header, so its segment leaves at once. An IN that meets a returned
        record being read waits up to 32 cycles for it rather than taking a
        NAK (specification, USB local handshakes).
-     - Chip-level test ``tests/cases/system``: 425.98 Mb/s, 104 packets of
+     - Chip-level test ``tests/cases/system``: 425.984 Mb/s, 104 packets of
        512 bytes in 1 ms with no NAK, against 122.9 Mb/s before. Review case
        ``host_in_flight`` (one IN, then three, and what ends them), chip
        testbench run ``usb_host``, and ``tests/cases/transmit`` run
