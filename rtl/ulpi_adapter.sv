@@ -23,6 +23,11 @@ module ulpi_adapter (
   output logic        tx_rd_en,
   output logic        tx_rd_release,
   output logic        tx_rd_rewind,
+  output logic        tx_rd_release_to,
+  output logic [9:0]  tx_rd_release_ptr,
+  output logic        tx_rd_seek,
+  output logic [9:0]  tx_rd_seek_ptr,
+  input  logic [9:0]  tx_rd_position,
   input  logic        tx_rd_valid,
   input  logic [31:0] tx_rd_data,
   input  logic [9:0]  tx_rd_count,
@@ -119,6 +124,7 @@ module ulpi_adapter (
   logic [3:0]  short_kind;
   logic [1:0]  short_length;
   logic [23:0] short_bytes;
+  logic        short_close;
   logic        store_valid;
   logic [7:0]  store_data;
   logic        close_request;
@@ -133,6 +139,7 @@ module ulpi_adapter (
     .short_kind    (short_kind),
     .short_length  (short_length),
     .short_bytes   (short_bytes),
+    .short_close   (short_close),
     .byte_valid    (store_valid),
     .byte_data     (store_data),
     .close_request (close_request),
@@ -208,6 +215,8 @@ module ulpi_adapter (
   logic [3:0] lookup_index;
   logic       lookup_hit;
   logic [2:0] lookup_state;
+  logic [1:0] lookup_in_flight;
+  logic       lookup_streaming;
   logic       lookup_toggle;
   logic       lookup_toggle_valid;
   logic       table_write;
@@ -215,6 +224,8 @@ module ulpi_adapter (
   logic [6:0] table_address;
   logic [3:0] table_endpoint;
   logic [2:0] table_state;
+  logic [1:0] table_in_flight;
+  logic       table_streaming;
   logic       table_toggle;
   logic       table_toggle_valid;
 
@@ -226,6 +237,8 @@ module ulpi_adapter (
     .lookup_index        (lookup_index),
     .lookup_hit          (lookup_hit),
     .lookup_state        (lookup_state),
+    .lookup_in_flight    (lookup_in_flight),
+    .lookup_streaming    (lookup_streaming),
     .lookup_toggle       (lookup_toggle),
     .lookup_toggle_valid (lookup_toggle_valid),
     .write_en            (table_write),
@@ -233,6 +246,8 @@ module ulpi_adapter (
     .write_address       (table_address),
     .write_endpoint      (table_endpoint),
     .write_state         (table_state),
+    .write_in_flight     (table_in_flight),
+    .write_streaming     (table_streaming),
     .write_toggle        (table_toggle),
     .write_toggle_valid  (table_toggle_valid),
     .clear_pending       (link_flush)
@@ -244,6 +259,7 @@ module ulpi_adapter (
   logic [3:0]  host_short_kind;
   logic [1:0]  host_short_length;
   logic [23:0] host_short_bytes;
+  logic        host_short_close;
   logic        host_store_valid;
   logic [7:0]  host_store_data;
   logic        host_close_request;
@@ -263,6 +279,8 @@ module ulpi_adapter (
   logic [6:0]  host_table_address;
   logic [3:0]  host_table_endpoint;
   logic [2:0]  host_table_state;
+  logic [1:0]  host_table_in_flight;
+  logic        host_table_streaming;
   logic        host_table_toggle;
   logic        host_table_toggle_valid;
   logic        host_rx_packet;
@@ -286,6 +304,7 @@ module ulpi_adapter (
     .short_kind          (host_short_kind),
     .short_length        (host_short_length),
     .short_bytes         (host_short_bytes),
+    .short_close         (host_short_close),
     .store_valid         (host_store_valid),
     .store_data          (host_store_data),
     .close_request       (host_close_request),
@@ -311,6 +330,8 @@ module ulpi_adapter (
     .lookup_index        (lookup_index),
     .lookup_hit          (lookup_hit),
     .lookup_state        (lookup_state),
+    .lookup_in_flight    (lookup_in_flight),
+    .lookup_streaming    (lookup_streaming),
     .lookup_toggle       (lookup_toggle),
     .lookup_toggle_valid (lookup_toggle_valid),
     .table_write         (host_table_write),
@@ -318,6 +339,8 @@ module ulpi_adapter (
     .table_address       (host_table_address),
     .table_endpoint      (host_table_endpoint),
     .table_state         (host_table_state),
+    .table_in_flight     (host_table_in_flight),
+    .table_streaming     (host_table_streaming),
     .table_toggle        (host_table_toggle),
     .table_toggle_valid  (host_table_toggle_valid),
     .rx_packet           (host_rx_packet)
@@ -335,14 +358,15 @@ module ulpi_adapter (
   logic        device_drop_request;
   logic        device_fetch;
   logic        device_hold_data;
-  logic        device_keep_records;
   logic        device_send_short;
   logic [1:0]  device_send_length;
   logic [23:0] device_send_bytes;
   logic        device_send_data;
   logic [9:0]  device_data_length;
   logic        device_rd_release;
-  logic        device_rd_rewind;
+  logic [9:0]  device_rd_release_ptr;
+  logic        device_rd_seek;
+  logic [9:0]  device_rd_seek_ptr;
   logic [6:0]  device_lookup_address;
   logic [3:0]  device_lookup_endpoint;
   logic        device_table_write;
@@ -379,7 +403,6 @@ module ulpi_adapter (
     .writer_committed    (writer_committed),
     .fetch               (device_fetch),
     .hold_data           (device_hold_data),
-    .keep_records        (device_keep_records),
     .reader_idle         (reader_idle),
     .record_valid        (record_valid),
     .record_kind         (record_kind),
@@ -394,7 +417,10 @@ module ulpi_adapter (
     .sender_done         (sender_done),
     .sender_sent         (sender_sent),
     .rd_release          (device_rd_release),
-    .rd_rewind           (device_rd_rewind),
+    .rd_release_ptr      (device_rd_release_ptr),
+    .rd_seek             (device_rd_seek),
+    .rd_seek_ptr         (device_rd_seek_ptr),
+    .rd_position         (tx_rd_position),
     .lookup_address      (device_lookup_address),
     .lookup_endpoint     (device_lookup_endpoint),
     .lookup_index        (lookup_index),
@@ -411,15 +437,13 @@ module ulpi_adapter (
 
   // ROLE SELECT
 
-  logic side_rd_release;
-  logic side_rd_rewind;
-
   always_comb begin
     if (usb_role) begin
       short_request = device_short_request;
       short_kind = device_short_kind;
       short_length = device_short_length;
       short_bytes = device_short_bytes;
+      short_close = 1'b0;
       store_valid = device_store_valid;
       store_data = device_store_data;
       close_request = device_close_request;
@@ -431,8 +455,6 @@ module ulpi_adapter (
       send_bytes = device_send_bytes;
       send_data = device_send_data;
       data_length = device_data_length;
-      side_rd_release = device_rd_release;
-      side_rd_rewind = device_rd_rewind;
       lookup_address = device_lookup_address;
       lookup_endpoint = device_lookup_endpoint;
       table_write = device_table_write;
@@ -440,6 +462,8 @@ module ulpi_adapter (
       table_address = device_table_address;
       table_endpoint = device_table_endpoint;
       table_state = 3'd0;
+      table_in_flight = 2'd0;
+      table_streaming = 1'b0;
       table_toggle = device_table_toggle;
       table_toggle_valid = device_table_toggle_valid;
     end else begin
@@ -447,6 +471,7 @@ module ulpi_adapter (
       short_kind = host_short_kind;
       short_length = host_short_length;
       short_bytes = host_short_bytes;
+      short_close = host_short_close;
       store_valid = host_store_valid;
       store_data = host_store_data;
       close_request = host_close_request;
@@ -458,8 +483,6 @@ module ulpi_adapter (
       send_bytes = host_send_bytes;
       send_data = host_send_data;
       data_length = host_data_length;
-      side_rd_release = host_rd_release;
-      side_rd_rewind = host_rd_rewind;
       lookup_address = host_lookup_address;
       lookup_endpoint = host_lookup_endpoint;
       table_write = host_table_write;
@@ -467,6 +490,8 @@ module ulpi_adapter (
       table_address = host_table_address;
       table_endpoint = host_table_endpoint;
       table_state = host_table_state;
+      table_in_flight = host_table_in_flight;
+      table_streaming = host_table_streaming;
       table_toggle = host_table_toggle;
       table_toggle_valid = host_table_toggle_valid;
     end
@@ -475,12 +500,17 @@ module ulpi_adapter (
   // USB TX FIFO READ PORT
 
   // The reader and the packet sender take turns, so their requests never
-  // meet. A record the reader finishes is released at once, unless it was
-  // read ahead behind an OUT that may still be repeated. A held data packet
-  // is released when its side is done with it.
+  // meet. Facing a host, a record the reader finishes is released at once,
+  // and a held data packet when the host has taken it. Facing a device,
+  // entries are released up to a given position, and the reader seeks back
+  // to an OUT that was set aside.
   assign tx_rd_en = reader_rd_en | sender_rd_en;
-  assign tx_rd_release = (record_valid && !(usb_role && device_keep_records)) || side_rd_release;
-  assign tx_rd_rewind = side_rd_rewind;
+  assign tx_rd_release = !usb_role && (record_valid || host_rd_release);
+  assign tx_rd_rewind = !usb_role && host_rd_rewind;
+  assign tx_rd_release_to = usb_role && device_rd_release;
+  assign tx_rd_release_ptr = device_rd_release_ptr;
+  assign tx_rd_seek = usb_role && device_rd_seek;
+  assign tx_rd_seek_ptr = device_rd_seek_ptr;
 
   // COUNTER EVENTS
 

@@ -30,7 +30,8 @@ module ulpi_phy (
   int host_queue[$];                    // kind << 16 | address << 4 | endpoint
   int host_lengths[$];
   int host_toggle[16];
-  bit in_outstanding[16];               // an IN token record forwarded, no data back yet
+  int in_forwarded[16];                 // IN token records forwarded, no data taken for them yet
+  bit in_streaming[16];                 // data taken since the endpoint last refused an IN
   bit trace;
   bit tolerate_silence;                 // a reset may leave a packet unanswered
   bit silence_allowed;                  // tolerate_silence at some time in this transaction
@@ -45,6 +46,11 @@ module ulpi_phy (
   int device_in_lengths[16][$];
   byte unsigned device_in_data[16][$];
   int device_in_toggle[16];
+  int refused_at_sof[int];              // SOFs seen when an OUT was NAKed, by address and endpoint
+  int out_try_field[$];                 // every OUT the device answered: address and endpoint,
+  bit out_try_acked[$];                 // ACK or NAK,
+  int out_try_sofs[$];                  // SOFs seen before it,
+  int out_try_phase[$];                 // and cycles since the last SOF
   int last_sof_cycle;
   int last_frame_number;
   int same_frame_count;                 // eight microframes share a frame number
@@ -89,6 +95,7 @@ module ulpi_phy (
   bit tx_packet_cut[$];                 // a reset was asserted while it was sent
   bit tx_saw_reset;
   bit last_packet_cut;
+  int last_packet_start;
   byte unsigned tx_packet_data[$];
 
   assign ulpi_data = drive_bus ? bus_out : 8'hzz;
@@ -131,7 +138,8 @@ module ulpi_phy (
     device_address = 9;
     for (int i = 0; i < 16; i++) begin
       host_toggle[i] = 0;
-      in_outstanding[i] = 0;
+      in_forwarded[i] = 0;
+      in_streaming[i] = 0;
       device_naks[i] = 0;
       device_in_toggle[i] = 0;
     end
@@ -226,6 +234,8 @@ module ulpi_phy (
         silence_allowed = 1;
         release_cycles = 12;
         last_sof_cycle = -1;
+        sof_grid_cycle = -1;
+        refused_at_sof.delete();
       end else if (release_cycles > 0) begin
         silence_allowed = 1;
         release_cycles--;
@@ -324,7 +334,8 @@ module ulpi_phy (
       return;
     found = 1;
     length = tx_packet_lengths.pop_front();
-    delay = tx_packet_starts.pop_front() - rx_end_cycle;
+    last_packet_start = tx_packet_starts.pop_front();
+    delay = last_packet_start - rx_end_cycle;
     last_packet_cut = tx_packet_cut.pop_front();
     for (int i = 0; i < length; i++)
       packet.push_back(tx_packet_data.pop_front());
@@ -410,26 +421,36 @@ module ulpi_phy (
       fail($sformatf("IN after a no-response record answered with %02h", reply[0]));
     else
       in_unanswered++;
-    in_outstanding[endpoint] = 0;
+    in_forwarded[endpoint] = 0;
+    in_streaming[endpoint] = 0;
   endtask
 
+  // The chip forwards one IN token record at a time, and up to three once
+  // the host has taken data from the endpoint.
   task automatic host_in(int address, int endpoint, output int answer);
     bytes_t token;
     bytes_t reply;
     token = usb_token(PID_IN, address, endpoint);
-    if (!in_outstanding[endpoint] && far_board != null)
-      far_board.expect_record(KIND_USB_TOKEN, token);
-    in_outstanding[endpoint] = 1;
+    if (in_forwarded[endpoint] == 0 || (in_streaming[endpoint] && in_forwarded[endpoint] < 3)) begin
+      if (far_board != null)
+        far_board.expect_record(KIND_USB_TOKEN, token);
+      in_forwarded[endpoint]++;
+    end
     receive(token);
     host_handshake(answer, reply);
-    if (answer == PID_DATA0 || answer == PID_DATA1 || answer == PID_STALL)
-      in_outstanding[endpoint] = 0;
+    if (answer == PID_STALL) begin
+      in_forwarded[endpoint] = 0;
+      in_streaming[endpoint] = 0;
+    end
     if (answer == PID_DATA0 || answer == PID_DATA1) begin
       if (!check_data_crc(reply))
         fail("IN data with a bad CRC16");
       wait_cycles(in_ack_delay);
       receive(usb_handshake(PID_ACK));
       in_data_received++;
+      if (in_forwarded[endpoint] > 0)
+        in_forwarded[endpoint]--;
+      in_streaming[endpoint] = 1;
       if (in_board != null)
         in_board.check(KIND_USB_DATA, reply);
     end else if (answer == PID_NAK)
@@ -554,6 +575,13 @@ module ulpi_phy (
       device_in_data[endpoint].push_back(packet[i]);
   endfunction
 
+  function automatic void log_out_try(int field, bit acked);
+    out_try_field.push_back(field);
+    out_try_acked.push_back(acked);
+    out_try_sofs.push_back(sofs_seen);
+    out_try_phase.push_back(cycle - last_sof_cycle);
+  endfunction
+
   task automatic device_transaction(bytes_t token);
     bit found;
     bytes_t data;
@@ -607,16 +635,31 @@ module ulpi_phy (
       sofs_seen++;
       return;
     end
+
+    // No transaction starts in the last 800 cycles of a microframe
+    if (sof_grid_cycle >= 0 && !silence_allowed
+        && (last_packet_start - sof_grid_cycle) % MICROFRAME > MICROFRAME - 800 + 8) begin
+      fail($sformatf("token PID %0h started %0d cycles after the SOF", pid,
+                     (last_packet_start - sof_grid_cycle) % MICROFRAME));
+    end
     if (address != device_address)
       return;
 
     if (pid == PID_OUT || pid == PID_SETUP) begin
+      // A refused OUT is tried again only after a SOF, once per microframe
+      if (refused_at_sof.exists(field)) begin
+        if (refused_at_sof[field] == sofs_seen && !silence_allowed)
+          fail($sformatf("OUT to endpoint %0d sent again before a SOF", endpoint));
+        refused_at_sof.delete(field);
+      end
       next_transmit(800, found, data, delay);
       if (!found || (data[0][3:0] != PID_DATA0 && data[0][3:0] != PID_DATA1)) begin
         if (silence_allowed)
           $display("ulpi %0d: OUT token from the link without data in a reset window", cycle);
         else
           fail("OUT token from the link not followed by data");
+        if (device_board != null)
+          device_board.fall_behind(token);
         return;
       end
       // A device ignores a data packet with a bad CRC16. One cut by a USB
@@ -626,18 +669,25 @@ module ulpi_phy (
           $display("ulpi %0d: data packet of %0d bytes cut by a reset, ignored", cycle, data.size());
         else
           fail($sformatf("data from the link with a bad CRC16 (%0d bytes, PID %02h)", data.size(), data[0]));
+        if (device_board != null)
+          device_board.fall_behind(token);
         return;
       end
       wait_cycles(8);
       if (device_naks[endpoint] > 0) begin
         device_naks[endpoint]--;
         device_naks_given++;
+        refused_at_sof[field] = sofs_seen;
+        log_out_try(field, 0);
+        if (device_board != null)
+          device_board.fall_behind(token);
         receive(usb_handshake(PID_NAK));
       end else begin
         device_acks++;
+        log_out_try(field, 1);
         receive(usb_handshake(PID_ACK));
         if (device_board != null)
-          device_board.check_pair(KIND_USB_TOKEN, token, KIND_USB_DATA, data);
+          device_board.check_pair_in_endpoint(token, data);
       end
     end else if (pid == PID_IN) begin
       wait_cycles(8);
@@ -658,7 +708,7 @@ module ulpi_phy (
             void'(device_in_data[endpoint].pop_front());
           device_acks++;
           if (device_board != null)
-            device_board.check(KIND_USB_TOKEN, token);
+            device_board.check_token_in_endpoint(token);
         end else if (silence_allowed)
           // The data stays queued and answers the next IN, because a USB
           // soft reset in the transaction may end it with no handshake.

@@ -27,6 +27,11 @@ module ulpi_review_tb;
   logic        tx_rd_en;
   logic        tx_rd_release;
   logic        tx_rd_rewind;
+  logic        tx_rd_release_to;
+  logic [9:0]  tx_rd_release_ptr;
+  logic        tx_rd_seek;
+  logic [9:0]  tx_rd_seek_ptr;
+  logic [9:0]  tx_rd_position;
   logic        tx_rd_valid;
   logic [31:0] tx_rd_data;
   logic [9:0]  tx_rd_count;
@@ -86,6 +91,7 @@ module ulpi_review_tb;
     fifos.push_token(token_pid, address, endpoint);
     fifos.push_data(pid, size, seed);
     expected_out.push_back('{pid: pid, size: size, seed: seed});
+    expected_endpoint.push_back(int'(address) * 16 + int'(endpoint));
   endtask
 
   task automatic push_no_response(input logic [6:0] address, input logic [3:0] endpoint);
@@ -115,7 +121,17 @@ module ulpi_review_tb;
   localparam int ANSWER_STALL = 2;
   localparam int ANSWER_SILENT = 3;
 
+  // OUT payloads in the order each endpoint must send them, by address and
+  // endpoint
   out_data_t expected_out [$];
+  int expected_endpoint [$];
+
+  function automatic int expected_index(input int key);
+    foreach (expected_endpoint[i]) begin
+      if (expected_endpoint[i] == key) return i;
+    end
+    return -1;
+  endfunction
 
   // Behaviour per endpoint
   int in_answer [16];
@@ -124,6 +140,8 @@ module ulpi_review_tb;
   int in_size [16];
   int in_seed [16];
   int out_gate [16];                    // OUT NAKed until an IN on this endpoint was seen, -1 for none
+  int out_ready_cycle [16];             // OUT NAKed until this cycle
+  int out_address_ready [128];          // OUT to this address NAKed until this cycle
 
   // What the device saw
   int in_tokens [16];
@@ -136,6 +154,11 @@ module ulpi_review_tb;
   int out_first_cycle [16];
   int out_ack_cycle [16];
   int in_repeat_errors = 0;
+  int out_sof_mark [2048];              // by address and endpoint
+  int out_repeat_errors = 0;
+  int out_try_key [$];                  // every OUT try in order, by address and endpoint
+  int out_try_cycle [$];
+  bit out_try_acked [$];
   int device_sof_count = 0;
   int device_last_sof = 0;
   int device_sof_gap_errors = 0;
@@ -149,6 +172,7 @@ module ulpi_review_tb;
       in_size[i] = 0;
       in_seed[i] = 0;
       out_gate[i] = -1;
+      out_ready_cycle[i] = 0;
       in_tokens[i] = 0;
       in_naks[i] = 0;
       in_first_cycle[i] = -1;
@@ -162,14 +186,21 @@ module ulpi_review_tb;
   end
 
   initial begin
+    for (int i = 0; i < 128; i++) out_address_ready[i] = 0;
+    for (int i = 0; i < 2048; i++) out_sof_mark[i] = -1;
+  end
+
+  initial begin
     int seen_count;
     seen_count = 0;
     forever begin
       @(posedge ulpi_clk);
       if (device_active && phy.link_count != seen_count) begin
         int endpoint;
+        int address;
         seen_count = phy.link_count;
         endpoint = int'({phy.link_packet[2][2:0], phy.link_packet[1][7]});
+        address = int'(phy.link_packet[1][6:0]);
         case (phy.link_packet[0][3:0])
           PID_SOF: begin
             logic [10:0] frame;
@@ -185,6 +216,10 @@ module ulpi_review_tb;
           PID_OUT, PID_SETUP: begin
             int start_count;
             int waited;
+            int index;
+            // A refused OUT may come again only after the next SOF
+            if (out_sof_mark[address * 16 + endpoint] == device_sof_count) out_repeat_errors++;
+            out_sof_mark[address * 16 + endpoint] = -1;
             start_count = phy.link_count;
             waited = 0;
             while (phy.link_count == start_count && waited < 800) begin
@@ -197,17 +232,27 @@ module ulpi_review_tb;
             end else begin
               if (out_first_cycle[endpoint] < 0) out_first_cycle[endpoint] = cycle;
               out_tries[endpoint]++;
-              if (expected_out.size() != 0) begin
-                phy.check_link_data("OUT data", expected_out[0].pid, expected_out[0].size, expected_out[0].seed);
+              index = expected_index(address * 16 + endpoint);
+              if (index >= 0) begin
+                phy.check_link_data("OUT data", expected_out[index].pid, expected_out[index].size, expected_out[index].seed);
               end
               wait_cycles(8);
-              if (out_gate[endpoint] >= 0 && in_tokens[out_gate[endpoint]] == 0) begin
+              out_try_key.push_back(address * 16 + endpoint);
+              out_try_cycle.push_back(cycle);
+              if ((out_gate[endpoint] >= 0 && in_tokens[out_gate[endpoint]] == 0) || cycle < out_ready_cycle[endpoint]
+                  || cycle < out_address_ready[address]) begin
                 out_naks[endpoint]++;
+                out_sof_mark[address * 16 + endpoint] = device_sof_count;
+                out_try_acked.push_back(1'b0);
                 phy.send_handshake(PID_NAK);
               end else begin
                 out_ack_cycle[endpoint] = cycle;
+                out_try_acked.push_back(1'b1);
                 phy.send_handshake(PID_ACK);
-                if (expected_out.size() != 0) void'(expected_out.pop_front());
+                if (index >= 0) begin
+                  expected_out.delete(index);
+                  expected_endpoint.delete(index);
+                end
               end
             end
           end
@@ -326,6 +371,59 @@ module ulpi_review_tb;
     fifos.expect_token_record("IN after link start", PID_IN, 7'd3, 4'd7);
   endtask
 
+  task automatic test_host_in_flight();
+    bit seen;
+
+    // One IN is forwarded until the host has taken data from the endpoint,
+    // then up to three. A NAK record stops the streaming, a STALL clears the
+    // count, and a STALL for an IN that it already ended is dropped. A broken
+    // run never ACKs the data, so the endpoint never streams.
+    phy.send_token(PID_IN, 7'd3, 4'd2, 1'b0);
+    phy.expect_handshake("first IN", PID_NAK);
+    fifos.expect_token_record("first IN", PID_IN, 7'd3, 4'd2);
+    fifos.push_token(PID_IN, 7'd3, 4'd2);
+    fifos.push_data(PID_DATA0, 64, 90);
+    wait_cycles(200);
+    phy.send_token(PID_IN, 7'd3, 4'd2, 1'b0);
+    phy.expect_packet("IN with data", PID_DATA0, phy.handshake_bound, seen);
+    if (seen) phy.check_link_data("IN with data", PID_DATA0, 64, 90);
+    wait_cycles(10);
+    if (break_test == 0) phy.send_handshake(PID_ACK);
+    wait_cycles(250);
+    fifos.expect_no_record("IN with data");
+
+    for (int i = 0; i < 4; i++) begin
+      phy.send_token(PID_IN, 7'd3, 4'd2, 1'b0);
+      phy.expect_handshake("IN while streaming", PID_NAK);
+      wait_cycles(10);
+      if (i < 3) fifos.expect_token_record("IN while streaming", PID_IN, 7'd3, 4'd2);
+      else fifos.expect_no_record("IN with three in flight");
+    end
+
+    fifos.push_token(PID_IN, 7'd3, 4'd2);
+    fifos.push_handshake(PID_NAK);
+    wait_cycles(100);
+    phy.send_token(PID_IN, 7'd3, 4'd2, 1'b0);
+    phy.expect_handshake("IN after a NAK record", PID_NAK);
+    wait_cycles(10);
+    fifos.expect_no_record("IN after a NAK record");
+
+    fifos.push_token(PID_IN, 7'd3, 4'd2);
+    fifos.push_handshake(PID_STALL);
+    wait_cycles(100);
+    phy.send_token(PID_IN, 7'd3, 4'd2, 1'b0);
+    phy.expect_handshake("IN after STALL", PID_STALL);
+    wait_cycles(10);
+    fifos.expect_no_record("IN after STALL");
+    fifos.push_token(PID_IN, 7'd3, 4'd2);
+    fifos.push_handshake(PID_STALL);
+    wait_cycles(100);
+    phy.send_token(PID_IN, 7'd3, 4'd2, 1'b0);
+    phy.expect_handshake("IN after a late STALL", PID_NAK);
+    wait_cycles(10);
+    fifos.expect_token_record("IN after a late STALL", PID_IN, 7'd3, 4'd2);
+  endtask
+
   // DEVICE-FACING TESTS
 
   task automatic test_device_in_late();
@@ -439,6 +537,106 @@ module ulpi_review_tb;
     fifos.expect_no_record("IN on endpoint 2");
   endtask
 
+  task automatic test_device_blocked_stream();
+    int first;
+
+    // Two OUTs on endpoint 1 wait behind the first, which the device NAKs
+    // until it has seen an IN on endpoint 2. The second OUT must be passed
+    // over with the first, and both must follow the IN in their own order. A
+    // broken run expects them the other way round.
+    out_gate[1] = 2;
+    in_answer[2] = ANSWER_DATA;
+    in_size[2] = 40;
+    in_seed[2] = 60;
+    if (break_test != 0) begin
+      fifos.push_token(PID_OUT, 7'd4, 4'd1);
+      fifos.push_data(PID_DATA0, 96, 80);
+      push_out(PID_OUT, 7'd4, 4'd1, PID_DATA1, 200, 81);
+      expected_out.push_back('{pid: PID_DATA0, size: 96, seed: 80});
+      expected_endpoint.push_back(4 * 16 + 1);
+    end else begin
+      push_out(PID_OUT, 7'd4, 4'd1, PID_DATA0, 96, 80);
+      push_out(PID_OUT, 7'd4, 4'd1, PID_DATA1, 200, 81);
+    end
+    fifos.push_token(PID_IN, 7'd4, 4'd2);
+
+    repeat (2 * MICROFRAME) if (out_first_cycle[1] < 0) @(posedge ulpi_clk);
+    first = out_first_cycle[1];
+    repeat (3 * MICROFRAME) if (in_first_cycle[2] < 0) @(posedge ulpi_clk);
+    repeat (3 * MICROFRAME) if (expected_out.size() != 0) @(posedge ulpi_clk);
+    wait_cycles(300);
+    $display("device_blocked_stream: OUT ep1 tried %0d times (%0d NAKed), IN ep2 first at %0d cycles after the first OUT",
+             out_tries[1], out_naks[1], in_first_cycle[2] < 0 ? -1 : in_first_cycle[2] - first);
+    if (in_first_cycle[2] < 0 || in_first_cycle[2] - first > 3 * MICROFRAME) begin
+      fail("IN on endpoint 2 did not reach the device within three microframes of the first OUT");
+    end
+    if (out_tries[1] != 3 || out_naks[1] != 1) fail($sformatf("OUT ep1 tried %0d times, NAKed %0d, expected 3 and 1", out_tries[1], out_naks[1]));
+    fifos.expect_token_record("IN on endpoint 2", PID_IN, 7'd4, 4'd2);
+    fifos.expect_data_record("IN on endpoint 2", PID_DATA0, 40, 60);
+    fifos.expect_no_record("IN on endpoint 2");
+  endtask
+
+  task automatic test_device_slots_full();
+    int ready;
+
+    // Five endpoints NAK their OUTs for two microframes. Four OUTs are set
+    // aside, the fifth waits at the frontier and holds up the IN behind it
+    // until the device takes it. A broken run never takes the fifth.
+    ready = cycle + 2 * MICROFRAME;
+    for (int endpoint = 1; endpoint <= 5; endpoint++) begin
+      out_ready_cycle[endpoint] = (endpoint == 5 && break_test != 0) ? NEVER : ready;
+      push_out(PID_OUT, 7'd4, 4'(endpoint), PID_DATA0, 16 * endpoint, 100 + endpoint);
+    end
+    in_answer[6] = ANSWER_DATA;
+    in_size[6] = 24;
+    in_seed[6] = 110;
+    fifos.push_token(PID_IN, 7'd4, 4'd6);
+
+    repeat (6 * MICROFRAME) if (expected_out.size() != 0 || in_data_cycle[6] < 0) @(posedge ulpi_clk);
+    wait_cycles(300);
+    $display("device_slots_full: OUT tries %0d %0d %0d %0d %0d, IN ep6 first at %0d cycles after the OUTs were ready",
+             out_tries[1], out_tries[2], out_tries[3], out_tries[4], out_tries[5],
+             in_first_cycle[6] < 0 ? -1 : in_first_cycle[6] - ready);
+    if (in_first_cycle[6] < 0) fail("IN on endpoint 6 never reached the device");
+    else if (in_first_cycle[6] < out_ack_cycle[5]) fail("IN on endpoint 6 went ahead of the OUT waiting at the frontier");
+    for (int endpoint = 1; endpoint <= 5; endpoint++) begin
+      if (out_tries[endpoint] < 2) fail($sformatf("OUT on endpoint %0d tried %0d times", endpoint, out_tries[endpoint]));
+    end
+    fifos.expect_token_record("IN on endpoint 6", PID_IN, 7'd4, 4'd6);
+    fifos.expect_data_record("IN on endpoint 6", PID_DATA0, 24, 110);
+    fifos.expect_no_record("IN on endpoint 6");
+  endtask
+
+  task automatic test_device_slot_address();
+    int first_retry;
+    int other_ack;
+
+    // Address 4 refuses OUTs to endpoint 1 for a microframe. A slot holds
+    // the address with the endpoint, so the OUT to endpoint 1 of address 5
+    // goes on at once, and the second OUT to address 4 waits for the first.
+    // A broken run has address 5 refuse as well.
+    out_address_ready[4] = cycle + MICROFRAME;
+    if (break_test != 0) out_address_ready[5] = cycle + MICROFRAME;
+    push_out(PID_OUT, 7'd4, 4'd1, PID_DATA0, 48, 120);
+    push_out(PID_OUT, 7'd5, 4'd1, PID_DATA1, 56, 121);
+    push_out(PID_OUT, 7'd4, 4'd1, PID_DATA1, 64, 122);
+
+    repeat (4 * MICROFRAME) if (expected_out.size() != 0) @(posedge ulpi_clk);
+    wait_cycles(300);
+    first_retry = -1;
+    other_ack = -1;
+    foreach (out_try_key[i]) begin
+      if (out_try_key[i] == 4 * 16 + 1 && i > 0 && first_retry < 0) first_retry = out_try_cycle[i];
+      if (out_try_key[i] == 5 * 16 + 1 && out_try_acked[i] && other_ack < 0) other_ack = out_try_cycle[i];
+    end
+    $display("device_slot_address: %0d OUT tries, address 5 acknowledged at %0d, address 4 tried again at %0d",
+             out_try_key.size(), other_ack, first_retry);
+    if (out_try_key.size() == 0 || out_try_key[0] != 4 * 16 + 1) fail("first OUT was not the one to address 4");
+    if (other_ack < 0) fail("OUT to address 5 never acknowledged");
+    else if (first_retry < 0 || other_ack > first_retry) fail("OUT to address 5 waited for the refused OUT to address 4");
+    fifos.expect_no_record("OUTs to two addresses");
+  endtask
+
   // MAIN
 
   initial begin
@@ -472,11 +670,17 @@ module ulpi_review_tb;
       "device_nak_behind": test_device_nak_behind();
       "device_flush": test_device_flush();
       "device_blocked_out": test_device_blocked_out();
+      "device_blocked_stream": test_device_blocked_stream();
+      "device_slots_full": test_device_slots_full();
+      "device_slot_address": test_device_slot_address();
+      "host_in_flight": test_host_in_flight();
       default: fail({"unknown test ", test_name});
     endcase
 
     wait_cycles(20);
     if (usb_role && device_sof_gap_errors != 0) fail("SOF interval outside 7500 cycles");
+    if (in_repeat_errors != 0) fail($sformatf("%0d IN repeats without a SOF in between", in_repeat_errors));
+    if (out_repeat_errors != 0) fail($sformatf("%0d OUT repeats without a SOF in between", out_repeat_errors));
     if (expected_out.size() != 0) fail($sformatf("%0d OUT packets never acknowledged", expected_out.size()));
     if (fifos.tx_read != fifos.tx_write || fifos.tx_released != fifos.tx_write) begin
       fail($sformatf("USB TX FIFO: %0d entries written, %0d read, %0d released", fifos.tx_write, fifos.tx_read, fifos.tx_released));
