@@ -757,6 +757,11 @@ The side is (1,995,953 + 772,481) / 0.56 = 4,943,632 um2, square-rooted, and
 the die adds the core margins. These figures hold until RTL freeze, when the
 side is fixed.
 
+The USB fixes for design review DR-14 and DR-15 came after the freeze, for two
+failing tests, and raised the standard cell area at the floorplan to
+799,276 um2 (run 18). The flow derives the side from 56% again: a core of
+2,234.40 x 2,237.76 um inside a die of 2,254.56 x 2,260.44 um, at 55.9%.
+
 - West column: the four 2P 512x32 FIFOs (USB in the north, Ethernet below) and
   the Ethernet stream's two reorder macros (reorder 0 and 1).
 - East column: the four retry macros, the USB stream's two reorder macros

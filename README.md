@@ -12,31 +12,33 @@ of 96 pads around the hardened partition `shebelle_core`.
 
 ## Status
 
-Timing closure in progress: both levels go from RTL to a GDS with pads, seal
-ring and fill. Run 17 (`runs/timing-closure.rst`) meets setup, hold and
-recovery in every mode at every corner on the sign-off's extraction, with
-port budgets from the partition's measured clock trees, and its deck and
-LVS pass. Flat timing of both levels now passes too. One cell output is
-2.2 fF over its load limit. Not signed off.
+Timing closure in progress: both levels have gone from RTL to a GDS with
+pads, seal ring and fill. The layout figures below are from run 17 and chip
+runs C5 and C6, made on the RTL before the USB fixes for design review DR-14
+and DR-15, which came in at commit e9c1c6c (1,183 cells and 253 flip-flops
+more at synthesis). Run 18, the partition rebuilt from synthesis on the new
+RTL with a fourth ECO session for loads on the extraction (`make eco4`), is
+started from commit 4dea7e4 and has no figures in this README yet. Not
+signed off.
 
+Run 17 (`runs/timing-closure.rst`) met setup, hold and recovery in every
+mode at every corner on the sign-off's extraction, with port budgets from
+the partition's measured clock trees, and its deck and LVS passed; flat
+timing of both levels passed too. One cell output was 2.2 fF over its load
+limit: the ECO sessions had found it but sized it on wire load models,
+which the new fourth session answers with buffers placed on the extraction.
 Run 17 is run 16's database after a third ECO session pair, made by the
 flow at commit ab4f324 (the earlier stages are run 16's, from commit
-9c86de9, whose constraints held the old tree figures), and judged by a
-whole `signoff run --record` from the project's root at commit 3bc580e: 26 checks passed, electrical failed on
-the one load, and the constraint check failed on partition port bounds that
-still came from the old tree figures; the bounds are now updated
-(commit c5783ca). The chip was built again around it (run C5), and its
-whole `signoff run --record` passed 26 checks, LVS, slack, clocks, IR,
-power, bench, gate-level simulation, coverage and mutants among them. Its
-DRC failed on the chip's own fill (7,157 GFil.j markers) and on two
-overlapping TopVia2 arrays (50 TV2.a and 50 TV2.b markers). With both
-fixed in the chip flow, run C6's whole run (at commit a092580) reads
-`SIGNOFF OPEN`: 27 checks pass, the deck among them, and only the listed
-items are open (routing's `top_layer`, the ULPI pads' load, and the level
-check, which waits for a partition run that passes). A clean run of
-`make ci` at commit a092580 passed 8 of 8 steps in 18.5 minutes with 4
-threads; later commits change only documents, the chip picture and
-`runs/signoff.csv`.
+9c86de9), and judged by a whole `signoff run --record` from the project's
+root at commit 3bc580e: 26 checks passed, electrical failed on the one
+load, and the constraint check failed on partition port bounds that still
+came from the old tree figures, since updated (commit c5783ca; `--only sdc`
+on run 17 then passed 41 of 41 items). Chip run C6's whole run (at commit
+a092580) reads `SIGNOFF OPEN`: 27 checks pass, the deck among them, and only
+the listed items are open (routing's `top_layer`, the ULPI pads' load, and
+the level check, which waits for a partition run that passes). A clean run
+of `make ci` at commit a092580 passed 8 of 8 steps in 18.5 minutes with 4
+threads.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -59,7 +61,7 @@ threads; later commits change only documents, the chip picture and
 | bulk IN, facing a host | 13 x 512 bytes per microframe (425.98 Mb/s) | 425.98 Mb/s, 104 packets in 1 ms | chip-level test `tests/cases/system` |
 | chip bench runs | 12 of 12 pass | 12 of 12 pass | `signoff` bench |
 | coverage | 90% of lines and branches | 95.2% of lines, 94.1% of branches | run 17, `signoff` coverage |
-| mutants caught | 26 of 30, 14 of 20 | partition 26 of 30, 17 of 20; chip 30 of 30, 19 of 20 | `runs/mutants.rst` |
+| mutants caught | 26 of 30, 14 of 20 | partition 25 of 30, 17 of 20 on the RTL with the USB fixes (26 of 30 before them); chip 30 of 30, 19 of 20 | `runs/mutants.rst` |
 | chip die | square, core at 56% | 2,961 x 2,961 um around the 2,244 x 2,249 um partition | runs C2 to C6 |
 | flat timing, both levels in sta | no negative slack | met in every mode: setup +0.030 ns, hold +0.042 ns at the fast corner and +0.105 ns at the slow one (run 16 and C4: hold -0.035 ns on two scan inputs) | run 17 with C5 and C6, `make flat-timing` on the sign-off extractions |
 | MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on run 17's final netlist (signoff gatesim, 24 of 24); a stuck bit in macro 6 reported | `signoff` gatesim, `make mbist-fault` |
@@ -95,9 +97,13 @@ Open (each miss has a row in `signoff/pending`):
   pads. The chip's level check waits for a partition run that passes.
 - The function fixes for design review DR-14 (a NAKed OUT is set aside so
   other endpoints go on) and DR-15 (bulk IN at 425.98 Mb/s, three packets in
-  flight) change the RTL after run 16, by 1,183 cells (253 flip-flops) at
-  synthesis, so the layout figures above are from the design before them
-  until the next back-end run.
+  flight) change the RTL after the freeze, for the failing tests
+  `tests/cases/usb_blocking` and `tests/cases/system`, by 1,183 cells
+  (253 flip-flops) at synthesis, so the layout figures above are from the
+  design before them until run 18 is finished and judged.
+- The partition's mutant draw on the new RTL catches 25 of 30 against a bar
+  of 26 (`runs/mutants.rst`): mutant 11 is left undecided by the check's
+  proof limit, and survivors 1, 5, 17 and 28 need better tests.
 
 The design review table is in `doc/design_review.rst`.
 
@@ -108,7 +114,13 @@ The RTL is frozen at commit f7ccba8. The partition's core is 2,223.84 x
 cells with scan flops and 1,995,953 um2 of macros fill 55.9% of the core (the
 derivation is in `doc/plan.rst`, Floorplan). The chip's die is 2,961 x
 2,961 um. A later RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+failing test, named in its commit. The USB fixes for design review DR-14 and
+DR-15 (merged at commit e9c1c6c) are such a change, for the failing tests
+`tests/cases/usb_blocking` and `tests/cases/system`. The flow derives the
+floorplan from 56% again: on run 18's synthesis (33,292 cells) 799,276 um2 of
+standard cells with scan flops and the same macros fill 55.9% of a core of
+2,234.40 x 2,237.76 um inside a die of 2,254.56 x 2,260.44 um (run 18's
+floorplan log), 10.6 um wider and 11.3 um taller than before.
 
 ## Documents
 
