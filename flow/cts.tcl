@@ -346,6 +346,35 @@ proc free_spot {x y} {
   return $best
 }
 
+# The nearest spot beside a macro may already hold a group while the point
+# itself is still out of reach (run 18: a point at 430.08 1471.34 um between
+# the west column's macros, 7 um apart, where the nearest free row lies
+# 227 um north). The search then walks out from the point in rings 2 um
+# apart, 64 directions each, up to the reach, and takes the first spot on no
+# macro that holds no group, which brings the point itself within reach.
+proc free_spot_around {x y reach step} {
+  global core spare_spots
+  set pi [expr {acos(-1.0)}]
+  for {set radius $step} {$radius <= $reach} {incr radius $step} {
+    for {set direction 0} {$direction < 64} {incr direction} {
+      set angle [expr {$direction * $pi / 32.0}]
+      set sx [expr {int($x + $radius * cos($angle))}]
+      set sy [expr {int($y + $radius * sin($angle))}]
+      if {$sx < [$core xMin] || $sx > [$core xMax] || $sy < [$core yMin] || $sy > [$core yMax]} {
+        continue
+      }
+      if {[blocked_by $sx $sy] ne {}} {
+        continue
+      }
+      set spot [list $sx $sy]
+      if {$spot ni $spare_spots} {
+        return $spot
+      }
+    }
+  }
+  return {}
+}
+
 set spare_grid 7
 set pitch_x [expr {([$core xMax] - [$core xMin]) / $spare_grid}]
 set pitch_y [expr {([$core yMax] - [$core yMin]) / $spare_grid}]
@@ -387,6 +416,9 @@ while {1} {
     break
   }
   set spot [free_spot {*}$worst]
+  if {$spot eq {} || $spot in $spare_spots} {
+    set spot [free_spot_around {*}$worst $reach [ord::microns_to_dbu 2.0]]
+  }
   if {$spot eq {} || $spot in $spare_spots} {
     error "cts: no free spot for a spare group near [lmap v $worst {ord::dbu_to_microns $v}] um"
   }

@@ -50,9 +50,13 @@ run    change                                    stage        cells      WNS (ns
 17     run 16 with a third ECO session pair:     GDS and      32,095     +0.081    0         +0.012    0          0      986,355 um2
        measured tree figures, TDO launch         sign-off                                                   (router)
        edits, 20% load margin
+18     full rebuild on the RTL with the DR-14    routing      33,292    -0.03     -0.10     -0.11     0          0      1,021,050 um2
+       and DR-15 fixes, spare spot search                                                           (router)
+       around a point between macros
 =====  ========================================  ===========  =========  ========  ========  ========  =========  =====  ============
 
-Runs 11 and 13 are timed at global route. Runs 12 and 14 are timed by
+Runs 11, 13 and 18 are timed at global route (run 18's ECO stages were
+still running when this row was written). Runs 12 and 14 are timed by
 signoff on their extracted parasitics with maximum RC, in the functional
 mode. Run 12's TNS is the sum of 712 missed endpoints, and its hold figure is
 at the slow corner (-0.11 ns at the fast one). Run 14's hold figure is at the

@@ -771,3 +771,27 @@ Next
   active group's (0.22 mV). Run 12 read 0.39% on VSS on its older grid and
   floorplan. Where that drop went between runs 12 and 17 has not been
   looked at.
+
+Run 18
+------
+
+Run 18 rebuilds the partition from synthesis on the RTL with the USB fixes
+for design review DR-14 and DR-15 (commit 4dea7e4 for synthesis and
+placement, the spot search below for the tree on). Synthesis gave 33,292
+cells, and the floorplan at 55.9% a core of 2,234.40 x 2,237.76 um.
+
+The tree stage stopped on its first try with ``cts: no free spot for a spare
+group near 430.08 1471.34 um``: the point lies in the 7 um gap between the
+Ethernet RX FIFO and the USB TX FIFO in the west column, whose nearest free
+spots beside those macros already held groups. The stage now searches
+outwards from such a point, in rings 2 um apart up to the 235 um reach, for
+a spot on no macro; the free row 227 um north of the point answers it, and
+the stage placed 77 groups (924 gates) with every grid point within 233.2 um
+of one.
+
+At global route (no overflow) the stage read -0.03 ns setup (TNS -0.10 ns)
+and -0.11 ns hold (TNS -0.19 ns) before the ECO sessions. Detailed routing
+reached 0 violations with 20 nets left to the antenna repair of the first
+ECO session. The ECO sessions, including the new fourth one for loads on
+the extraction, the finish stage and the sign-off run had not finished when
+this record was written.

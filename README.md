@@ -17,9 +17,10 @@ pads, seal ring and fill. The layout figures below are from run 17 and chip
 runs C5 and C6, made on the RTL before the USB fixes for design review DR-14
 and DR-15, which came in at commit e9c1c6c (1,183 cells and 253 flip-flops
 more at synthesis). Run 18, the partition rebuilt from synthesis on the new
-RTL with a fourth ECO session for loads on the extraction (`make eco4`), is
-started from commit 4dea7e4 and has no figures in this README yet. Not
-signed off.
+RTL with a fourth ECO session for loads on the extraction (`make eco4`), reached
+detailed routing with no violations and no overflow (-0.03 ns setup and
+-0.11 ns hold at global route, before the ECO sessions, `runs/README.rst`);
+its ECO sessions, GDS and sign-off run have no figures yet. Not signed off.
 
 Run 17 (`runs/timing-closure.rst`) met setup, hold and recovery in every
 mode at every corner on the sign-off's extraction, with port budgets from
@@ -37,8 +38,8 @@ on run 17 then passed 41 of 41 items). Chip run C6's whole run (at commit
 a092580) reads `SIGNOFF OPEN`: 27 checks pass, the deck among them, and only
 the listed items are open (routing's `top_layer`, the ULPI pads' load, and
 the level check, which waits for a partition run that passes). A clean run
-of `make ci` at commit a092580 passed 8 of 8 steps in 18.5 minutes with 4
-threads.
+of `make ci` at commit 4dea7e4, on the new RTL, passed every step with 4
+threads; its mutant check reads open on the listed draw of 25 of 30.
 
 | target | required | measured | run |
 |---|---|---|---|
