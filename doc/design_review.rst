@@ -305,3 +305,24 @@ case in ``model/README.rst``.
      - Variant ``window_e_registered`` of the model, and the ``nak`` and
        ``inorder`` unit tests of the receive checker (one NAK per ``E``, no
        NAK for in-order arrivals).
+
+Open findings from test writing
+-------------------------------
+
+Two faults were found while writing a test for a surviving mutant, by a
+scratch probe and by reading the RTL against the specification. Neither has
+a fix or a test in the project yet; both are open.
+
+- Status counters gain a false count at a soft reset. The pulse synchronizer
+  resets its source-side toggle with the source domain but not its core-side
+  register, so a USB soft reset taken with the toggle at 1 adds a count: a
+  probe read ``USB_TX_PACKETS`` as 1 before the reset and 2 after it, with one
+  packet on the bus. The same synchronizer feeds the Ethernet counters and
+  ``LINK_RX_DROPS``.
+- A late STALL after a USB reset is kept for most endpoints. The
+  specification (USB local handshakes) drops a STALL record that finds no IN
+  counted. After the reset a STALL record for any endpoint other than
+  address 0 endpoint 0 finds its table entry holding another address, and
+  the RTL stores it instead of dropping it. The specification or the RTL
+  needs a decision; the chip testbench's ``reset_usb`` run checks only the
+  address 0 endpoint 0 case, on which both agree.
