@@ -1068,6 +1068,7 @@ module shebelle_chip_tb;
   endtask
 
   task automatic run_reset_usb();
+    int naks_before;
     start_chip();
     mixed_traffic();
     settle_us(40);
@@ -1080,7 +1081,10 @@ module shebelle_chip_tb;
     settle_us(40);
 
     // USB reset with ulpi_clk stopped
+    // Address 1 endpoint 1 takes the table entry that address 0 endpoint 0
+    // hashes to before the reset.
     u_ulpi.bulk_on = 0;
+    u_ulpi.queue_host(0, 1, 1, 16);
     settle_us(15);
     ulpi_clock_on = 0;
     settle_us(1);
@@ -1092,6 +1096,19 @@ module shebelle_chip_tb;
     settle_us(3);
     expect_register(REG_STATUS, 32'h8, 32'h0, "USB out of reset once ulpi_clk runs");
     end_reset_window(SCOPE_USB);
+
+    // STALL record after the reset
+    // No IN is counted on any entry after the reset, so a STALL record behind
+    // an IN token record for address 0 endpoint 0 finds the count at 0 and is
+    // dropped, and the host's next IN there is NAKed and forwarded.
+    u_far.send_record(1, KIND_USB_TOKEN, usb_token(PID_IN, 0, 0));
+    u_far.send_record(1, KIND_USB_HANDSHAKE, usb_handshake(PID_STALL));
+    settle_us(25);
+    naks_before = u_ulpi.in_naked;
+    u_ulpi.queue_host(1, 0, 0, 0);
+    settle_us(5);
+    check(u_ulpi.in_naked == naks_before + 1,
+          "IN on address 0 endpoint 0 not NAKed after a STALL record that found no IN forwarded since the USB reset");
     u_ulpi.bulk_on = 1;
     settle_us(40);
 
