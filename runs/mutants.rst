@@ -265,3 +265,40 @@ left undecided within the check's 20 s proof limit:
 The control draw gives 17 of 20, a pass. The other survivors are 1, 5 (the
 collar's address bit, numbered 4 above), 17 and 28, as argued above. A run
 with ``patience = 3`` gave the same figures, since the proof limit is fixed.
+
+A test for survivor 17
+----------------------
+
+The chip bench's ``reset_usb`` run gained a check (commit 2589a2f): before
+the USB reset, with ``ulpi_clk`` stopped, an OUT to address 1 endpoint 1
+takes the endpoint table entry that address 0 endpoint 0 hashes to; after
+the reset, an IN token record for address 0 endpoint 0 and a STALL record
+follow, and the host's next IN there must be NAKed, since a STALL that finds
+no IN counted is dropped (specification, USB local handshakes). A
+hand-written copy of mutant 17 (the table's address never reset) fails the
+run from starts of all ones and all zeros with ``IN on address 0 endpoint 0
+not NAKed after a STALL record that found no IN forwarded since the USB
+reset``; the true RTL passes from those starts and from random starts under
+seeds 1 to 5.
+
+The partition's check, ``signoff run signoff/shebelle_core.toml --only
+lock,design,bench,mutants`` (6 threads), with the new check still printed:
+
+::
+
+  PASS  bench        18 of 18 items passed, 51 s
+  OPEN  mutants      1 of 2 items passed, 517 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+          note: survivor 17 (all): rtl/usb_endpoint_table.sv:49: u_ulpi.u_table.address is never reset
+
+So the check's own copy of mutant 17 survives the run that fails the
+hand-written one. Why the two differ (the check's start values or the runs
+it picks) was not found; it is a listed miss. The other survivors were
+worked out from the RTL, not proved: 11 is equivalent (``replay_take`` needs
+``pick_replay``, which needs ``data_room``, which needs ``link_is_up``) but
+undecided within the 20 s proof limit; 28 loads ``high_data`` and
+``high_index`` during a flush, which reach only the egress FIFO's write data
+while its write enable is low; 1 adds idle reads that change ``b_dout`` only
+in cycles without ``rd_valid``; 5 inverts one address bit of the BIST
+collar, a fixed address mapping that March C- with solid backgrounds cannot
+see and the functional path never uses.
