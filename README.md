@@ -38,8 +38,9 @@ on run 17 then passed 41 of 41 items). Chip run C6's whole run (at commit
 a092580) reads `SIGNOFF OPEN`: 27 checks pass, the deck among them, and only
 the listed items are open (routing's `top_layer`, the ULPI pads' load, and
 the level check, which waits for a partition run that passes). A clean run
-of `make ci` at commit 4dea7e4, on the new RTL, passed every step with 4
-threads; its mutant check reads open on the listed draw of 25 of 30.
+of `make ci` at commit 823801a, on the new RTL with the new `reset_usb`
+check, passed every step with 4 threads; its mutant check reads open on the
+listed draw of 25 of 30.
 
 | target | required | measured | run |
 |---|---|---|---|
