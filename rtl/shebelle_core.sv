@@ -133,13 +133,35 @@ module shebelle_core #(
   logic link_nak_sent_core;
   logic link_start_core;
 
-  pulse_sync u_sync_eth_rx_frame (.src_clk(clk_ref), .src_rst_n(eth_ref_rst_n), .src_pulse(eth_rx_frame_ref), .dst_clk(clk_core), .dst_rst_n(core_rst_n), .dst_pulse(count_event[COUNT_ETH_RX_FRAMES]));
-  pulse_sync u_sync_eth_rx_error (.src_clk(clk_ref), .src_rst_n(eth_ref_rst_n), .src_pulse(eth_rx_error_ref), .dst_clk(clk_core), .dst_rst_n(core_rst_n), .dst_pulse(count_event[COUNT_ETH_RX_ERRORS]));
-  pulse_sync u_sync_eth_tx_frame (.src_clk(clk_ref), .src_rst_n(eth_ref_rst_n), .src_pulse(eth_tx_frame_ref), .dst_clk(clk_core), .dst_rst_n(core_rst_n), .dst_pulse(count_event[COUNT_ETH_TX_FRAMES]));
-  pulse_sync u_sync_usb_rx_packet (.src_clk(ulpi_clk), .src_rst_n(usb_ulpi_rst_n), .src_pulse(usb_rx_packet_ulpi), .dst_clk(clk_core), .dst_rst_n(core_rst_n), .dst_pulse(count_event[COUNT_USB_RX_PACKETS]));
-  pulse_sync u_sync_usb_rx_error (.src_clk(ulpi_clk), .src_rst_n(usb_ulpi_rst_n), .src_pulse(usb_rx_error_ulpi), .dst_clk(clk_core), .dst_rst_n(core_rst_n), .dst_pulse(count_event[COUNT_USB_RX_ERRORS]));
-  pulse_sync u_sync_usb_tx_packet (.src_clk(ulpi_clk), .src_rst_n(usb_ulpi_rst_n), .src_pulse(usb_tx_packet_ulpi), .dst_clk(clk_core), .dst_rst_n(core_rst_n), .dst_pulse(count_event[COUNT_USB_TX_PACKETS]));
-  pulse_sync u_sync_link_rx_drop (.src_clk(clk_ref), .src_rst_n(link_ref_rst_n), .src_pulse(link_rx_drop_ref), .dst_clk(clk_core), .dst_rst_n(core_rst_n), .dst_pulse(count_event[COUNT_LINK_RX_DROPS]));
+  logic eth_rx_frame_core;
+  logic eth_rx_error_core;
+  logic eth_tx_frame_core;
+  logic usb_rx_packet_core;
+  logic usb_rx_error_core;
+  logic usb_tx_packet_core;
+  logic link_rx_drop_core;
+
+  pulse_sync u_sync_eth_rx_frame (.src_clk(clk_ref), .src_rst_n(eth_ref_rst_n), .src_pulse(eth_rx_frame_ref), .dst_clk(clk_core), .dst_rst_n(core_rst_n), .dst_pulse(eth_rx_frame_core));
+  pulse_sync u_sync_eth_rx_error (.src_clk(clk_ref), .src_rst_n(eth_ref_rst_n), .src_pulse(eth_rx_error_ref), .dst_clk(clk_core), .dst_rst_n(core_rst_n), .dst_pulse(eth_rx_error_core));
+  pulse_sync u_sync_eth_tx_frame (.src_clk(clk_ref), .src_rst_n(eth_ref_rst_n), .src_pulse(eth_tx_frame_ref), .dst_clk(clk_core), .dst_rst_n(core_rst_n), .dst_pulse(eth_tx_frame_core));
+  pulse_sync u_sync_usb_rx_packet (.src_clk(ulpi_clk), .src_rst_n(usb_ulpi_rst_n), .src_pulse(usb_rx_packet_ulpi), .dst_clk(clk_core), .dst_rst_n(core_rst_n), .dst_pulse(usb_rx_packet_core));
+  pulse_sync u_sync_usb_rx_error (.src_clk(ulpi_clk), .src_rst_n(usb_ulpi_rst_n), .src_pulse(usb_rx_error_ulpi), .dst_clk(clk_core), .dst_rst_n(core_rst_n), .dst_pulse(usb_rx_error_core));
+  pulse_sync u_sync_usb_tx_packet (.src_clk(ulpi_clk), .src_rst_n(usb_ulpi_rst_n), .src_pulse(usb_tx_packet_ulpi), .dst_clk(clk_core), .dst_rst_n(core_rst_n), .dst_pulse(usb_tx_packet_core));
+  pulse_sync u_sync_link_rx_drop (.src_clk(clk_ref), .src_rst_n(link_ref_rst_n), .src_pulse(link_rx_drop_ref), .dst_clk(clk_core), .dst_rst_n(core_rst_n), .dst_pulse(link_rx_drop_core));
+
+  // A soft reset or an MBIST run resets the source toggles; the change that
+  // this makes reaches the core side while the function is still in reset
+  // (in_reset holds from the request until function_reset has seen the far
+  // side released and released the core side, at least eight clk_core cycles
+  // after the far reset, and the synchronizer's change arrives within four),
+  // so events are counted only outside it.
+  assign count_event[COUNT_ETH_RX_FRAMES] = eth_rx_frame_core & ~eth_in_reset;
+  assign count_event[COUNT_ETH_RX_ERRORS] = eth_rx_error_core & ~eth_in_reset;
+  assign count_event[COUNT_ETH_TX_FRAMES] = eth_tx_frame_core & ~eth_in_reset;
+  assign count_event[COUNT_USB_RX_PACKETS] = usb_rx_packet_core & ~usb_in_reset;
+  assign count_event[COUNT_USB_RX_ERRORS] = usb_rx_error_core & ~usb_in_reset;
+  assign count_event[COUNT_USB_TX_PACKETS] = usb_tx_packet_core & ~usb_in_reset;
+  assign count_event[COUNT_LINK_RX_DROPS] = link_rx_drop_core & ~link_in_reset;
 
   assign count_event[COUNT_LINK_TX_PACKETS] = link_tx_first_core;
   assign count_event[COUNT_LINK_REPLAYS] = link_replay_core;

@@ -412,8 +412,9 @@ module usb_host_side (
   assign setup_commit = (host_state == HOST_COMMIT) && writer_committed;
 
   // A STALL that answers an IN with none in flight belongs to an IN that an
-  // earlier STALL already ended, and is dropped so that it cannot stall the
-  // host's next transfer after it has cleared the halt.
+  // earlier STALL, a USB reset or a link start already ended, and is dropped
+  // so that it cannot stall the host's next transfer after it has cleared the
+  // halt. An entry that holds another endpoint counts no IN for this one.
   always_comb begin
     table_write = 1'b0;
     table_index = lookup_index;
@@ -439,7 +440,7 @@ module usb_host_side (
         end
         default: begin
           table_in_flight = 2'd0;
-          if (return_entry_state == ENTRY_STALL && return_in && lookup_hit && lookup_in_flight == 2'd0) begin
+          if (return_entry_state == ENTRY_STALL && return_in && entry_in_flight == 2'd0) begin
             table_write = 1'b0;
           end
         end
