@@ -1,4 +1,4 @@
-.PHONY: cts grt route eco eco2 eco3 eco4 finish gds core-signoff tree-figures
+.PHONY: cts grt route eco eco2 finish gds core-signoff tree-figures
 
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -45,111 +45,66 @@ $(CORE_OUT)/route.png: $(CORE_OUT)/route.odb flow/route_picture.tcl
 route: $(CORE_OUT)/route.odb $(CORE_OUT)/route.png
 
 # TIMING ECO
-# Setup, slew and hold are repaired on the extracted routed database at the
-# slow corner, then hold at the fast corner, each followed by incremental
-# routing. A session that finds nothing to change writes no database, and its
-# input goes on unchanged.
+# Each session reads its input's extraction at its own corner's RC (1.12 for
+# slow, 0.88 for fast, the sign-off's range), repairs, and routes the changed
+# nets incrementally. A session that finds nothing to change writes no
+# database, and its input goes on unchanged.
 RC_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
+# $(1) folder, $(2) input database, $(3) corner, $(4) settings of the session
+define eco_session
+	$(CORE_ENV) EXTRACT_INPUT=$(2) SPEF=$(1)/input_$(3).spef RC_RULES=$(RC_RULES) RC_FACTOR=$(if $(filter slow,$(3)),1.12,0.88) \
+		openroad -no_init -exit flow/extract.tcl > $(1)/extract_$(3).log 2>&1 || { tail -20 $(1)/extract_$(3).log; exit 1; }
+	$(CORE_ENV) OUT_DIR=$(1) SDC_FILE=$(CORE_SDC) ECO_CORNER=$(3) $(4) ECO_INPUT=$(2) ECO_SPEF=$(1)/input_$(3).spef \
+		openroad -no_init -exit flow/eco.tcl > $(1)/eco_$(3).log 2>&1 || { tail -20 $(1)/eco_$(3).log; exit 1; }
+	[ -f $(1)/eco_$(3).odb ] || cp $(2) $(1)/eco_$(3).odb
+endef
+
+ECO_INPUTS = flow/eco.tcl flow/eco_tdo.tcl flow/load_repair.tcl flow/macro_pins.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/kit.tcl flow/rc.tcl $(CORE_SDC)
+
+# FIRST SESSION PAIR
+# The slow session makes the TDO edits (flow/eco_tdo.tcl), repairs slew and
+# load with a 20% load margin, since the finish stage's fill adds coupling
+# that no session sees (run 16: one net at 302.2 fF against 300 fF), puts a
+# buffer in front of each net over 90% of its driver's limit on the
+# extraction (flow/load_repair.tcl, for the net that run 17 left at 302.2 fF
+# after repair_design had sized it on wire load models), and repairs setup
+# and hold. The fast session then repairs hold. Runs 15 to 18 spread these
+# repairs over four session pairs, one added for each miss found, at two to
+# five hours of routing passes in all.
 $(CORE_OUT)/eco.sha: $(CORE_OUT)/route.odb FORCE
-	$(call input_hash,$(CORE_OUT)/route.odb flow/eco.tcl flow/macro_pins.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/kit.tcl flow/rc.tcl $(CORE_SDC),)
+	$(call input_hash,$(CORE_OUT)/route.odb $(ECO_INPUTS),)
 
 $(CORE_OUT)/eco.odb: $(CORE_OUT)/eco.sha
-	rm -f $(CORE_OUT)/eco_slow.odb $(CORE_OUT)/eco_fast.odb
-	$(CORE_ENV) EXTRACT_INPUT=$(CORE_OUT)/route.odb SPEF=$(CORE_OUT)/eco_route.spef RC_RULES=$(RC_RULES) RC_FACTOR=1.12 \
-		openroad -no_init -exit flow/extract.tcl > $(CORE_OUT)/eco_extract_route.log 2>&1 || { tail -20 $(CORE_OUT)/eco_extract_route.log; exit 1; }
-	$(CORE_ENV) SDC_FILE=$(CORE_SDC) ECO_CORNER=slow ECO_INPUT=$(CORE_OUT)/route.odb ECO_SPEF=$(CORE_OUT)/eco_route.spef \
-		openroad -no_init -exit flow/eco.tcl > $(CORE_OUT)/eco_slow.log 2>&1 || { tail -20 $(CORE_OUT)/eco_slow.log; exit 1; }
-	[ -f $(CORE_OUT)/eco_slow.odb ] || cp $(CORE_OUT)/route.odb $(CORE_OUT)/eco_slow.odb
-	$(CORE_ENV) EXTRACT_INPUT=$(CORE_OUT)/eco_slow.odb SPEF=$(CORE_OUT)/eco_slow.spef RC_RULES=$(RC_RULES) RC_FACTOR=0.88 \
-		openroad -no_init -exit flow/extract.tcl > $(CORE_OUT)/eco_extract_slow.log 2>&1 || { tail -20 $(CORE_OUT)/eco_extract_slow.log; exit 1; }
-	$(CORE_ENV) SDC_FILE=$(CORE_SDC) ECO_CORNER=fast ECO_INPUT=$(CORE_OUT)/eco_slow.odb ECO_SPEF=$(CORE_OUT)/eco_slow.spef \
-		openroad -no_init -exit flow/eco.tcl > $(CORE_OUT)/eco_fast.log 2>&1 || { tail -20 $(CORE_OUT)/eco_fast.log; exit 1; }
-	[ -f $(CORE_OUT)/eco_fast.odb ] || cp $(CORE_OUT)/eco_slow.odb $(CORE_OUT)/eco_fast.odb
-	mv $(CORE_OUT)/eco_fast.odb $@
-	@grep -h "^eco:\|^worst slack\|^tns\|^antenna:" $(CORE_OUT)/eco_slow.log $(CORE_OUT)/eco_fast.log
+	mkdir -p $(CORE_OUT)/eco
+	rm -f $(CORE_OUT)/eco/eco_slow.odb $(CORE_OUT)/eco/eco_fast.odb
+	$(call eco_session,$(CORE_OUT)/eco,$(CORE_OUT)/route.odb,slow,ECO_CAP_MARGIN=20 ECO_LOAD_MARGIN=10 ECO_EDITS=flow/eco_tdo.tcl)
+	$(call eco_session,$(CORE_OUT)/eco,$(CORE_OUT)/eco/eco_slow.odb,fast,)
+	mv $(CORE_OUT)/eco/eco_fast.odb $@
+	@grep -h "^eco:\|^load repair:\|^worst slack\|^tns\|^antenna:" $(CORE_OUT)/eco/eco_slow.log $(CORE_OUT)/eco/eco_fast.log
 
 eco: $(CORE_OUT)/eco.odb
 
-# SECOND SLOW-CORNER SESSION
+# SECOND SLOW SESSION
 # The fast session's hold buffers and their routing move the slow corner
-# again: run 15 read -0.123 ns on one setup endpoint and three SRAM pins a
-# little over their slew and load limits after it. The slow session runs once
-# more, on the extraction of the fast session's database, in a folder of its
-# own.
+# again (run 15: one setup endpoint at -0.123 ns and three SRAM pins over
+# their slew and load limits), so the slow session runs once more with the
+# same repairs. It usually finds nothing and writes no database.
 $(CORE_OUT)/eco2.sha: $(CORE_OUT)/eco.odb FORCE
-	$(call input_hash,$(CORE_OUT)/eco.odb flow/eco.tcl flow/macro_pins.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/kit.tcl flow/rc.tcl $(CORE_SDC),)
+	$(call input_hash,$(CORE_OUT)/eco.odb $(ECO_INPUTS),)
 
 $(CORE_OUT)/eco2.odb: $(CORE_OUT)/eco2.sha
 	mkdir -p $(CORE_OUT)/eco2
 	rm -f $(CORE_OUT)/eco2/eco_slow.odb
-	$(CORE_ENV) EXTRACT_INPUT=$(CORE_OUT)/eco.odb SPEF=$(CORE_OUT)/eco2/eco_fast.spef RC_RULES=$(RC_RULES) RC_FACTOR=1.12 \
-		openroad -no_init -exit flow/extract.tcl > $(CORE_OUT)/eco2/extract.log 2>&1 || { tail -20 $(CORE_OUT)/eco2/extract.log; exit 1; }
-	$(CORE_ENV) OUT_DIR=$(CORE_OUT)/eco2 SDC_FILE=$(CORE_SDC) ECO_CORNER=slow ECO_INPUT=$(CORE_OUT)/eco.odb ECO_SPEF=$(CORE_OUT)/eco2/eco_fast.spef \
-		openroad -no_init -exit flow/eco.tcl > $(CORE_OUT)/eco2/eco_slow.log 2>&1 || { tail -20 $(CORE_OUT)/eco2/eco_slow.log; exit 1; }
-	[ -f $(CORE_OUT)/eco2/eco_slow.odb ] || cp $(CORE_OUT)/eco.odb $(CORE_OUT)/eco2/eco_slow.odb
+	$(call eco_session,$(CORE_OUT)/eco2,$(CORE_OUT)/eco.odb,slow,ECO_CAP_MARGIN=20 ECO_LOAD_MARGIN=10)
 	mv $(CORE_OUT)/eco2/eco_slow.odb $@
-	@grep -h "^eco:\|^worst slack\|^tns\|^antenna:" $(CORE_OUT)/eco2/eco_slow.log
+	@grep -h "^eco:\|^load repair:\|^worst slack\|^tns\|^antenna:" $(CORE_OUT)/eco2/eco_slow.log
 
 eco2: $(CORE_OUT)/eco2.odb
 
-# THIRD SESSION PAIR
-# A slow session with a 20% load margin, since the finish stage's fill adds
-# coupling that the sessions before it do not see (run 16: one net 302.2 fF
-# against 300 fF at sign-off), then a fast session for the hold that its
-# changes and the tree figures measured on run 16 call for (flat timing of run
-# 16 missed hold by 0.035 ns on two scan inputs).
-$(CORE_OUT)/eco3.sha: $(CORE_OUT)/eco2.odb FORCE
-	$(call input_hash,$(CORE_OUT)/eco2.odb flow/eco.tcl flow/eco_tdo.tcl flow/macro_pins.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/kit.tcl flow/rc.tcl $(CORE_SDC),)
-
-$(CORE_OUT)/eco3.odb: $(CORE_OUT)/eco3.sha
-	mkdir -p $(CORE_OUT)/eco3
-	rm -f $(CORE_OUT)/eco3/eco_slow.odb $(CORE_OUT)/eco3/eco_fast.odb
-	$(CORE_ENV) EXTRACT_INPUT=$(CORE_OUT)/eco2.odb SPEF=$(CORE_OUT)/eco3/eco2_slow.spef RC_RULES=$(RC_RULES) RC_FACTOR=1.12 \
-		openroad -no_init -exit flow/extract.tcl > $(CORE_OUT)/eco3/extract_slow.log 2>&1 || { tail -20 $(CORE_OUT)/eco3/extract_slow.log; exit 1; }
-	$(CORE_ENV) OUT_DIR=$(CORE_OUT)/eco3 SDC_FILE=$(CORE_SDC) ECO_CORNER=slow ECO_CAP_MARGIN=20 ECO_EDITS=flow/eco_tdo.tcl ECO_INPUT=$(CORE_OUT)/eco2.odb ECO_SPEF=$(CORE_OUT)/eco3/eco2_slow.spef \
-		openroad -no_init -exit flow/eco.tcl > $(CORE_OUT)/eco3/eco_slow.log 2>&1 || { tail -20 $(CORE_OUT)/eco3/eco_slow.log; exit 1; }
-	[ -f $(CORE_OUT)/eco3/eco_slow.odb ] || cp $(CORE_OUT)/eco2.odb $(CORE_OUT)/eco3/eco_slow.odb
-	$(CORE_ENV) EXTRACT_INPUT=$(CORE_OUT)/eco3/eco_slow.odb SPEF=$(CORE_OUT)/eco3/eco_slow.spef RC_RULES=$(RC_RULES) RC_FACTOR=0.88 \
-		openroad -no_init -exit flow/extract.tcl > $(CORE_OUT)/eco3/extract_fast.log 2>&1 || { tail -20 $(CORE_OUT)/eco3/extract_fast.log; exit 1; }
-	$(CORE_ENV) OUT_DIR=$(CORE_OUT)/eco3 SDC_FILE=$(CORE_SDC) ECO_CORNER=fast ECO_INPUT=$(CORE_OUT)/eco3/eco_slow.odb ECO_SPEF=$(CORE_OUT)/eco3/eco_slow.spef \
-		openroad -no_init -exit flow/eco.tcl > $(CORE_OUT)/eco3/eco_fast.log 2>&1 || { tail -20 $(CORE_OUT)/eco3/eco_fast.log; exit 1; }
-	[ -f $(CORE_OUT)/eco3/eco_fast.odb ] || cp $(CORE_OUT)/eco3/eco_slow.odb $(CORE_OUT)/eco3/eco_fast.odb
-	mv $(CORE_OUT)/eco3/eco_fast.odb $@
-	@grep -h "^eco:\|^worst slack\|^tns\|^antenna:" $(CORE_OUT)/eco3/eco_slow.log $(CORE_OUT)/eco3/eco_fast.log
-
-eco3: $(CORE_OUT)/eco3.odb
-
-# FOURTH SESSION PAIR
-# Load repair on the extraction (flow/load_repair.tcl): run 17 left one net
-# at 302.2 fF against 300 fF at sign-off, which repair_design had found in the
-# slow sessions but sized on wire load models. The slow session puts a buffer
-# in front of each net over 90% of its driver's limit and repairs nothing else;
-# the fast session then repairs the hold that its changes call for.
-$(CORE_OUT)/eco4.sha: $(CORE_OUT)/eco3.odb FORCE
-	$(call input_hash,$(CORE_OUT)/eco3.odb flow/eco.tcl flow/load_repair.tcl flow/macro_pins.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/kit.tcl flow/rc.tcl $(CORE_SDC),)
-
-$(CORE_OUT)/eco4.odb: $(CORE_OUT)/eco4.sha
-	mkdir -p $(CORE_OUT)/eco4
-	rm -f $(CORE_OUT)/eco4/eco_slow.odb $(CORE_OUT)/eco4/eco_fast.odb
-	$(CORE_ENV) EXTRACT_INPUT=$(CORE_OUT)/eco3.odb SPEF=$(CORE_OUT)/eco4/eco3_slow.spef RC_RULES=$(RC_RULES) RC_FACTOR=1.12 \
-		openroad -no_init -exit flow/extract.tcl > $(CORE_OUT)/eco4/extract_slow.log 2>&1 || { tail -20 $(CORE_OUT)/eco4/extract_slow.log; exit 1; }
-	$(CORE_ENV) OUT_DIR=$(CORE_OUT)/eco4 SDC_FILE=$(CORE_SDC) ECO_CORNER=slow ECO_LOAD_MARGIN=10 ECO_LOADS_ONLY=1 ECO_INPUT=$(CORE_OUT)/eco3.odb ECO_SPEF=$(CORE_OUT)/eco4/eco3_slow.spef \
-		openroad -no_init -exit flow/eco.tcl > $(CORE_OUT)/eco4/eco_slow.log 2>&1 || { tail -20 $(CORE_OUT)/eco4/eco_slow.log; exit 1; }
-	[ -f $(CORE_OUT)/eco4/eco_slow.odb ] || cp $(CORE_OUT)/eco3.odb $(CORE_OUT)/eco4/eco_slow.odb
-	$(CORE_ENV) EXTRACT_INPUT=$(CORE_OUT)/eco4/eco_slow.odb SPEF=$(CORE_OUT)/eco4/eco_slow.spef RC_RULES=$(RC_RULES) RC_FACTOR=0.88 \
-		openroad -no_init -exit flow/extract.tcl > $(CORE_OUT)/eco4/extract_fast.log 2>&1 || { tail -20 $(CORE_OUT)/eco4/extract_fast.log; exit 1; }
-	$(CORE_ENV) OUT_DIR=$(CORE_OUT)/eco4 SDC_FILE=$(CORE_SDC) ECO_CORNER=fast ECO_INPUT=$(CORE_OUT)/eco4/eco_slow.odb ECO_SPEF=$(CORE_OUT)/eco4/eco_slow.spef \
-		openroad -no_init -exit flow/eco.tcl > $(CORE_OUT)/eco4/eco_fast.log 2>&1 || { tail -20 $(CORE_OUT)/eco4/eco_fast.log; exit 1; }
-	[ -f $(CORE_OUT)/eco4/eco_fast.odb ] || cp $(CORE_OUT)/eco4/eco_slow.odb $(CORE_OUT)/eco4/eco_fast.odb
-	mv $(CORE_OUT)/eco4/eco_fast.odb $@
-	@grep -h "^eco:\|^load repair:\|^worst slack\|^tns\|^antenna:" $(CORE_OUT)/eco4/eco_slow.log $(CORE_OUT)/eco4/eco_fast.log
-
-eco4: $(CORE_OUT)/eco4.odb
-
 # FILL, FINAL DATABASE AND NETLIST
-$(CORE_OUT)/final.sha: $(CORE_OUT)/eco4.odb FORCE
-	$(call input_hash,$(CORE_OUT)/eco4.odb flow/finish.tcl flow/fill_rules.json flow/kit.tcl $(CORE_SDC),)
+$(CORE_OUT)/final.sha: $(CORE_OUT)/eco2.odb FORCE
+	$(call input_hash,$(CORE_OUT)/eco2.odb flow/finish.tcl flow/fill_rules.json flow/kit.tcl $(CORE_SDC),)
 
 $(CORE_OUT)/final.odb: $(CORE_OUT)/final.sha
 	$(CORE_ENV) SDC_FILE=$(CORE_SDC) \

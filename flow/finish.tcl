@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/kit.tcl
 
 set out_dir $::env(OUT_DIR)
 # The database after the fourth ECO session pair (load repair).
-read_db $out_dir/eco4.odb
+read_db $out_dir/eco2.odb
 
 # CONSTRAINTS
 set SIGNOFF_MODE func
