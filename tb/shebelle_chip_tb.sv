@@ -1063,12 +1063,62 @@ module shebelle_chip_tb;
     settle_us(60);
     stop_traffic();
     drain(160);
+
+    // counters across an Ethernet reset
+    // A reset returns the RMII side's event toggles to 0. One good and one
+    // bad frame in and one frame out then leave each toggle at 1 for the next
+    // reset.
+    pulse_soft_reset(SCOPE_ETH);
+    spi_write(REG_ETH_RX_FRAMES, 0);
+    spi_write(REG_ETH_RX_ERRORS, 0);
+    spi_write(REG_ETH_TX_FRAMES, 0);
+    u_rmii.send_frame(u_rmii.random_frame(64), 0);
+    u_rmii.send_frame(u_rmii.random_frame(64), 1);
+    far_frame(64);
+    drain(60);
+    settle_us(2);
+    expect_register(REG_ETH_RX_FRAMES, 32'hFFFF_FFFF, 1, "ETH_RX_FRAMES after one good frame");
+    expect_register(REG_ETH_RX_ERRORS, 32'hFFFF_FFFF, 1, "ETH_RX_ERRORS after one bad FCS");
+    expect_register(REG_ETH_TX_FRAMES, 32'hFFFF_FFFF, 1, "ETH_TX_FRAMES after one frame from the far end");
+    pulse_soft_reset(SCOPE_ETH);
+    expect_register(REG_ETH_RX_FRAMES, 32'hFFFF_FFFF, 1, "ETH_RX_FRAMES after an Ethernet reset with RMII quiet");
+    expect_register(REG_ETH_RX_ERRORS, 32'hFFFF_FFFF, 1, "ETH_RX_ERRORS after an Ethernet reset with RMII quiet");
+    expect_register(REG_ETH_TX_FRAMES, 32'hFFFF_FFFF, 1, "ETH_TX_FRAMES after an Ethernet reset with RMII quiet");
     check(usb_to_far.dropped == 0, "USB records lost by an Ethernet reset");
     finish_run();
   endtask
 
-  task automatic run_reset_usb();
+  // The host model takes each queued transaction in turn, and the last one
+  // ends well within 2 us of being taken.
+  task automatic wait_host_queue(int limit_us);
+    for (int waited = 0; waited < limit_us * 50 && u_ulpi.host_queue.size() > 0; waited++)
+      @(negedge clk_ref);
+    settle_us(2);
+  endtask
+
+  // The host's IN must be NAKed and its token record must reach the far end.
+  task automatic expect_in_forwarded(int address, int endpoint, string after);
     int naks_before;
+    naks_before = u_ulpi.in_naked;
+    u_ulpi.queue_host(1, address, endpoint, 0);
+    wait_host_queue(20);
+    check(u_ulpi.in_naked == naks_before + 1,
+          $sformatf("IN on address %0d endpoint %0d not NAKed after %s", address, endpoint, after));
+    for (int waited = 0; waited < 10 * 50 && usb_to_far.pending_required() > 0; waited++)
+      @(negedge clk_ref);
+    check(usb_to_far.pending_required() == 0,
+          $sformatf("IN on address %0d endpoint %0d not forwarded after %s", address, endpoint, after));
+  endtask
+
+  // Soft reset with no traffic, released after 2 us.
+  task automatic pulse_soft_reset(int scope);
+    write_control(32'd1 << scope, scope, 1);
+    settle_us(2);
+    write_control(32'd0, scope, 0);
+    settle_us(1);
+  endtask
+
+  task automatic run_reset_usb();
     start_chip();
     mixed_traffic();
     settle_us(40);
@@ -1081,10 +1131,12 @@ module shebelle_chip_tb;
     settle_us(40);
 
     // USB reset with ulpi_clk stopped
-    // Address 1 endpoint 1 takes the table entry that address 0 endpoint 0
-    // hashes to before the reset.
+    // Address 1 endpoint 1 and address 7 endpoint 1 take the table entries
+    // that address 0 endpoint 0 and address 4 endpoint 2 hash to before the
+    // reset.
     u_ulpi.bulk_on = 0;
     u_ulpi.queue_host(0, 1, 1, 16);
+    u_ulpi.queue_host(0, 7, 1, 16);
     settle_us(15);
     ulpi_clock_on = 0;
     settle_us(1);
@@ -1097,18 +1149,37 @@ module shebelle_chip_tb;
     expect_register(REG_STATUS, 32'h8, 32'h0, "USB out of reset once ulpi_clk runs");
     end_reset_window(SCOPE_USB);
 
-    // STALL record after the reset
+    // STALL records after the reset
     // No IN is counted on any entry after the reset, so a STALL record behind
-    // an IN token record for address 0 endpoint 0 finds the count at 0 and is
-    // dropped, and the host's next IN there is NAKed and forwarded.
+    // an IN token record finds the count at 0 and is dropped, and the host's
+    // next IN there is NAKed and forwarded. Address 0 endpoint 0 finds its
+    // own entry, address 4 endpoint 2 an entry that held address 7 endpoint 1.
     u_far.send_record(1, KIND_USB_TOKEN, usb_token(PID_IN, 0, 0));
     u_far.send_record(1, KIND_USB_HANDSHAKE, usb_handshake(PID_STALL));
+    u_far.send_record(1, KIND_USB_TOKEN, usb_token(PID_IN, 4, 2));
+    u_far.send_record(1, KIND_USB_HANDSHAKE, usb_handshake(PID_STALL));
     settle_us(25);
-    naks_before = u_ulpi.in_naked;
-    u_ulpi.queue_host(1, 0, 0, 0);
+    expect_in_forwarded(0, 0, "a STALL record that found no IN forwarded since the USB reset");
+    expect_in_forwarded(4, 2, "a STALL record that found its entry holding another endpoint since the USB reset");
+
+    // counters across a USB reset
+    // A reset returns the ULPI side's event toggles to 0. An OUT (token and
+    // data records, ACK) and two INs on an idle endpoint (one token record
+    // forwarded, two NAKs) then give three events to each counter, so both
+    // toggles stand at 1 when the next reset comes.
+    pulse_soft_reset(SCOPE_USB);
+    spi_write(REG_USB_RX_PACKETS, 0);
+    spi_write(REG_USB_TX_PACKETS, 0);
+    u_ulpi.queue_host(0, 5, 1, 64);
+    u_ulpi.queue_host(1, 5, 3, 0);
+    u_ulpi.queue_host(1, 5, 3, 0);
+    wait_host_queue(30);
     settle_us(5);
-    check(u_ulpi.in_naked == naks_before + 1,
-          "IN on address 0 endpoint 0 not NAKed after a STALL record that found no IN forwarded since the USB reset");
+    expect_register(REG_USB_RX_PACKETS, 32'hFFFF_FFFF, 3, "USB_RX_PACKETS after an OUT and two INs");
+    expect_register(REG_USB_TX_PACKETS, 32'hFFFF_FFFF, 3, "USB_TX_PACKETS after an OUT and two INs");
+    pulse_soft_reset(SCOPE_USB);
+    expect_register(REG_USB_RX_PACKETS, 32'hFFFF_FFFF, 3, "USB_RX_PACKETS after a USB reset with the bus quiet");
+    expect_register(REG_USB_TX_PACKETS, 32'hFFFF_FFFF, 3, "USB_TX_PACKETS after a USB reset with the bus quiet");
     u_ulpi.bulk_on = 1;
     settle_us(40);
 
@@ -1207,7 +1278,36 @@ module shebelle_chip_tb;
     check(starts_before == starts_expected && starts_expected >= 3,
           $sformatf("LINK_STARTS is %0d, the pins show %0d (%0d ups, %0d restarts)", starts_before,
                     starts_expected, chip_ups, chip_restarts_done));
+
+    // LINK_RX_DROPS across a link reset
+    // A reset returns the link side's drop toggle to 0, and one packet with
+    // link_rx_err then leaves it at 1 for the next reset.
+    quiet_link_reset();
+    spi_write(REG_LINK_RX_DROPS, 0);
+    u_to_chip.force_error = 1;
+    far_frame(100);
+    drain(60);
+    expect_register(REG_LINK_RX_DROPS, 32'hFFFF_FFFF, 1, "LINK_RX_DROPS after one packet with link_rx_err");
+    quiet_link_reset();
+    expect_register(REG_LINK_RX_DROPS, 32'hFFFF_FFFF, 1, "LINK_RX_DROPS after a link reset with link_rx quiet");
     finish_run();
+  endtask
+
+  // Link soft reset with nothing on link_rx. The channel loses whole packets
+  // from 1 us before the reset to 1 us after it, so that no packet is cut at
+  // the release and counted as a drop.
+  task automatic quiet_link_reset();
+    int requests_before;
+    requests_before = u_far.start_requests_received;
+    u_to_chip.blackout = 1;
+    settle_us(1);
+    write_control(32'd4, SCOPE_ALL, 1);
+    note_chip_down();
+    settle_us(2);
+    write_control(32'd0, SCOPE_ALL, 0);
+    settle_us(1);
+    u_to_chip.blackout = 0;
+    wait_new_start(requests_before);
   endtask
 
   // LINK FAULTS
