@@ -306,23 +306,48 @@ case in ``model/README.rst``.
        ``inorder`` unit tests of the receive checker (one NAK per ``E``, no
        NAK for in-order arrivals).
 
-Open findings from test writing
--------------------------------
+Findings from test writing
+--------------------------
 
 Two faults were found while writing a test for a surviving mutant, by a
-scratch probe and by reading the RTL against the specification. Neither has
-a fix or a test in the project yet; both are open.
+scratch probe and by reading the RTL against the specification. Both are
+fixed in the RTL, and each check named below fails on the RTL before the fix.
 
-- Status counters gain a false count at a soft reset. The pulse synchronizer
-  resets its source-side toggle with the source domain but not its core-side
-  register, so a USB soft reset taken with the toggle at 1 adds a count: a
-  probe read ``USB_TX_PACKETS`` as 1 before the reset and 2 after it, with one
-  packet on the bus. The same synchronizer feeds the Ethernet counters and
-  ``LINK_RX_DROPS``.
-- A late STALL after a USB reset is kept for most endpoints. The
-  specification (USB local handshakes) drops a STALL record that finds no IN
-  counted. After the reset a STALL record for any endpoint other than
-  address 0 endpoint 0 finds its table entry holding another address, and
-  the RTL stores it instead of dropping it. The specification or the RTL
-  needs a decision; the chip testbench's ``reset_usb`` run checks only the
-  address 0 endpoint 0 case, on which both agree.
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-24
+     - A soft reset taken while a pulse synchronizer's source toggle is at 1
+       adds a count. The toggle resets with the function's own domain and the
+       core side does not, so the core takes the toggle's fall as an event. A
+       probe read ``USB_TX_PACKETS`` as 1 before a USB reset and 2 after it,
+       with one packet on the bus. The Ethernet counters and
+       ``LINK_RX_DROPS`` have the same path.
+     - moderate
+     - Events are counted only while the function's ``in_reset`` is clear.
+       It stays set from the request until the core side is released, which
+       is longer than the synchronizer needs to carry the toggle's fall.
+     - Chip testbench runs ``reset_usb`` (``USB_RX_PACKETS`` and
+       ``USB_TX_PACKETS`` stay at 3 across a reset with the bus quiet),
+       ``reset_eth`` (``ETH_RX_FRAMES``, ``ETH_RX_ERRORS`` and
+       ``ETH_TX_FRAMES`` stay at 1) and ``reset_link`` (``LINK_RX_DROPS``
+       stays at 1). Each count is odd, so every toggle is at 1 at the reset.
+   * - DR-25
+     - After a USB reset every table entry holds address 0 endpoint 0. A
+       STALL record behind an IN token record for any other endpoint missed
+       its entry and was stored, although no IN was counted for it, so the
+       host's next IN there was answered with STALL.
+     - serious
+     - A STALL record behind an IN token record is dropped whenever its
+       entry counts no IN for that endpoint, which includes an entry that
+       holds another endpoint.
+     - Chip testbench run ``reset_usb``: STALL records for address 0
+       endpoint 0 and for address 4 endpoint 2 (whose entry held address 7
+       endpoint 1 before the reset), and the host's next IN on each is NAKed
+       and forwarded.

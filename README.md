@@ -107,10 +107,11 @@ Open (each miss has a row in `signoff/pending`):
   of 26 (`runs/mutants.rst`): mutant 11 is left undecided by the check's
   proof limit, and survivors 1, 5, 17 and 28 need better tests.
 
-- Two open faults without a fix, listed in `doc/design_review.rst` (Open
-  findings from test writing): a soft reset can add a false count to the
-  status counters behind the pulse synchronizer, and a late STALL after a USB
-  reset is kept for endpoints other than address 0 endpoint 0.
+- Two faults found in test writing are fixed in the RTL after the freeze
+  and covered by the chip bench's reset runs (design review DR-24 and DR-25):
+  a soft reset added a false count to the status counters behind the pulse
+  synchronizers, and a late STALL after a USB reset was kept for endpoints
+  other than address 0 endpoint 0.
 
 The design review table is in `doc/design_review.rst`.
 
