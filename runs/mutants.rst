@@ -302,3 +302,30 @@ while its write enable is low; 1 adds idle reads that change ``b_dout`` only
 in cycles without ``rd_valid``; 5 inverts one address bit of the BIST
 collar, a fixed address mapping that March C- with solid backgrounds cannot
 see and the functional path never uses.
+
+After the reset fixes
+---------------------
+
+The fixes for design review DR-24 and DR-25 (commit 857f5d8) and their bench
+checks (commit 87cebad) left the draw's numbering as it was. Mutant 17 is
+now equivalent in our reading: with the STALL drop no longer tied to a table
+hit, an entry whose address was not reset but whose other fields were
+behaves like an idle entry that a token takes over. The check's run at
+commit b5349f0 (``--only lock,design,bench,mutants``, 6 threads, 439 s):
+
+::
+
+  PASS  bench        18 of 18 items passed, 61 s
+  FAIL  mutants      2 of 3 items passed, 439 s
+          fail pending/*: nothing fails under the pending row shebelle_core:mutants: remove the row
+
+======================  ========  ======  ======
+draw                    caught    bar     result
+======================  ========  ======  ======
+all modules             26 of 30  26      pass (86.7%, 11 and 14 proved equivalent)
+control logic           17 of 20  14      pass (85%)
+======================  ========  ======  ======
+
+The new counter checks catch mutants 3, 18 and 29 in the reset runs. The
+survivors are 1, 5, 17 and 28 over all modules and 97, 107 and 108 in the
+control draw, each argued above. The pending row was removed.
