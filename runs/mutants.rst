@@ -326,6 +326,7 @@ all modules             26 of 30  26      pass (86.7%, 11 and 14 proved equivale
 control logic           17 of 20  14      pass (85%)
 ======================  ========  ======  ======
 
-The new counter checks catch mutants 3, 18 and 29 in the reset runs. The
+Mutants 3, 18 and 29 (a synchronizer and a counter on the status path)
+are caught in the reset runs, where the new counter checks sit. The
 survivors are 1, 5, 17 and 28 over all modules and 97, 107 and 108 in the
 control draw, each argued above. The pending row was removed.
