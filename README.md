@@ -103,15 +103,13 @@ Open (each miss has a row in `signoff/pending`):
   `tests/cases/usb_blocking` and `tests/cases/system`, by 1,183 cells
   (253 flip-flops) at synthesis, so the layout figures above are from the
   design before them until run 18 is finished and judged.
-- The partition's mutant draw on the new RTL catches 25 of 30 against a bar
-  of 26 (`runs/mutants.rst`): mutant 11 is left undecided by the check's
-  proof limit, and survivors 1, 5, 17 and 28 need better tests.
-
 - Two faults found in test writing are fixed in the RTL after the freeze
-  and covered by the chip bench's reset runs (design review DR-24 and DR-25):
-  a soft reset added a false count to the status counters behind the pulse
-  synchronizers, and a late STALL after a USB reset was kept for endpoints
-  other than address 0 endpoint 0.
+  (commit 857f5d8) and covered by the chip bench's reset runs (design review
+  DR-24 and DR-25): a soft reset added a false count to the status counters
+  behind the pulse synchronizers, and a late STALL after a USB reset was kept
+  for endpoints other than address 0 endpoint 0. With their checks the
+  partition's mutant draw passes again, 26 of 30 and 17 of 20
+  (`runs/mutants.rst`).
 
 The design review table is in `doc/design_review.rst`.
 
@@ -128,7 +126,10 @@ DR-15 (merged at commit e9c1c6c) are such a change, for the failing tests
 floorplan from 56% again: on run 18's synthesis (33,292 cells) 799,276 um2 of
 standard cells with scan flops and the same macros fill 55.9% of a core of
 2,234.40 x 2,237.76 um inside a die of 2,254.56 x 2,260.44 um (run 18's
-floorplan log), 10.6 um wider and 11.3 um taller than before.
+floorplan log), 10.6 um wider and 11.3 um taller than before. The fixes for
+DR-24 and DR-25 (commit 857f5d8, for the failing checks of the chip bench's
+reset runs) are the last such change so far: on run 19's synthesis (33,177
+cells) 799,677 um2 of standard cells give the same core and die.
 
 ## Documents
 
