@@ -38,9 +38,9 @@ on run 17 then passed 41 of 41 items). Chip run C6's whole run (at commit
 a092580) reads `SIGNOFF OPEN`: 27 checks pass, the deck among them, and only
 the listed items are open (routing's `top_layer`, the ULPI pads' load, and
 the level check, which waits for a partition run that passes). A clean run
-of `make ci` at commit 823801a, on the new RTL with the new `reset_usb`
-check, passed every step with 4 threads; its mutant check reads open on the
-listed draw of 25 of 30.
+of `make ci` at commit 3799a5e, on the RTL with the DR-24 and DR-25 fixes
+and their checks, passed every step with 4 threads in 1,550 s, the
+partition's mutant check among them (26 of 30, 17 of 20).
 
 | target | required | measured | run |
 |---|---|---|---|
