@@ -795,3 +795,41 @@ reached 0 violations with 20 nets left to the antenna repair of the first
 ECO session. The ECO sessions, including the new fourth one for loads on
 the extraction, the finish stage and the sign-off run had not finished when
 this record was written.
+
+Run 18's build was lost with its machine before the ECO sessions finished,
+so it has no later figures.
+
+Run 19
+------
+
+Run 19 rebuilds the partition from synthesis on the RTL with the fixes for
+design review DR-24 and DR-25 (commit 857f5d8). Synthesis gave 33,177 cells,
+and the floorplan at 55.9% the same core and die as run 18. Synthesis to
+the tree took 12 minutes with 8 threads: 77 spare groups within 233.2 um of
+every point, and the SRAMs clocked 0.82 to 1.22 ns ahead of their registers.
+
+At global route (no overflow) the stage read -0.18 ns setup (TNS -0.67 ns)
+and -0.54 ns hold. The worst setup paths run from a retry port's
+``read_word`` register to ``link_tx_wr_data``, through a ``nand2b_1`` and a
+``mux4_1`` that each drive about 0.25 pF of wire at slews of 1.5 ns.
+Detailed routing took 50 minutes (17,663, 3,468, 2,902, 52, 0 violations)
+and read -0.09 ns setup and -0.54 ns hold on global-route parasitics.
+
+The ECO stage is now one session pair and one slow session. Runs 15 to 18
+had grown a session pair for each miss that the one before had left (the
+second slow session, the TDO edits with the 20% load margin, the load
+repair on the extraction), and each pair reran the router's passes over the
+whole die, two to five hours in all. The slow session now makes every one
+of those repairs in one pass, and the second slow session stays to catch
+what the fast session's hold buffers move.
+
+On the 1.12 extraction the slow session read -0.09 ns setup (TNS -0.15 ns)
+and -0.26 ns hold (TNS -1.30 ns). ``eco_tdo.tcl`` found no repair buffer
+between ``jtag_tdo_reg`` and its port buffer this time and moved the two
+``jtag_tck`` tree roots behind a port buffer. repair_design inserted 12
+buffers (42 load, 6 slew, 6 fanout misses at its 20% margin), and the load
+repair on the extraction still found 13 nets over 90% of their drivers'
+limits, two of them over the limit (``_08613_`` at 306.7 fF and
+``_16342_`` at 311.2 fF, both ``mux4_1``), which repair_design had judged
+repaired. Then 3 buffers at SRAM pins, 3 setup endpoints (one cell resized)
+and 11 hold endpoints (10 buffers).
