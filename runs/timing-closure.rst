@@ -806,7 +806,10 @@ Run 19 rebuilds the partition from synthesis on the RTL with the fixes for
 design review DR-24 and DR-25 (commit 857f5d8). Synthesis gave 33,177 cells,
 and the floorplan at 55.9% the same core and die as run 18. Synthesis to
 the tree took 12 minutes with 8 threads: 77 spare groups within 233.2 um of
-every point, and the SRAMs clocked 0.82 to 1.22 ns ahead of their registers.
+every point, and the SRAM ports clocked 0.83 to 1.40 ns ahead of their
+registers. The tree's mean register arrival for ``clk_core`` at the slow
+corner is 3.416 ns by the tree stage's estimate, against 3.189 ns in run 18
+and 3.12 ns in the constraints, to be measured again on the final database.
 
 At global route (no overflow) the stage read -0.18 ns setup (TNS -0.67 ns)
 and -0.54 ns hold. The worst setup paths run from a retry port's
