@@ -836,3 +836,15 @@ limits, two of them over the limit (``_08613_`` at 306.7 fF and
 ``_16342_`` at 311.2 fF, both ``mux4_1``), which repair_design had judged
 repaired. Then 3 buffers at SRAM pins, 3 setup endpoints (one cell resized)
 and 11 hold endpoints (10 buffers).
+
+The slow session's routing pass went 2,731, 1,754, 1,733, 4, 2, 2, 0, then
+one antenna round (410, 40, 22, 0), 80 minutes in all with 8 threads. The
+fast session read +2.93 ns setup and -0.02 ns hold (TNS -0.06 ns) on 90
+endpoints at the fast corner, inserted 90 hold buffers and routed them
+(990, 862, 871, 12, 1, 1, 0), then one antenna round for one diode (12, 1,
+0): 72 minutes, of which the antenna round took 31. The second slow session
+read +0.05 ns setup and +0.13 ns hold on the fast session's database before
+repair. At its 20% margin repair_design still found 21 load and 5 fanout
+misses (6 buffers), and the load repair 2 nets over 90% on the extraction,
+one of them ``_08626_`` again (279.9 fF behind the buffer of the first
+session, which had read 296.6 fF in front of it).
