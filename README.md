@@ -16,18 +16,21 @@ Timing closure in progress: both levels have gone from RTL to a GDS with
 pads, seal ring and fill. The layout figures below are from run 17 and chip
 runs C5 and C6, made on the RTL before the USB fixes for design review DR-14
 and DR-15, which came in at commit e9c1c6c (1,183 cells and 253 flip-flops
-more at synthesis). Run 18, the partition rebuilt from synthesis on the new
-RTL with a fourth ECO session for loads on the extraction (`make eco4`), reached
-detailed routing with no violations and no overflow (-0.03 ns setup and
--0.11 ns hold at global route, before the ECO sessions, `runs/README.rst`);
-its ECO sessions, GDS and sign-off run have no figures yet. Not signed off.
+more at synthesis). Run 19, the partition rebuilt from synthesis at commit
+f911ca9 on the RTL with the DR-24 and DR-25 fixes and with the ECO repairs
+folded into one session pair and a second slow session, reached detailed
+routing with no violations and no overflow, and its first ECO pair left
++0.05 ns setup and +0.13 ns hold at the slow corner on the 1.12 extraction
+(`runs/timing-closure.rst`); its second slow session, GDS and sign-off run
+have no figures yet. Not signed off.
 
 Run 17 (`runs/timing-closure.rst`) met setup, hold and recovery in every
 mode at every corner on the sign-off's extraction, with port budgets from
 the partition's measured clock trees, and its deck and LVS passed; flat
 timing of both levels passed too. One cell output was 2.2 fF over its load
 limit: the ECO sessions had found it but sized it on wire load models,
-which the new fourth session answers with buffers placed on the extraction.
+which the ECO's slow sessions now answer with buffers placed on the
+extraction.
 Run 17 is run 16's database after a third ECO session pair, made by the
 flow at commit ab4f324 (the earlier stages are run 16's, from commit
 9c86de9), and judged by a whole `signoff run --record` from the project's
