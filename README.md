@@ -17,7 +17,7 @@ pads, seal ring and fill. The layout figures below are from run 17 and chip
 runs C5 and C6, made on the RTL before the USB fixes for design review DR-14
 and DR-15, which came in at commit e9c1c6c (1,183 cells and 253 flip-flops
 more at synthesis). Run 19, the partition rebuilt from synthesis at commit
-f911ca9 on the RTL with the DR-24 and DR-25 fixes and with the ECO repairs
+857f5d8 (the ECO stages from f911ca9) on the RTL with the DR-24 and DR-25 fixes and with the ECO repairs
 folded into one session pair and a second slow session, reached detailed
 routing with no violations and no overflow, and its first ECO pair left
 +0.05 ns setup and +0.13 ns hold at the slow corner on the 1.12 extraction
