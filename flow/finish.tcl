@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/kit.tcl
 
 set out_dir $::env(OUT_DIR)
-# The database after the fourth ECO session pair (load repair).
+# The database after the second slow ECO session.
 read_db $out_dir/eco2.odb
 
 # CONSTRAINTS

@@ -53,16 +53,16 @@ run    change                                    stage        cells      WNS (ns
 18     full rebuild on the RTL with the DR-14    routing      33,292    -0.03     -0.10     -0.11     0          0      1,021,050 um2
        and DR-15 fixes, spare spot search                                                           (router)
        around a point between macros
-19     full rebuild on the RTL with the DR-24    routing      33,177    -0.09     -0.12     -0.54     0          0      1,022,376 um2
+19     full rebuild on the RTL with the DR-24    GDS          33,177    -0.43     -4.63     +0.13     0          0      1,024,873 um2
        and DR-25 fixes, ECO repairs folded                                                          (router)
        into one session pair and a slow session
 =====  ========================================  ===========  =========  ========  ========  ========  =========  =====  ============
 
 Runs 11, 13 and 18 are timed at global route (run 18's ECO stages were
 still running when its machine was replaced, and its build was lost). Run
-19's row is the route stage's own timing after detailed routing, on
-global-route parasitics; its ECO stages were running when the row was
-written. Runs 12 and 14 are timed by
+19's row is the finish stage's own timing at the slow corner on its
+extraction (RC times 1.12), with 7 endpoints missing setup; its sign-off
+run was going when the row was written. Runs 12 and 14 are timed by
 signoff on their extracted parasitics with maximum RC, in the functional
 mode. Run 12's TNS is the sum of 712 missed endpoints, and its hold figure is
 at the slow corner (-0.11 ns at the fast one). Run 14's hold figure is at the
