@@ -848,3 +848,40 @@ repair. At its 20% margin repair_design still found 21 load and 5 fanout
 misses (6 buffers), and the load repair 2 nets over 90% on the extraction,
 one of them ``_08626_`` again (279.9 fF behind the buffer of the first
 session, which had read 296.6 fF in front of it).
+
+The second slow session's routing went 1,119, 763, 5, 0, then one antenna
+round for 4 nets (137, 2, 0): 64 minutes. Its own setup repair had ended at
++0.047 ns (``jtag_tdo``) on its estimates. The finish stage then read, at
+the slow corner on its extraction (RC times 1.12):
+
+::
+
+  finish: timing at the slow corner on extracted parasitics
+  worst slack max -0.43
+  tns max -4.63
+  worst slack min 0.13
+
+Seven endpoints miss setup. The worst three:
+
+=======  ==================================================  ===========================
+slack    start                                               end
+=======  ==================================================  ===========================
+-0.43    ``u_transmit.g_port[0].u_port.read_word[1]_reg``    ``link_tx_wr_data[12]_reg``
+-0.35    ``link_flush_reg``                                  ``u_transmit.u_retry.acked[193]_reg``
+-0.33    ``link_flush_reg``                                  ``u_transmit.u_retry.acked[192]_reg``
+=======  ==================================================  ===========================
+
+The same report lists three fanout misses (``place12241`` drives 12 loads,
+``fanout21192`` and ``fanout21195`` 9, against the limit of 8) and one load
+miss (``fanout21195`` at 0.32 pF against 0.30 pF). The worst path runs
+through ``fanout21194`` and ``fanout21064``, both ``buf_1`` driving 8 and 6
+loads at 0.5 to 0.85 ns of slew, and then across the die through a
+``mux4_1`` and a ``mux2_1`` that drive 0.24 and 0.22 pF of wire at 1.4 to
+1.6 ns each. The ``fanout*`` buffers are the fanout repairs of
+repair_design in the ECO sessions, which size on their own estimates and
+leave ``buf_1`` on a critical path, and the two long wires stay just under
+the 20% load margin, so no repair touches them. The setup repair that
+follows sees the estimate, not the routed wire.
+
+The whole sign-off run on run 19 was started on this database, as it is,
+so that every other miss is on the table too.
