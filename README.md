@@ -20,9 +20,11 @@ more at synthesis). Run 19, the partition rebuilt from synthesis at commit
 857f5d8 (the ECO stages from f911ca9) on the RTL with the DR-24 and DR-25 fixes and with the ECO repairs
 folded into one session pair and a second slow session, reached detailed
 routing with no violations and no overflow, and its first ECO pair left
-+0.05 ns setup and +0.13 ns hold at the slow corner on the 1.12 extraction
-(`runs/timing-closure.rst`); its second slow session, GDS and sign-off run
-have no figures yet. Not signed off.
++0.05 ns setup and +0.13 ns hold at the slow corner on the 1.12 extraction.
+After the second slow session it reached GDS with 0 routing violations, but
+the finish stage reads -0.43 ns setup (TNS -4.63 ns, 7 endpoints) and three
+fanout misses, which that session's own fanout repairs brought in
+(`runs/timing-closure.rst`). Not signed off.
 
 Run 17 (`runs/timing-closure.rst`) met setup, hold and recovery in every
 mode at every corner on the sign-off's extraction, with port budgets from
