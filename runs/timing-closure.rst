@@ -818,6 +818,10 @@ and -0.54 ns hold. The worst setup paths run from a retry port's
 Detailed routing took 50 minutes (17,663, 3,468, 2,902, 52, 0 violations)
 and read -0.09 ns setup and -0.54 ns hold on global-route parasitics.
 
+.. image:: shebelle_core_route_run19.png
+   :alt: Run 19 after detailed routing: SRAM columns on the west and east
+         edges, logic in the channels and the middle
+
 The ECO stage is now one session pair and one slow session. Runs 15 to 18
 had grown a session pair for each miss that the one before had left (the
 second slow session, the TDO edits with the 20% load margin, the load
