@@ -889,3 +889,49 @@ follows sees the estimate, not the routed wire.
 
 The whole sign-off run on run 19 was started on this database, as it is,
 so that every other miss is on the table too.
+
+Sign-off's own timing of the same database reads less than the finish
+stage: -0.168 ns at the slow corner in the functional and BIST modes, on 9
+endpoints (TNS -1.082 ns), with hold met at every corner. Its worst path is
+the fanout of ``link_flush_reg`` to the retry manager's ``acked`` flags:
+
+::
+
+  link_flush_reg/Q (sg13g2_sdfrbpq_1)    8  148.4 fF   0.977 ns   4.314
+  place12094/X (sg13g2_buf_2)            4  169.0 fF   0.745 ns   5.059
+  fanout21066/X (sg13g2_buf_1)           2  106.1 fF   0.740 ns   5.798
+  fanout21193/X (sg13g2_buf_1)           8  179.8 fF   1.068 ns   6.866
+  place12037/X (sg13g2_buf_1)            7  109.3 fF   0.882 ns   7.748
+  place12020/X ... place12013/X          eight buf_1 in a chain   11.091
+  u_transmit.u_retry.acked[193]_reg/D                             11.206
+  slack                                                           -0.168
+
+Placement's repair_design split the flag's fanout of several hundred under
+the Liberty limit of 8 as a chain of ``buf_1``, each driving seven loads
+and the next buffer, so the last flags see thirteen buffers. The ECO
+sessions' fanout repairs added two more ``buf_1`` at its head.
+
+A scratch slow session on the second slow session's database (not part of
+the flow, 4 threads) read the same -0.434 ns on its 1.12 extraction and
+reached +0.047 ns on its estimate by resizing 5 cells, which keep their
+extracted wires. It was stopped during its routing pass to free the cores
+for the chip's sign-off, so its routed result was not measured.
+
+While the sign-off ran, ``make chip`` rebuilt the partition's final
+database and GDS, because a comment in ``flow/finish.tcl`` had changed its
+input hash. The netlist came out identical, and the GDS differs from the
+copy in the views only in the date fields of its library and cell
+records, so the run judged the same layout.
+
+Next
+~~~~
+
+- Build high-fanout control nets such as ``link_flush`` as balanced trees,
+  either by replicating the register in the RTL for each bank of flags
+  (a reason from this report) or by a flow step after placement that
+  replaces such chains, and give the ECO's repair_design no ``buf_1``.
+- Repeat the slow session until its input extraction reads no miss, since
+  each session judges the nets it changes on wire load models
+  (EST-0027) and only a fresh extraction shows them.
+- Measure the tree figures on the final database (``make tree-figures``):
+  the tree stage's estimate for ``clk_core`` rose by 0.23 ns over run 18.
