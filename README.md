@@ -13,51 +13,40 @@ of 96 pads around the hardened partition `shebelle_core`.
 ## Status
 
 Timing closure in progress: both levels have gone from RTL to a GDS with
-pads, seal ring and fill. The layout figures below are from run 17 and chip
-runs C5 and C6, made on the RTL before the USB fixes for design review DR-14
-and DR-15, which came in at commit e9c1c6c (1,183 cells and 253 flip-flops
-more at synthesis). Run 19, the partition rebuilt from synthesis at commit
-857f5d8 (the ECO stages from f911ca9) on the RTL with the DR-24 and DR-25 fixes and with the ECO repairs
-folded into one session pair and a second slow session, reached detailed
-routing with no violations and no overflow, and its first ECO pair left
-+0.05 ns setup and +0.13 ns hold at the slow corner on the 1.12 extraction.
-After the second slow session it reached GDS with 0 routing violations, but
-the finish stage reads -0.43 ns setup (TNS -4.63 ns, 7 endpoints) and three
-fanout misses, which that session's own fanout repairs brought in
-(`runs/timing-closure.rst`). Not signed off.
+pads, seal ring and fill. Run 19 is the partition rebuilt from synthesis at
+commit 857f5d8 (the ECO stages from f911ca9), on the RTL with the fixes for
+design review DR-24 and DR-25 and with the ECO repairs folded into one
+session pair and a second slow session. It reached GDS with no routing
+violations and no overflow. Its whole `signoff run --record`, started on
+the checkout of commit 64edd59 (the commits up to 6611ba0 that came in
+during its first minutes change documents and one comment), was killed by the kernel for lack of memory after 2,389 s,
+while the chip's run took the rest of the machine's 47 GB, so it wrote no
+verdict. Before that it had reported 19 checks passed, LVS among them,
+setup failed at the slow corner (-0.168 ns on 9 endpoints, the fanout chain
+of `link_flush` in `runs/timing-closure.rst`) and one load over its limit
+(`fanout21195` at 317.7 fF against 300 fF). Its DRC, routing, gate-level
+simulation, mutant and IR checks did not report. Not signed off.
 
-Run 17 (`runs/timing-closure.rst`) met setup, hold and recovery in every
-mode at every corner on the sign-off's extraction, with port budgets from
-the partition's measured clock trees, and its deck and LVS passed; flat
-timing of both levels passed too. One cell output was 2.2 fF over its load
-limit: the ECO sessions had found it but sized it on wire load models,
-which the ECO's slow sessions now answer with buffers placed on the
-extraction.
-Run 17 is run 16's database after a third ECO session pair, made by the
-flow at commit ab4f324 (the earlier stages are run 16's, from commit
-9c86de9), and judged by a whole `signoff run --record` from the project's
-root at commit 3bc580e: 26 checks passed, electrical failed on the one
-load, and the constraint check failed on partition port bounds that still
-came from the old tree figures, since updated (commit c5783ca; `--only sdc`
-on run 17 then passed 41 of 41 items). Chip run C6's whole run (at commit
-a092580) reads `SIGNOFF OPEN`: 27 checks pass, the deck among them, and only
-the listed items are open (routing's `top_layer`, the ULPI pads' load, and
-the level check, which waits for a partition run that passes). A clean run
+Chip run C7, built around run 19 (die 2,972 um), is described below with
+its whole run. Run 17 (`runs/timing-closure.rst`), on the RTL before the
+USB fixes for DR-14 and DR-15, met setup, hold and recovery in every mode
+at every corner with its deck and LVS passing, and failed electrical on one
+load; its figures remain in the table where run 19 has none. A clean run
 of `make ci` at commit 3799a5e, on the RTL with the DR-24 and DR-25 fixes
 and their checks, passed every step with 4 threads in 1,550 s, the
 partition's mutant check among them (26 of 30, 17 of 20).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 115 MHz (8.695 ns) | met: worst setup +0.081 ns on `jtag_tdo` under the measured tree figures (run 16: +0.004 ns under the old ones) | run 17, `signoff run` |
-| hold, every corner | at least 0 | met at the slow, typical and fast corners, worst +0.012 ns at the slow one (`link_rx_data[15]`) and +0.054 ns at the fast one | run 17, `signoff run` |
+| core clock, slow corner | 115 MHz (8.695 ns) | not met on run 19: -0.168 ns on 9 endpoints (`link_flush_reg` to `u_transmit.u_retry.acked[193]_reg`), in the functional and BIST modes; run 17 met it by +0.081 ns | run 19, `signoff run` (killed before its verdict) |
+| hold, every corner | at least 0 | met at the slow, typical and fast corners in every mode | run 19, `signoff run` (slack items) |
 | recovery, test modes | at least 0 | met in shift and jtag (`rst_n` through the synchronizer bypass, repaired in the shift mode) | run 17, `signoff run` |
-| slew and capacitance | Liberty limits | 1 cell output at 302.2 fF (limit 300 fF), as in run 16; every SRAM pin within its limits | run 17, `signoff run` |
+| slew and capacitance | Liberty limits | 1 cell output at 317.7 fF (limit 300 fF), `fanout21195`, a fanout repair of the ECO's second slow session; every SRAM pin within its limits | run 19, `signoff run` |
 | clock pin slew, typical corner | at most 150 ps | met, worst 120 ps | run 17, `signoff run` |
-| partition cells | about 31,000 | 32,095 (30,507 without buffers), `WINDOW` 256 | `runs/trial-netlist.rst` |
+| partition cells | about 31,000 | 33,177 at synthesis (31,504 without buffers and ties) on the RTL with the DR-14, DR-15, DR-24 and DR-25 fixes, `WINDOW` 256 | run 19 synthesis |
 | utilization | 56% | 55.9% at the floorplan, 60.2% on the final database with tree, repair, hold and spare cells | run 17, `make check-floorplan-final` |
-| detailed routing | no violations | 0 after each ECO session and antenna round | run 17 |
-| antennas | clean | clean (`signoff` antenna) | run 17 |
+| detailed routing | no violations | 0 after each ECO session and antenna round | run 19 |
+| antennas | clean | clean (`signoff` antenna) | run 19 |
 | metal density | the kit's limits in every window | Metal1 to TopMetal1 at 38.2 to 44.5% globally, every window at least 29.5%, on run 12's routing with the committed fill | `runs/timing-closure.rst` |
 | spare cells | about 2%, every point within 250 um | 1.91% of 48,281 instances in 77 groups, worst point 233.2 um from a group | run 17, `make spare-distance` |
 | scan chains | 4, balanced within one flop | 2,047, 2,046, 2,046, 2,046 flops; shift passes on run 17's final netlist | `make scan-shift-final` |
@@ -67,9 +56,9 @@ partition's mutant check among them (26 of 30, 17 of 20).
 | USB handshake delay | at most 1.7 us (102 cycles) | 13 cycles | unit test `tests/cases/usb` |
 | bulk IN, facing a host | 13 x 512 bytes per microframe (425.98 Mb/s) | 425.98 Mb/s, 104 packets in 1 ms | chip-level test `tests/cases/system` |
 | chip bench runs | 12 of 12 pass | 12 of 12 pass | `signoff` bench |
-| coverage | 90% of lines and branches | 95.2% of lines, 94.1% of branches | run 17, `signoff` coverage |
-| mutants caught | 26 of 30, 14 of 20 | partition 25 of 30, 17 of 20 on the RTL with the USB fixes (26 of 30 before them); chip 30 of 30, 19 of 20 | `runs/mutants.rst` |
-| chip die | square, core at 56% | 2,961 x 2,961 um around the 2,244 x 2,249 um partition | runs C2 to C6 |
+| coverage | 90% of lines and branches | passes (3 of 3 items); run 17: 95.2% of lines, 94.1% of branches | run 19, `signoff` coverage |
+| mutants caught | 26 of 30, 14 of 20 | partition 26 of 30, 17 of 20 on the RTL with the DR-24 and DR-25 fixes; chip 30 of 30, 17 of 20 | `runs/mutants.rst`, `make ci` at 3799a5e, run C7 `signoff run` |
+| chip die | square, core at 56% | 2,972 x 2,972 um around the 2,254.56 x 2,260.44 um partition | run C7 |
 | flat timing, both levels in sta | no negative slack | met in every mode: setup +0.030 ns, hold +0.042 ns at the fast corner and +0.105 ns at the slow one (run 16 and C4: hold -0.035 ns on two scan inputs) | run 17 with C5 and C6, `make flat-timing` on the sign-off extractions |
 | MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on run 17's final netlist (signoff gatesim, 24 of 24); a stuck bit in macro 6 reported | `signoff` gatesim, `make mbist-fault` |
 | static IR drop in the partition | within the chip's 2% | 0.05%, fed at its TopMetal1 pins | run 17, `signoff` ir |
