@@ -101,6 +101,14 @@ C6     C5 with one GatPoly fill strip across     GDS and      27 checks pass, DR
        each Activ fill square and no second      sign-off     among them; routing,
        via array under the pad straps                         electrical and levels open
                                                               as listed; flat timing as C5
+C7     around run 19's views (die follows the    GDS and      die 2,972 x 2,972 um; 24 checks
+       larger partition)                         partial      pass, LVS not yet reported,
+                                                 sign-off     slack, antenna, mutants and
+                                                              gate-level simulation among
+                                                              them; routing and electrical
+                                                              open as listed; DRC still
+                                                              running at 65 minutes when
+                                                              this row was written
 =====  ========================================  ===========  ================================
 
 Runs 8 and 9 are timed with the built trees. Run 8 never finished global

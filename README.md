@@ -27,8 +27,11 @@ of `link_flush` in `runs/timing-closure.rst`) and one load over its limit
 (`fanout21195` at 317.7 fF against 300 fF). Its DRC, routing, gate-level
 simulation, mutant and IR checks did not report. Not signed off.
 
-Chip run C7, built around run 19 (die 2,972 um), is described below with
-its whole run. Run 17 (`runs/timing-closure.rst`), on the RTL before the
+Chip run C7, built around run 19's views (die 2,972 um), had passed 24
+checks of its whole run (slack on the partition's Liberty, antenna,
+mutants and gate-level simulation among them), with routing's `top_layer`
+and the ULPI pads' load open as listed, while its DRC was still running at
+the end of this record (`runs/README.rst`). Run 17 (`runs/timing-closure.rst`), on the RTL before the
 USB fixes for DR-14 and DR-15, met setup, hold and recovery in every mode
 at every corner with its deck and LVS passing, and failed electrical on one
 load; its figures remain in the table where run 19 has none. A clean run
