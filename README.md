@@ -66,7 +66,7 @@ partition's mutant check among them (26 of 30, 17 of 20).
 | MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on run 17's final netlist (signoff gatesim, 24 of 24); a stuck bit in macro 6 reported | `signoff` gatesim, `make mbist-fault` |
 | static IR drop in the partition | within the chip's 2% | 0.05%, fed at its TopMetal1 pins | run 17, `signoff` ir |
 | IR drop in MBIST, largest group (design review DR-11) | at most 1.2% in the partition | 0.070% on VDD, 0.048% on VSS, the same in every group (run 12: 0.39% on VSS) | run 17, `make ir-bist` |
-| sign-off at slow and fast corners | SIGNOFF PASS | not passed: run 17's whole run passed 26 checks, DRC and LVS among them, with electrical (one load) and the constraint check (stale port bounds, since updated) failed; chip run C6 reads `SIGNOFF OPEN` with 27 passed, DRC and LVS among them, and routing, electrical and levels open as listed (C5: DRC failed on fill and two via arrays) | run 17 and C6, `signoff run` |
+| sign-off at slow and fast corners | SIGNOFF PASS | not passed: run 19's whole run was killed for lack of memory after 19 checks passed (LVS among them), with slack failed and electrical open; chip run C7 had 24 checks passed with its DRC still running; run 17 and C6 had passed DRC and LVS | run 19 and C7, `signoff run` |
 
 Closed: the specification, the protocol models, the full RTL (frozen, below),
 the chip testbench and unit tests with coverage, the constraints of every mode
@@ -77,18 +77,17 @@ project's own sign-off scripts.
 
 Open (each miss has a row in `signoff/pending`):
 
-- Run 17's last miss (`runs/timing-closure.rst`): one `mux4_1` drives
-  302.2 fF against its 300 fF limit, as in run 16. Its net carries 267.5 fF
-  of wire in the final extraction, where the finish stage's fill adds
-  coupling that the ECO sessions, which extract before the fill, do not
-  see, so even their 20% margin left it.
-- Run 17's whole run failed the constraint check on the partition's port
-  bounds in `signoff/shebelle_core.toml`, which still came from the old tree
-  figures. They are now derived from the measured ones, and
-  `signoff run --only sdc` on run 17 passes with them (41 of 41 items).
-- The `jtag_tck` tree figures hold an estimate of the buffer that run 17
-  put at that port; the measured figures are 0.01 to 0.05 ns higher, which
-  leaves `jtag_tdo` about +0.03 ns instead of +0.081 ns.
+- Setup at the slow corner on run 19 (-0.168 ns, 9 endpoints): placement's
+  repair_design built the fanout of `link_flush` to the retry manager's
+  flags as a chain of 13 buffers, mostly `buf_1`. One load over its limit
+  (317.7 fF) is a `buf_1` that the ECO's second slow session added, since
+  each session judges the nets it changes on wire load models. The remedies
+  are listed in `runs/timing-closure.rst` (Run 19, Next).
+- Run 19's measured tree figures differ from the constraints' by up to
+  0.25 ns (`clk_ref` earlier at the slow corner), for the next rebuild.
+- The partition's whole run has to be repeated alone, since the chip's run
+  beside it exhausted the memory; DRC, routing, gate-level simulation,
+  mutants and IR of run 19 did not report.
 - The chip's routing check counts the bond pads' ports on TopMetal2 (listed
   as a fault of the check, with `make top-layer` in its place), and the
   8 bidirectional ULPI pads carry 10.29 pF, the 10 pF board load and the
