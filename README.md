@@ -97,8 +97,9 @@ Open (each miss has a row in `signoff/pending`):
   other endpoints go on) and DR-15 (bulk IN at 425.98 Mb/s, three packets in
   flight) change the RTL after the freeze, for the failing tests
   `tests/cases/usb_blocking` and `tests/cases/system`, by 1,183 cells
-  (253 flip-flops) at synthesis, so the layout figures above are from the
-  design before them until run 18 is finished and judged.
+  (253 flip-flops) at synthesis. Run 19 is the first layout with them that
+  reached GDS and sign-off, and the table's run 17 figures are from the
+  design before them.
 - Two faults found in test writing are fixed in the RTL after the freeze
   (commit 857f5d8) and covered by the chip bench's reset runs (design review
   DR-24 and DR-25): a soft reset added a false count to the status counters
