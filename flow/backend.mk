@@ -1,4 +1,4 @@
-.PHONY: cts grt route eco eco2 finish gds core-signoff tree-figures
+.PHONY: cts grt route eco eco2 eco3 finish gds core-signoff tree-figures
 
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -102,9 +102,29 @@ $(CORE_OUT)/eco2.odb: $(CORE_OUT)/eco2.sha
 
 eco2: $(CORE_OUT)/eco2.odb
 
+# THIRD SLOW SESSION
+# Run 19's finish stage read -0.43 ns at the slow corner on its extraction
+# (sign-off: -0.168 ns) and one net over its load limit after the second
+# slow session, whose repairs of new nets had been sized on wire load
+# models and built from buf_1. A third slow session reads that extraction,
+# builds no buf_1 (flow/eco_sizes.tcl), and its setup repair mostly resizes
+# cells, which keep their extracted wires. Like the second, it writes no
+# database when it finds nothing to repair.
+$(CORE_OUT)/eco3.sha: $(CORE_OUT)/eco2.odb FORCE
+	$(call input_hash,$(CORE_OUT)/eco2.odb $(ECO_INPUTS) flow/eco_sizes.tcl,)
+
+$(CORE_OUT)/eco3.odb: $(CORE_OUT)/eco3.sha
+	mkdir -p $(CORE_OUT)/eco3
+	rm -f $(CORE_OUT)/eco3/eco_slow.odb
+	$(call eco_session,$(CORE_OUT)/eco3,$(CORE_OUT)/eco2.odb,slow,ECO_CAP_MARGIN=20 ECO_LOAD_MARGIN=10 ECO_EDITS=flow/eco_sizes.tcl)
+	mv $(CORE_OUT)/eco3/eco_slow.odb $@
+	@grep -h "^eco:\|^eco sizes:\|^load repair:\|^worst slack\|^tns\|^antenna:" $(CORE_OUT)/eco3/eco_slow.log
+
+eco3: $(CORE_OUT)/eco3.odb
+
 # FILL, FINAL DATABASE AND NETLIST
-$(CORE_OUT)/final.sha: $(CORE_OUT)/eco2.odb FORCE
-	$(call input_hash,$(CORE_OUT)/eco2.odb flow/finish.tcl flow/fill_rules.json flow/kit.tcl $(CORE_SDC),)
+$(CORE_OUT)/final.sha: $(CORE_OUT)/eco3.odb FORCE
+	$(call input_hash,$(CORE_OUT)/eco3.odb flow/finish.tcl flow/fill_rules.json flow/kit.tcl $(CORE_SDC),)
 
 $(CORE_OUT)/final.odb: $(CORE_OUT)/final.sha
 	$(CORE_ENV) SDC_FILE=$(CORE_SDC) \

@@ -159,7 +159,7 @@ on the partition and `--only lock,design,bench` on the chip, the partition's
 flow through global placement, `signoff run --early` on both levels, and the
 floorplan rules check.
 
-Other targets: `make synth floorplan pdn place cts grt route eco eco2 finish gds`
+Other targets: `make synth floorplan pdn place cts grt route eco eco2 eco3 finish gds`
 (partition flow stages, each redone only when the content of its inputs
 changes), `make tree-figures` (the mean clock arrivals that the partition's
 budgets use, measured on its final database), `make chip` (chip floorplan to GDS), `make views` (GDS, LEF,
