@@ -5,6 +5,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
+# The chip's deck processes take 7 to 12 GB each on its GDS (run C7: four of
+# them held 39 GB of the machine's 47 GB), so its sign-off run takes fewer
+# jobs than the partition's.
+chip_jobs=${CHIP_JOBS:-3}
 passed=0
 failed=0
 failures=()
@@ -32,7 +36,7 @@ step core-signoff signoff run signoff/shebelle_core.toml -j "$threads"
 # CHIP
 step chip-gds make chip THREADS="$threads"
 step chip-views make chip-views THREADS="$threads"
-step chip-signoff signoff run signoff/shebelle_chip.toml -j "$threads"
+step chip-signoff signoff run signoff/shebelle_chip.toml -j "$chip_jobs"
 
 # OWN CHECKS
 step flat-timing make flat-timing THREADS="$threads"
