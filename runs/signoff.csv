@@ -16,16 +16,16 @@ shebelle_chip,timed_endpoints,348
 shebelle_chip,wire_length_um,6449.8
 shebelle_core,bench_link_load_pct,79.5
 shebelle_core,bench_offered_mbps,532.8
-shebelle_core,cell_area_um2,986355
-shebelle_core,core_area_um2,4.9512e+06
-shebelle_core,die_area_um2,5.04698e+06
-shebelle_core,excepted_endpoints,20316
+shebelle_core,cell_area_um2,1.02495e+06
+shebelle_core,core_area_um2,5.00005e+06
+shebelle_core,die_area_um2,5.0963e+06
+shebelle_core,excepted_endpoints,21280
 shebelle_core,exceptions,18
-shebelle_core,hold_slack_ns,0.01211
+shebelle_core,hold_slack_ns,0.053032
 shebelle_core,max_delays_ns,18.695
 shebelle_core,period_ns,8.695
-shebelle_core,power_mw,37.3735
-shebelle_core,setup_slack_ns,0.081027
-shebelle_core,synth_cells,32095
-shebelle_core,timed_endpoints,92740
-shebelle_core,wire_length_um,3.33028e+06
+shebelle_core,power_mw,37.6732
+shebelle_core,setup_slack_ns,0.103476
+shebelle_core,synth_cells,33177
+shebelle_core,timed_endpoints,95800
+shebelle_core,wire_length_um,3.49317e+06
