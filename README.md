@@ -29,7 +29,7 @@ Chip run C8, built around run 19's views (die 2,972 um), has no routing or
 antenna violation, and flat timing of both levels in sta meets every mode
 at both corners (+0.054 ns setup, +0.022 ns hold). Its whole `signoff run`
 (3 jobs and alone, since its deck processes take 7 to 12 GB each) was
-started on the files of commit CHIP_COMMIT and had not reported its verdict
+started on the files of commit 5b564ac and had not reported its verdict
 when this was written; chip run C7 had passed 24 checks before it was
 stopped. The chip is not signed off.
 A clean run of `make ci` at commit 097a075 passed every step with 4
