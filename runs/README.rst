@@ -7,62 +7,68 @@ ideal clocks before the tree. Cells exclude the 14 macros. Hold before the
 tree is not meaningful at the SRAM inputs, which the plan clocks early after
 the tree.
 
-=====  ========================================  ===========  =========  ========  ========  ========  =========  =====  ============
-run    change                                    stage        cells      WNS (ns)  TNS (ns)  hold      overflow   DRC    cell area
-=====  ========================================  ===========  =========  ========  ========  ========  =========  =====  ============
-1      first full synthesis, ULPI resend copy    placement    35,584     -4.49     -4.74     -1.20     not run    -      847,113 um2
+=====  ========================================  ===========  =========  ========  ========  ========  =========  =========  =============
+run    change                                    stage        cells      WNS (ns)  TNS (ns)  hold      overflow   DRC        cell area
+=====  ========================================  ===========  =========  ========  ========  ========  =========  =========  =============
+1      first full synthesis, ULPI resend copy    placement    35,584     -4.49     -4.74     -1.20     not run    -          847,113 um2
        in flops, WINDOW 256
-2      ULPI resends from the FIFO (read-side     placement    31,766     -4.48     -4.88     -1.21     not run    -      645,769 um2
+2      ULPI resends from the FIFO (read-side     placement    31,766     -4.48     -4.88     -1.21     not run    -          645,769 um2
        rewind), flop copy removed
-3      WINDOW 128, synthesis only                synthesis    28,095     -         -         -         -          -      -
-4      ULPI output enable from a register        placement    32,230     -0.23     -0.23     -1.21     not run    -      654,000 um2
-5      full scan, four chains, lockup latches    placement    32,036     -2.40     -8.08     -1.02     not run    -      841,517 um2
-6      run 5 with the lockup paths bounded       placement    32,036     +0.06     0         -1.02     not run    -      841,517 um2
+3      WINDOW 128, synthesis only                synthesis    28,095     -         -         -         -          -          -
+4      ULPI output enable from a register        placement    32,230     -0.23     -0.23     -1.21     not run    -          654,000 um2
+5      full scan, four chains, lockup latches    placement    32,036     -2.40     -8.08     -1.02     not run    -          841,517 um2
+6      run 5 with the lockup paths bounded       placement    32,036     +0.06     0         -1.02     not run    -          841,517 um2
        outside shift (scratch session)
-7      bound read after the stitch; read ports   placement    32,095     +0.07     0         -1.01     not run    -      843,000 um2
+7      bound read after the stitch; read ports   placement    32,095     +0.07     0         -1.01     not run    -          843,000 um2
        of the 2P macros with data tied low
-8      second back-end pass, trees and repair    routing      32,036     +0.06     0         +0.10     105        -      962,033 um2
+8      second back-end pass, trees and repair    routing      32,036     +0.06     0         +0.10     105        -          962,033 um2
        on run 6, route stage never settled
-9      soft 60% blockages over whole channels,   routing      32,095     -0.18     -1.34     -0.01     0          -      960,175 um2
+9      soft 60% blockages over whole channels,   routing      32,095     -0.18     -1.34     -0.01     0          -          960,175 um2
        adjustments 0.65, 0.50, 0.15
-10     run 9's floorplan, flow as committed,     placement    32,095     -0.09     -0.09     -1.01     not run    -      843,000 um2
+10     run 9's floorplan, flow as committed,     placement    32,095     -0.09     -0.09     -1.01     not run    -          843,000 um2
        old scan-output nets removed
-11     run 10 through the tree and route with  routing      32,095     -0.18     -1.34     -0.01     0          3,394  960,117 um2
-       the committed flow; stopped in detailed                                                              (stopped)
+11     run 10 through the tree and route with    routing      32,095     -0.18     -1.34     -0.01     0          3,394      960,117 um2
+       the committed flow; stopped in detailed                                                                    (stopped)
        routing to mend the budgets
-12     per-edge pad figures in the budgets, TDO  GDS and      32,095     -4.33     -906      -0.25     0          0      962,093 um2
-       flop ahead of the tree, scan outputs      sign-off                                                   (router)
+12     per-edge pad figures in the budgets, TDO  GDS and      32,095     -4.33     -906      -0.25     0          0          962,093 um2
+       flop ahead of the tree, scan outputs      sign-off                                                         (router)
        gated by scan_en
-13     run 12 with spare groups on free spots    routing      32,095     -0.11     -1.29     -0.05     0          not    963,885 um2
-       (77 groups, all points within 235 um)                                                                finished
-14     wire RC fitted to the extraction, repair  GDS and      32,095     -0.16     -0.16     -0.04     0          0      981,599 um2
-       at global route, ECO on the extracted     sign-off                                                   (router)
+13     run 12 with spare groups on free spots    routing      32,095     -0.11     -1.29     -0.05     0          not        963,885 um2
+       (77 groups, all points within 235 um)                                                                      finished
+14     wire RC fitted to the extraction, repair  GDS and      32,095     -0.16     -0.16     -0.04     0          0          981,599 um2
+       at global route, ECO on the extracted     sign-off                                                         (router)
        database (slow session)
-15     test-mode reset repaired in the shift     GDS and      32,095     -0.12     -0.12     met       0          0      985,156 um2
-       mode, long clock leaves split, repair     sign-off                                                   (router)
+15     test-mode reset repaired in the shift     GDS and      32,095     -0.12     -0.12     met       0          0          985,156 um2
+       mode, long clock leaves split, repair     sign-off                                                         (router)
        margins, ECO slow and fast sessions
-15b    run 15 with a second slow-corner ECO      GDS and      32,095     +0.03     0         met       0          0      985,268 um2
-       session (``eco2``)                        partial                                                    (router)
+15b    run 15 with a second slow-corner ECO      GDS and      32,095     +0.03     0         met       0          0          985,268 um2
+       session (``eco2``)                        partial                                                          (router)
                                                  sign-off
-16     stacked SRAM pairs a row apart and rows   GDS and      32,095     +0.004    0         met       0          0      985,885 um2
-       2.4 um from SRAM edges, clock leaves cut  sign-off                                                   (router)
+16     stacked SRAM pairs a row apart and rows   GDS and      32,095     +0.004    0         met       0          0          985,885 um2
+       2.4 um from SRAM edges, clock leaves cut  sign-off                                                         (router)
        by distance, buffers at SRAM pins
-17     run 16 with a third ECO session pair:     GDS and      32,095     +0.081    0         +0.012    0          0      986,355 um2
-       measured tree figures, TDO launch         sign-off                                                   (router)
+17     run 16 with a third ECO session pair:     GDS and      32,095     +0.081    0         +0.012    0          0          986,355 um2
+       measured tree figures, TDO launch         sign-off                                                         (router)
        edits, 20% load margin
-18     full rebuild on the RTL with the DR-14    routing      33,292    -0.03     -0.10     -0.11     0          0      1,021,050 um2
-       and DR-15 fixes, spare spot search                                                           (router)
+18     full rebuild on the RTL with the DR-14    routing      33,292     -0.03     -0.10     -0.11     0          0          1,021,050 um2
+       and DR-15 fixes, spare spot search                                                                         (router)
        around a point between macros
-19     full rebuild on the RTL with the DR-24    GDS          33,177    -0.43     -4.63     +0.13     0          0      1,024,873 um2
-       and DR-25 fixes, ECO repairs folded                                                          (router)
+19     full rebuild on the RTL with the DR-24    GDS          33,177     -0.43     -4.63     +0.13     0          0          1,024,873 um2
+       and DR-25 fixes, ECO repairs folded                                                                        (router)
        into one session pair and a slow session
-=====  ========================================  ===========  =========  ========  ========  ========  =========  =====  ============
+19e    run 19 with a third slow ECO session      GDS and      33,177     +0.103    0         +0.053    0          0          1,024,953 um2
+       (``eco3``), no ``buf_1`` for its new      sign-off                                                         (deck)
+       buffers: SIGNOFF PASS
+=====  ========================================  ===========  =========  ========  ========  ========  =========  =========  =============
 
 Runs 11, 13 and 18 are timed at global route (run 18's ECO stages were
 still running when its machine was replaced, and its build was lost). Run
 19's row is the finish stage's own timing at the slow corner on its
 extraction (RC times 1.12), with 7 endpoints missing setup; its sign-off
-run was going when the row was written. Runs 12 and 14 are timed by
+run was going when the row was written. Run 19e's row is its whole
+sign-off run's (``SIGNOFF PASS shebelle_core``, 28 checks): setup at the
+slow corner at ``jtag_tdo``, hold at the fast corner, DRC by the kit's
+deck. Runs 12 and 14 are timed by
 signoff on their extracted parasitics with maximum RC, in the functional
 mode. Run 12's TNS is the sum of 712 missed endpoints, and its hold figure is
 at the slow corner (-0.11 ns at the fast one). Run 14's hold figure is at the
@@ -108,6 +114,14 @@ C7     around run 19's views (die follows the    GDS and      die 2,972 x 2,972 
                                                               them; routing and electrical
                                                               open as listed; DRC still
                                                               running at 65 minutes when
+                                                              this row was written; stopped
+                                                              after 2 h 10 min, when its four
+                                                              deck processes held 39 GB
+C8     around run 19e's views                    GDS and      die 2,972 x 2,972 um, no router
+                                                 sign-off     or antenna violation; flat
+                                                              timing met in every mode
+                                                              (+0.054 ns setup, +0.022 ns
+                                                              hold); whole run going when
                                                               this row was written
 =====  ========================================  ===========  ================================
 
