@@ -86,6 +86,10 @@ Open (each sign-off miss has a row in `signoff/pending`):
   of buffers that the global placement's repair built (+0.229 ns at
   sign-off). Four placement trials of balanced trees are recorded in
   `runs/timing-closure.rst`; none was taken into the flow.
+- The specification's size limit for the partition plans 62,000 cells
+  (`signoff/shebelle_core.limits.toml`, checked at 1.5 times that), twice
+  the requirements' about 31,000. The synthesised 33,177 cells meet both;
+  the limit is left as the specification gives it.
 - The function fixes for design review DR-14 (a NAKed OUT is set aside so
   other endpoints go on) and DR-15 (bulk IN at 425.98 Mb/s, three packets in
   flight) change the RTL after the freeze, for the failing tests
