@@ -84,7 +84,7 @@ Open (each sign-off miss has a row in `signoff/pending`):
   flat timing of both levels, which times the built trees, meets every mode.
 - The fanout of `link_flush` to the retry manager's flags is still a chain
   of buffers that the global placement's repair built (+0.229 ns at
-  sign-off). Four placement trials of balanced trees are recorded in
+  sign-off). Six placement trials of balanced trees are recorded in
   `runs/timing-closure.rst`; none was taken into the flow.
 - The specification's size limit for the partition plans 62,000 cells
   (`signoff/shebelle_core.limits.toml`, checked at 1.5 times that), twice
