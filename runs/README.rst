@@ -121,8 +121,10 @@ C8     around run 19e's views                    GDS and      die 2,972 x 2,972 
                                                  sign-off     or antenna violation; flat
                                                               timing met in every mode
                                                               (+0.054 ns setup, +0.022 ns
-                                                              hold); whole run going when
-                                                              this row was written
+                                                              hold); 28 checks pass, DRC,
+                                                              LVS and levels among them;
+                                                              routing and electrical open
+                                                              as listed
 =====  ========================================  ===========  ================================
 
 Runs 8 and 9 are timed with the built trees. Run 8 never finished global

@@ -17,7 +17,8 @@ Run 19 is the partition rebuilt from synthesis at commit 857f5d8, on the
 RTL with the fixes for design review DR-24 and DR-25, with the ECO stage's
 session pair and second slow session, and a third slow session
 (`make eco3`, commit 670caf0) that sized up 5 cells on the setup misses
-that the second one had left. Its whole `signoff run --record`, started
+that the second one had left (row 19e of `runs/README.rst`; the table
+below calls this final database run 19). Its whole `signoff run --record`, started
 on the files of commit 097a075 (whose record and picture came in during
 the run), ended in `SIGNOFF PASS shebelle_core` after about 103 minutes
 with 8 threads: 28 checks passed, DRC, LVS, slack in all four modes at
@@ -27,11 +28,16 @@ levels, goals, faults, record). The partition is signed off.
 
 Chip run C8, built around run 19's views (die 2,972 um), has no routing or
 antenna violation, and flat timing of both levels in sta meets every mode
-at both corners (+0.054 ns setup, +0.022 ns hold). Its whole `signoff run`
-(3 jobs and alone, since its deck processes take 7 to 12 GB each) was
-started on the files of commit 5b564ac and had not reported its verdict
-when this was written; chip run C7 had passed 24 checks before it was
-stopped. The chip is not signed off.
+at both corners (+0.054 ns setup, +0.022 ns hold). Its whole `signoff run
+--record` (3 jobs and alone, since its deck processes take 7 to 12 GB
+each), started on the files of commit 5b564ac, ended in `SIGNOFF OPEN
+shebelle_chip` after 4,289 s: 28 checks passed, DRC, LVS, slack on the
+partition's Liberty, the level check on the partition's passing run,
+mutants and gate-level simulation among them, and two open on their
+pending rows: routing's `top_layer` item, which counts the 78 bond-pad
+ports on TopMetal2 (a fault of the check, with `make top-layer` passing in
+its place), and the load of the 8 bidirectional ULPI data pads (10.29 pF
+against the 10 pF reach of the kit's tables). The chip is not signed off.
 A clean run of `make ci` at commit 097a075 passed every step with 4
 threads in 1,708 s, the partition's mutant check among them.
 
@@ -56,13 +62,13 @@ threads in 1,708 s, the partition's mutant check among them.
 | bulk IN, facing a host | 13 x 512 bytes per microframe (425.98 Mb/s) | 425.98 Mb/s, 104 packets in 1 ms | chip-level test `tests/cases/system` |
 | chip bench runs | 12 of 12 pass | 12 of 12 pass | `signoff` bench |
 | coverage | 90% of lines and branches | passes (3 of 3 items); run 17: 95.2% of lines, 94.1% of branches | run 19, `signoff` coverage |
-| mutants caught | 26 of 30, 14 of 20 | partition 26 of 30, 17 of 20; chip 30 of 30, 17 of 20 (run C7) | run 19, `signoff run`; `runs/mutants.rst` |
+| mutants caught | 26 of 30, 14 of 20 | partition 26 of 30, 17 of 20; chip passes (2 of 2 items) | run 19 and C8, `signoff run`; `runs/mutants.rst` |
 | chip die | square, core at 56% | 2,972 x 2,972 um around the 2,254.56 x 2,260.44 um partition | run C8 |
 | flat timing, both levels in sta | no negative slack | met in every mode: setup +0.054 ns at the slow corner, hold +0.022 ns at the fast corner and +0.116 ns at the slow one | run 19 with C8, `make flat-timing` |
 | MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on run 19's final netlist (gatesim, 24 of 24); a stuck bit in macro 6 reported | run 19, `signoff run`, `make mbist-fault` |
 | static IR drop in the partition | within the chip's 2% | 0.07% on VDD, 0.03% on VSS, fed at its TopMetal1 pins | run 19, `signoff` ir |
 | IR drop in MBIST, largest group (design review DR-11) | at most 1.2% in the partition | 0.11% on VDD, 0.04% on VSS at the largest group's 84.64 mW with its standard cells | run 19, `make ir-bist` |
-| sign-off at slow and fast corners | SIGNOFF PASS | partition: `SIGNOFF PASS shebelle_core`, 28 checks passed; chip: the whole run on C8 had not reported when this was written (C6 had passed DRC and LVS) | run 19 and C8, `signoff run` |
+| sign-off at slow and fast corners | SIGNOFF PASS | partition: `SIGNOFF PASS shebelle_core`, 28 checks passed; chip: `SIGNOFF OPEN shebelle_chip`, 28 checks passed, routing (`top_layer`, a fault of the check) and electrical (ULPI pad load) open on their pending rows | run 19 and C8, `signoff run` |
 
 Closed: the specification, the protocol models, the full RTL (frozen, below),
 the chip testbench and unit tests with coverage, the constraints of every mode
@@ -73,7 +79,6 @@ project's own sign-off scripts, and the partition's sign-off (run 19).
 
 Open (each sign-off miss has a row in `signoff/pending`):
 
-- The chip's whole sign-off run on C8 (above).
 - The chip's routing check counts the bond pads' ports on TopMetal2 (listed
   as a fault of the check, with `make top-layer` in its place, which passes
   on C8), and the 8 bidirectional ULPI pads carry 10.29 pF, the 10 pF board
