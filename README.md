@@ -47,7 +47,7 @@ threads in 1,708 s, the partition's mutant check among them.
 | hold, every corner | at least 0 | met at the slow, typical and fast corners in every mode, worst +0.053 ns at the fast corner (`u_tap.g_status_sync[12].u_sync.q_reg/D`) | run 19, `signoff run` |
 | recovery, test modes | at least 0 | met in shift and jtag, worst +1.147 ns at the slow corner (`rst_n` to `u_ulpi.host_short_bytes[22]_reg`) | run 19, `signoff run` |
 | slew and capacitance | Liberty limits | met at every corner in every mode (37 of 37 electrical items) | run 19, `signoff run` |
-| clock pin slew, typical corner | at most 150 ps | met (clocks check, 56 of 56); run 17: worst 120 ps | run 19, `signoff run` |
+| clock pin slew, typical corner | at most 150 ps | met, worst 95.2 ps (`u_transmit.cut_in_valid_reg/CLK`), 0 of 8,534 pins over | run 19, `signoff run` |
 | partition cells | about 31,000 | 33,177 at synthesis (31,504 without buffers and ties) on the RTL with the DR-14, DR-15, DR-24 and DR-25 fixes, `WINDOW` 256 | run 19 synthesis |
 | utilization | 56% | 55.9% at the floorplan, 60.4% on the final database with tree, repair, hold and spare cells | run 19, `make check-floorplan-final` |
 | detailed routing | no violations | 0 after each ECO session and antenna round; routing check 6 of 6 | run 19, `signoff run` |
@@ -61,7 +61,7 @@ threads in 1,708 s, the partition's mutant check among them.
 | USB handshake delay | at most 1.7 us (102 cycles) | 13 cycles | unit test `tests/cases/usb` |
 | bulk IN, facing a host | 13 x 512 bytes per microframe (425.98 Mb/s) | 425.98 Mb/s, 104 packets in 1 ms | chip-level test `tests/cases/system` |
 | chip bench runs | 12 of 12 pass | 12 of 12 pass | `signoff` bench |
-| coverage | 90% of lines and branches | passes (3 of 3 items); run 17: 95.2% of lines, 94.1% of branches | run 19, `signoff` coverage |
+| coverage | 90% of lines and branches | 94.8% of lines (2,715 of 2,864), 93.7% of branches (1,201 of 1,282) | run 19, `signoff` coverage |
 | mutants caught | 26 of 30, 14 of 20 | partition 26 of 30, 17 of 20; chip passes (2 of 2 items) | run 19 and C8, `signoff run`; `runs/mutants.rst` |
 | chip die | square, core at 56% | 2,972 x 2,972 um around the 2,254.56 x 2,260.44 um partition | run C8 |
 | flat timing, both levels in sta | no negative slack | met in every mode: setup +0.054 ns at the slow corner, hold +0.022 ns at the fast corner and +0.116 ns at the slow one | run 19 with C8, `make flat-timing` |
