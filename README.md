@@ -38,8 +38,8 @@ pending rows: routing's `top_layer` item, which counts the 78 bond-pad
 ports on TopMetal2 (a fault of the check, with `make top-layer` passing in
 its place), and the load of the 8 bidirectional ULPI data pads (10.29 pF
 against the 10 pF reach of the kit's tables). The chip is not signed off.
-A clean run of `make ci` at commit 097a075 passed every step with 4
-threads in 1,708 s, the partition's mutant check among them.
+A clean run of `make ci` at commit 6309f0a passed every step with 4
+threads in 2,023 s, the partition's mutant check among them.
 
 | target | required | measured | run |
 |---|---|---|---|
