@@ -330,3 +330,43 @@ Mutants 3, 18 and 29 (a synchronizer and a counter on the status path)
 are caught in the reset runs, where the new counter checks sit. The
 survivors are 1, 5, 17 and 28 over all modules and 97, 107 and 108 in the
 control draw, each argued above. The pending row was removed.
+
+With the flush copies
+---------------------
+
+Replicating ``link_flush`` (commit 1673e4c) left the draw as it was, but
+mutant 11 is no longer decided. The check's run at commit ccf6b88
+(``--only mutants``, 3 threads beside the flow's routing at 12, 862 s):
+
+::
+
+  OPEN  mutants      1 of 2 items passed, 862 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+          note: survivor 11 (all): rtl/link_tx_framer.sv:186: u_transmit.u_state.link_is_up stuck at 1
+                in 'if (start_request_due && control_room) begin', in the logic of u_transmit.u_framer.replay_take
+
+======================  ========  ======  ======
+draw                    caught    bar     result
+======================  ========  ======  ======
+all modules             25 of 30  26      open (83.3%, 14 proved equivalent, 11 undecided)
+control logic           17 of 20  14      pass (85%)
+======================  ========  ======  ======
+
+The check's proof of each mutant runs under ``prlimit --cpu=20`` (its
+``proofs/proof11.log.cmd``): a limit of 20 s of processor time, not of wall
+time, so the machine's load does not decide it. A scratch copy of the
+configuration with ``patience = 3`` and no pending row gave the same draw and
+the same verdict (754 s), with the same 20 s limit on the proof. On the
+netlist before the flush copies the same proof ended within it (the run at
+b5349f0 above); the flush copies add registers to the transmit logic that
+the proof reads.
+
+Mutant 11 changes no output. ``tests/cases/mutant_proof`` proves the step
+that the argument above rests on: for any register state and any inputs of
+``link_tx_framer`` in one cycle, ``link_is_up`` = 0 leaves ``pick_replay`` at
+0 (Yosys ``sat -seq 1`` with a free first state, ``SUCCESS``). Both versions
+of ``replay_take`` need ``pick_replay``, and they differ only with
+``link_is_up`` at 0. The same script with ``--bad`` states the claim for
+``link_is_up`` = 1, and fails with a model found. It is a unit test, so CI
+runs it. The other four survivors (1, 5, 17, 28) are as argued above and are
+not proved by us. ``signoff/pending`` lists the row as the check's limit.

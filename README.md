@@ -110,12 +110,15 @@ Open (each sign-off miss has a row in `signoff/pending`):
   partition sign-off, still going, the timing checks passed and the worst
   path between registers is +0.376 ns from another start point
   (`jtag_tdo` +0.185 ns, hold +0.058 ns at the fast corner).
-- The partition's mutant check on the new netlist catches 25 of 30 against
-  26. The new survivor (`rtl/record_parser.sv` line 99, `!flush` held at 1
-  on the queue pop) only loads the parser's data registers in a flush
-  cycle, whose valid flags the flush clears, so no bench run can see it.
-  The check did not prove it equivalent, and our own proof (abc pdr) did
-  not finish in 20 minutes. It is listed in `signoff/pending`.
+- The partition's mutant check on the netlist with the flush copies catches
+  25 of 30 against 26, the same at 3 and 12 threads and with more patience:
+  it stops its proof of mutant 11 at 20 s of processor time, undecided,
+  where on the netlist before the copies it proved the same mutant. Mutant
+  11 changes no output, and `tests/cases/mutant_proof` proves the step that
+  this rests on (with `link_is_up` at 0 the framer's `pick_replay` is 0 in
+  every state). The other four survivors change no output either
+  (`runs/mutants.rst`). `signoff/pending` lists the row as the check's
+  limit (`tool:`), with our proof standing in.
 - `make signoff` has not yet finished from a clean checkout in one go.
   Run 20 is the first such run; its stages take most of a working day at
   12 threads.
