@@ -44,14 +44,11 @@ the load of the 8 bidirectional ULPI data pads beyond the kit's tables.
 Flat timing of both levels in sta met every mode (+0.054 ns setup,
 +0.022 ns hold).
 
-CI (`make ci`) now runs its steps in three lanes. On a clean clone of
-commit 15f36ad, with an empty HOME and 2 threads a step beside run 20, it
-passed all 8 steps in 1,205 s (20 minutes): unit tests 410 s, partition
-placement 610 s and its early checks 236 s, and the partition's function
-run with mutants and coverage 1,205 s, the longest lane. Its mutant check caught 25 of
-30 in the draw for the new netlist, which `signoff/pending` lists (see Open
-below), so that run reads `open: mutants` and passes as a step. A clean clone of commit 5e9a425, before
-that row, failed on it.
+CI (`make ci`) runs its steps in three lanes (Building and testing,
+below). It passed on commit ccf6b88 in 722 s (12 minutes) on a clean clone
+with an empty HOME. The partition's function run with mutants and coverage
+is the longest lane; its mutant check reads `open: mutants` on the row in
+`signoff/pending` (see Open below) and passes as a step.
 
 | target | required | measured | run |
 |---|---|---|---|
