@@ -404,4 +404,4 @@ sign-off configuration follows the new limits.
        stops if the macro columns no longer fit, and the floorplan check
        reports the utilization that results.
      - ``make check-floorplan`` in CI, the goals check of both levels'
-       sign-off runs (run 20 and C9).
+       sign-off runs (run 21 and C9).

@@ -62,8 +62,13 @@ run    change                                    stage        cells      WNS (ns
 20     closure rebuild by ``make signoff``:      GDS          33,270     +0.08     0         +0.14     0          0          1,021,030 um2
        flush copies per bank, run 19's tree                                                                       (router)
        figures, board loads, fixed outlines
+21     closure run: ``make signoff`` from a      GDS and      33,256     +0.185    0         +0.058    0          0          1,021,030 um2
+       fresh clone of ccf6b88, run 20's          sign-off                                                         (deck)
+       databases again: SIGNOFF OPEN (mutants)
 =====  ========================================  ===========  =========  ========  ========  ========  =========  =========  =============
 
+Run 21's row is its whole sign-off run's (``SIGNOFF OPEN shebelle_core``,
+27 checks, mutants open): setup at ``jtag_tdo``, hold at the fast corner.
 Run 20's row is its finish stage's own timing at the slow corner on its
 extraction (RC times 1.12); its sign-off run was going when the row was
 written. Runs 11, 13 and 18
@@ -130,6 +135,14 @@ C8     around run 19e's views                    GDS and      die 2,972 x 2,972 
                                                               hold); 28 checks pass, DRC,
                                                               LVS and levels among them;
                                                               routing and electrical open
+                                                              as listed
+C9     around run 21's views, built by the       GDS and      die 2,972 x 2,972 um, no router
+       same ``make signoff`` (closure run)       sign-off     or antenna violation; flat
+                                                              timing met in every mode
+                                                              (+0.089 ns setup, +0.037 ns
+                                                              hold); 27 checks pass, DRC,
+                                                              LVS and slack among them;
+                                                              electrical and levels open
                                                               as listed
 =====  ========================================  ===========  ================================
 

@@ -8,105 +8,86 @@ selective-repeat replay and a CRC-32, and delivers them in order at the far
 end. The core runs at 115 MHz with 14 SRAMs. The chip `shebelle_chip` is a ring
 of 96 pads around the hardened partition `shebelle_core`.
 
-![The chip: pad ring, seal ring and the routed partition](runs/shebelle_chip_final.png)
+![The chip (run C9): pad ring, seal ring and the routed partition](runs/shebelle_chip_final.png)
 
 ## Status
 
-Both levels have gone from RTL to a GDS with pads, seal ring and fill, and
-the partition is signed off on run 19. Since then the specification's
-limits changed (the chip's routing bound, the board loads and fixed
-outlines, design review DR-26 to DR-28), and the RTL now replicates the
-`link_flush` register per bank of flags. Run 20 rebuilds both levels with
-these changes in one `make signoff` from a fresh clone of commit 5e9a425
-(`THREADS=12`). It reached the partition's GDS in 2 h 20 min, with the
-finish stage at +0.08 ns setup and +0.14 ns hold at the slow corner on its
-extraction, after four ECO sessions of 80 minutes in all (run 19: about
-4.6 hours at 8 threads). Its sign-off runs had not ended when this README
-was written, so the table below is run 19's and C8's. Neither level is signed off on the
-current commit.
+The figures below are from run 21 (the partition) and run C9 (the chip):
+one `make signoff THREADS=12` from a fresh clone of commit ccf6b88 with an
+empty `build/` link, started at 15:37 UTC and ended after 19,543 s (5 h 26 min)
+(`runs/timing-closure.rst`, Run 21 and C9). It rebuilt both levels from the
+RTL to GDS with pads, seal ring and fill, wrote the views, ran `signoff run
+--record` on both levels, flat timing, the own checks and the hand-off
+reports. At 12 threads its databases equal run 20's.
 
-Run 19 is the partition rebuilt from synthesis at commit 857f5d8, with the
-ECO stage's session pair and second slow session and a third slow session
-(`make eco3`, commit 670caf0; row 19e of `runs/README.rst`, which the
-table calls run 19). Its whole `signoff run --record` ended in
-`SIGNOFF PASS shebelle_core` after about 103 minutes with 8 threads: 28
-checks passed, DRC, LVS, slack in all four modes at the slow, typical and
-fast corners, electrical, routing, gate-level simulation, mutants and IR
-among them.
+Neither level is signed off:
 
-Chip run C8, built around run 19's views (die 2,972 um), ended its whole
-`signoff run --record` (3 jobs, alone) in `SIGNOFF OPEN shebelle_chip`
-after 4,289 s: 28 checks passed, DRC, LVS, slack on the partition's
-Liberty and the level check among them, and two open: routing's
-`top_layer` item, which counts the 78 bond-pad ports on TopMetal2 as the
-check documents (the limit has since been taken off the chip, DR-26), and
-the load of the 8 bidirectional ULPI data pads beyond the kit's tables.
-Flat timing of both levels in sta met every mode (+0.054 ns setup,
-+0.022 ns hold).
+- `SIGNOFF OPEN shebelle_core`: 27 checks passed, DRC, LVS, equivalence,
+  gate-level simulation, slack in all four modes at the slow, typical and
+  fast corners, electrical, routing and IR among them. Open: mutants (25 of
+  30 against 26), whose row in `signoff/pending` now names the check's
+  limit (see Open below).
+- `SIGNOFF OPEN shebelle_chip`: 27 checks passed, DRC, LVS, slack on the
+  partition's Liberty, routing and IR among them. Open: electrical (the
+  ULPI data pads' 11.5 pF board load beyond the kit's 10 pF tables) and
+  levels, which follows the partition's verdict.
 
 CI (`make ci`) runs its steps in three lanes (Building and testing,
 below). It passed on commit ccf6b88 in 722 s (12 minutes) on a clean clone
 with an empty HOME. The partition's function run with mutants and coverage
 is the longest lane; its mutant check reads `open: mutants` on the row in
-`signoff/pending` (see Open below) and passes as a step.
+`signoff/pending` and passes as a step.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 115 MHz (8.695 ns) | met in every mode: +0.103 ns at `jtag_tdo`, +0.229 ns between registers (`link_flush_reg` to `u_transmit.u_retry.acked[193]_reg`) | run 19, `signoff run` |
-| hold, every corner | at least 0 | met at the slow, typical and fast corners in every mode, worst +0.053 ns at the fast corner (`u_tap.g_status_sync[12].u_sync.q_reg/D`) | run 19, `signoff run` |
-| recovery, test modes | at least 0 | met in shift and jtag, worst +1.147 ns at the slow corner (`rst_n` to `u_ulpi.host_short_bytes[22]_reg`) | run 19, `signoff run` |
-| slew and capacitance | Liberty limits | met at every corner in every mode (37 of 37 electrical items) | run 19, `signoff run` |
-| clock pin slew, typical corner | at most 150 ps | met, worst 95.2 ps (`u_transmit.cut_in_valid_reg/CLK`), 0 of 8,534 pins over | run 19, `signoff run` |
-| partition cells | about 31,000 | 33,177 at synthesis (31,504 without buffers and ties) on the RTL with the DR-14, DR-15, DR-24 and DR-25 fixes, `WINDOW` 256 | run 19 synthesis |
-| utilization | 56% | 55.9% at the floorplan, 60.4% on the final database with tree, repair, hold and spare cells | run 19, `make check-floorplan-final` |
-| detailed routing | no violations | 0 after each ECO session and antenna round; routing check 6 of 6 | run 19, `signoff run` |
-| antennas | clean | clean (`signoff` antenna) | run 19 |
-| metal density | the kit's limits in every window | Metal1 to TopMetal1 at 38.2 to 44.5% globally, every window at least 29.5%, on run 12's routing with the committed fill | `runs/timing-closure.rst` |
-| spare cells | about 2%, every point within 250 um | 1.85% of 49,867 instances (924 gates in 77 groups), worst point 231.9 um from a group | run 19, `make spare-distance` |
-| scan chains | 4, balanced within one flop | 2,110, 2,110, 2,109, 2,109 flops; shift passes on the final netlist | run 19, `make scan-shift-final` |
-| offered load, workload run | at least 525 Mb/s | 532.8 Mb/s | chip bench `workload` |
-| link load, first transmissions | at most 85% | 79.5% | chip bench `workload` |
+| core clock, slow corner | 115 MHz (8.695 ns) | met in every mode: +0.185 ns at `jtag_tdo`, +0.376 ns between registers (`u_transmit.u_framer.written[0]_reg` to `u_transmit.u_retry.queue_used[1]_reg`) | run 21, `signoff run` |
+| hold, every corner | at least 0 | met at the slow, typical and fast corners in every mode, worst +0.058 ns at the fast corner (`u_tap.g_status_sync[3].u_sync.q_reg/D`) | run 21, `signoff run` |
+| recovery, test modes | at least 0 | met in shift and jtag, worst +0.993 ns at the slow corner (`rst_n` to `u_mac.u_rx.crc[5]_reg`) | run 21, `signoff run` |
+| slew and capacitance | Liberty limits | partition: met at every corner in every mode (37 of 37 electrical items); chip: the 8 ULPI data pads drive 11.79 pF against their tables' 10 pF, open on its row | run 21 and C9, `signoff run` |
+| clock pin slew, typical corner | at most 150 ps | met, worst 79.0 ps (`u_usb_tx_fifo.g_sync_rd_gray[4].u_sync.d_reg/CLK`), 0 of 8,539 pins over | run 21, `signoff run` |
+| partition cells | about 31,000 | 33,256 at synthesis (31,571 without buffers and ties) | run 21, `signoff` size |
+| utilization | 56% | 55.9% at the floorplan, 60.3% on the final database with tree, repair, hold and spare cells, in the fixed outline of 2,254.56 x 2,260.44 um | run 21, `make check-floorplan-final` |
+| detailed routing | no violations | 0 on both levels (routing check 6 of 6 and 5 of 5) | run 21 and C9, `signoff run` |
+| antennas | clean | clean on both levels (`signoff` antenna) | run 21 and C9 |
+| metal density | the kit's limits | chip's final GDS, the kit's density deck: Activ 40.37%, GatPoly 17.44%, Metal1 40.07%, Metal2 35.65%, Metal3 50.26%, Metal4 52.66%, Metal5 49.10%, TopMetal1 50.00%, TopMetal2 36.00%, each within its rule; every 800 um window within its rule, lowest Metal2 at 30.34% | run C9, `signoff` drc; `make reports` (`runs/run21_reports.rst`) |
+| spare cells | about 2%, every point within 250 um | 1.86% of 49,773 instances (924 gates in 77 groups), worst point 231.9 um from a group | run 21, `make spare-distance` |
+| scan chains | 4, balanced within one flop | 2,111, 2,111, 2,111, 2,110 flops; shift passes on the final netlist | run 21, `make scan-shift-final` |
+| offered load, workload run | at least 525 Mb/s | 532.8 Mb/s | run 21, chip bench `workload` |
+| link load, first transmissions | at most 85% | 79.5% | run 21, chip bench `workload` |
 | NAK to first replayed word | at most 8 cycles | 5 cycles | unit test `tests/cases/transmit` |
 | USB handshake delay | at most 1.7 us (102 cycles) | 13 cycles | unit test `tests/cases/usb` |
 | bulk IN, facing a host | 13 x 512 bytes per microframe (425.98 Mb/s) | 425.98 Mb/s, 104 packets in 1 ms | chip-level test `tests/cases/system` |
-| chip bench runs | 12 of 12 pass | 12 of 12 pass | `signoff` bench |
-| coverage | 90% of lines and branches | 94.8% of lines (2,715 of 2,864), 93.7% of branches (1,201 of 1,282) | run 19, `signoff` coverage |
-| mutants caught | 26 of 30, 14 of 20 | partition 26 of 30, 17 of 20; chip passes (2 of 2 items) | run 19 and C8, `signoff run`; `runs/mutants.rst` |
-| chip die | square, core at 56% | 2,972 x 2,972 um around the 2,254.56 x 2,260.44 um partition | run C8 |
-| flat timing, both levels in sta | no negative slack | met in every mode: setup +0.054 ns at the slow corner, hold +0.022 ns at the fast corner and +0.116 ns at the slow one | run 19 with C8, `make flat-timing` |
-| MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on run 19's final netlist (gatesim, 24 of 24); a stuck bit in macro 6 reported | run 19, `signoff run`, `make mbist-fault` |
-| static IR drop in the partition | within the chip's 2% | 0.07% on VDD, 0.03% on VSS, fed at its TopMetal1 pins | run 19, `signoff` ir |
-| IR drop in MBIST, largest group (design review DR-11) | at most 1.2% in the partition | 0.11% on VDD, 0.04% on VSS at the largest group's 84.64 mW with its standard cells | run 19, `make ir-bist` |
-| sign-off at slow and fast corners | SIGNOFF PASS | partition: `SIGNOFF PASS shebelle_core`, 28 checks passed; chip: `SIGNOFF OPEN shebelle_chip`, 28 checks passed, routing (`top_layer`, a limit since taken off, DR-26) and electrical (ULPI pad load) open on their rows | run 19 and C8, `signoff run` |
+| chip bench runs | 12 of 12 pass | 12 of 12 pass (bench 18 of 18 items) | run 21 and C9, `signoff` bench |
+| coverage | 90% of lines and branches | 94.8% of lines (2,731 of 2,880), 93.7% of branches (1,209 of 1,290) | run 21, `signoff` coverage |
+| mutants caught | 26 of 30, 14 of 20 | partition 25 of 30 (open, see below), 17 of 20; chip passes (2 of 2 items) | run 21 and C9, `signoff run`; `runs/mutants.rst` |
+| chip die | square | 2,972 x 2,972 um around the 2,254.56 x 2,260.44 um partition | run C9, `signoff` goals |
+| flat timing, both levels in sta | no negative slack | met in every mode: setup +0.089 ns at the slow corner, hold +0.037 ns at the fast corner and +0.126 ns at the slow one | run 21 with C9, `make flat-timing` |
+| MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on the final netlist (gatesim, 24 of 24); a stuck bit in macro 6 reported (status 0101) | run 21, `signoff run`, `make mbist-fault` |
+| static IR drop, workload power | within 2% | partition 0.052% on VDD, 0.054% on VSS (0.065% and 0.068% at 1.25 times); chip from its four core supply pads per rail, 0.208% on VDD and 0.212% on VSS (0.260% and 0.265% at 1.25 times); both levels together at 1.25 times 0.333%, 16.7% of the 2% | run 21 and C9, `signoff` ir; `make reports` |
+| IR drop in MBIST, largest group (design review DR-11) | at most 1.2% in the partition | 0.073% at the largest group (retry 0 to 2), 82.89 mW with its standard cells | run 21, `make ir-bist` |
+| sign-off at slow and fast corners | SIGNOFF PASS | partition: `SIGNOFF OPEN shebelle_core`, 27 checks passed, mutants open; chip: `SIGNOFF OPEN shebelle_chip`, 27 checks passed, electrical (ULPI pad load) and levels open on their rows | run 21 and C9, `signoff run` |
 
 Closed: the specification, the protocol models, the full RTL (frozen, below),
 the chip testbench and unit tests with coverage, the constraints of every mode
-at both levels, the partition flow from synthesis to GDS with full scan and
-an ECO stage on the extracted database, the chip flow from the pad ring to
-GDS with seal ring and fill, the hand-off views (`make views`), the
-project's own sign-off scripts, the hand-off reports (`make reports`), fixed
-outlines for both levels (DR-28), and the partition's sign-off (run 19).
+at both levels with run 19's measured tree figures and the board loads
+(DR-27), the partition flow from synthesis to GDS with full scan and ECO
+stages that find their targets in their own reports, the chip flow from the
+pad ring to GDS with seal ring and fill, the hand-off views (`make views`),
+the project's own sign-off scripts, the hand-off reports (`make reports`),
+fixed outlines for both levels (DR-28), and one `make signoff` from a clean
+checkout through both levels (run 21 and C9).
 
 Open (each sign-off miss has a row in `signoff/pending`):
 
-- The chip is not signed off. Its routing limit now keeps only the supply
-  bound, since the routing check counts ports and the chip's ports are its
-  bond pads on TopMetal2 (design review DR-26). `make top-layer`, part of
-  `make signoff`, is the check that holds every chip signal wire and via at
-  Metal5 or below. The ULPI data pads drive the specification's 11.5 pF
-  board load (`doc/interface.rst`, Board loads) beyond the 10 pF reach of
-  the kit's tables for bidirectional pads, which stays open on its row.
-- The constraints and the partition's port bounds now hold run 19's
-  measured tree figures, and the ULPI, JTAG and scan outputs' budgets the
-  pad's delay into 11.5 pF (`make port-bounds` compares the two). Run 19
-  and C8 were built with the earlier figures, so the figures above are
-  theirs until the next rebuild.
-- The `link_flush` register is now replicated per bank of flags (commit
-  1673e4c): at placement the worst path from any copy is +2.11 ns against
-  +1.78 ns from the single register (`make path-report`). In run 20's
-  partition sign-off, still going, the timing checks passed and the worst
-  path between registers is +0.376 ns from another start point
-  (`jtag_tdo` +0.185 ns, hold +0.058 ns at the fast corner).
+- Neither level is signed off (`SIGNOFF OPEN` on both, run 21 and C9).
+- The ULPI data pads drive the specification's 11.5 pF board load
+  (`doc/interface.rst`, Board loads), 11.79 pF with the pad's own, beyond
+  the 10 pF reach of the kit's tables for bidirectional pads; it stays open
+  on its row. The chip's routing limit keeps only the supply bound, since
+  the routing check counts ports and the chip's ports are its bond pads on
+  TopMetal2 (design review DR-26). `make top-layer`, part of `make
+  signoff`, is the check that holds every chip signal wire and via at
+  Metal5 or below; the sign-off command does not hold them there.
 - The partition's mutant check on the netlist with the flush copies catches
   25 of 30 against 26, the same at 3 and 12 threads and with more patience:
   it stops its proof of mutant 11 at 20 s of processor time, undecided,
@@ -114,25 +95,23 @@ Open (each sign-off miss has a row in `signoff/pending`):
   11 changes no output, and `tests/cases/mutant_proof` proves the step that
   this rests on (with `link_is_up` at 0 the framer's `pick_replay` is 0 in
   every state). The other four survivors change no output either
-  (`runs/mutants.rst`). `signoff/pending` lists the row as the check's
-  limit (`tool:`), with our proof standing in.
-- `make signoff` has not yet finished from a clean checkout in one go.
-  Run 20 is the first such run; its stages take most of a working day at
-  12 threads.
-- The function fixes for design review DR-14 (a NAKed OUT is set aside so
-  other endpoints go on) and DR-15 (bulk IN at 425.98 Mb/s, three packets in
-  flight) change the RTL after the freeze, for the failing tests
-  `tests/cases/usb_blocking` and `tests/cases/system`, by 1,183 cells
-  (253 flip-flops) at synthesis. Run 19 is the first layout with them that
-  passed sign-off; the table's remaining run 17 figures are from the
-  design before them.
-- Two faults found in test writing are fixed in the RTL after the freeze
-  (commit 857f5d8) and covered by the chip bench's reset runs (design review
-  DR-24 and DR-25): a soft reset added a false count to the status counters
-  behind the pulse synchronizers, and a late STALL after a USB reset was kept
-  for endpoints other than address 0 endpoint 0. With their checks the
-  partition's mutant draw passes again, 26 of 30 and 17 of 20
-  (`runs/mutants.rst`).
+  (`runs/mutants.rst`). `signoff/pending` now lists the row as the check's
+  limit (`tool:`), with our proof standing in; run 21's clone carried the
+  earlier wording of the row. The chip's level check is open with it.
+- Flat timing reads +0.037 ns of hold at the fast corner on paths inside
+  the partition, where the partition's own sign-off reads +0.058 ns at
+  worst; the cause of the difference was not found (`runs/timing-closure.rst`,
+  Run 21 and C9).
+- The release run (`signoff run --release` on both levels) has not been
+  made; with the open rows above it cannot pass.
+
+Changes after the RTL freeze, each for a failing test or a report: the USB
+fixes for design review DR-14 and DR-15 (`tests/cases/usb_blocking`,
+`tests/cases/system`), the reset fixes for DR-24 and DR-25 (commit 857f5d8,
+the chip bench's reset runs), and the `link_flush` copies per bank of flags
+(commit 1673e4c, judged at placement with `make path-report`: +2.11 ns worst
+from any copy against +1.78 ns from the single register; in run 21 the
+worst path between registers starts elsewhere, at +0.376 ns).
 
 The design review table is in `doc/design_review.rst`.
 
