@@ -34,7 +34,9 @@ Neither level is signed off:
 
 CI (`make ci`) runs its steps in three lanes (Building and testing,
 below). It passed on commit ccf6b88 in 722 s (12 minutes) on a clean clone
-with an empty HOME. The partition's function run with mutants and coverage
+with an empty HOME, and all 8 steps passed in 871 s on a clean clone of
+commit 48db56d (4 threads a step), with `tests/cases/mutant_proof` among
+the unit tests. The partition's function run with mutants and coverage
 is the longest lane; its mutant check reads `open: mutants` on the row in
 `signoff/pending` and passes as a step.
 
