@@ -370,3 +370,14 @@ of ``replay_take`` need ``pick_replay``, and they differ only with
 ``link_is_up`` = 1, and fails with a model found. It is a unit test, so CI
 runs it. The other four survivors (1, 5, 17, 28) are as argued above and are
 not proved by us. ``signoff/pending`` lists the row as the check's limit.
+
+With signoff 1.6d
+-----------------
+
+The check was run again with signoff 1.6d at commit 003c912 (``--only
+mutants``, 3 threads, 510 s, on a new machine with an empty build folder).
+The draw and the verdict are the same: 25 of 30 over all modules with
+survivors 1, 5, 11, 17 and 28, and 17 of 20 in control logic with survivors
+97, 107 and 108. The proof of mutant 11 still runs under ``prlimit
+--cpu=20`` (its ``proofs/proof11.log.cmd``) and its log is empty, so it
+ended undecided at that limit. The row in ``signoff/pending`` stays.
