@@ -381,3 +381,28 @@ survivors 1, 5, 11, 17 and 28, and 17 of 20 in control logic with survivors
 97, 107 and 108. The proof of mutant 11 still runs under ``prlimit
 --cpu=20`` (its ``proofs/proof11.log.cmd``) and its log is empty, so it
 ended undecided at that limit. The row in ``signoff/pending`` stays.
+
+Survivor 17 explained
+---------------------
+
+The check's mutant 17 takes the reset off one entry's address only: in its
+model (``mutants/mutated.v`` of the run above) the one flop group that loses
+its reset is bits 104:98 of the table's address array, entry 14. The test of
+commit 2589a2f (A test for survivor 17, above) failed a hand-written copy
+that took the reset off every entry, on the RTL of that commit. Commit
+857f5d8 then changed the host side's STALL rule for design review DR-25's
+late STALL: a STALL record that answers an IN is dropped when the entry
+counts no IN, whether the lookup hits (``entry_in_flight`` is
+``lookup_in_flight`` on a hit and 0 on a miss) or not, where before it was
+dropped only on a hit.
+
+Since then a hit on an entry that a reset cleared gives the same table
+fields as a miss: state ``ENTRY_IDLE`` (0), no IN in flight, no streaming and
+no valid toggle, and the device side reads only the toggle fields, which the
+reset clears in both. So an address left over from before a reset changes
+no output. Two hand-written copies were built with the chip bench as the
+check builds it (Verilator, the check's memory models) at commit dcd289d:
+one without the address reset in every entry and one without it in entry
+14 only. Both pass the ``reset_usb`` run from starts of all ones and all
+zeros (``+verilator+rand+reset+1`` and ``+0``). The check still leaves the
+mutant undecided at its proof limit. We did not prove it equivalent.
