@@ -1,4 +1,4 @@
-.PHONY: own-checks check-floorplan-final spare-distance ir-bist mbist-fault top-layer
+.PHONY: own-checks check-floorplan-final spare-distance ir-bist mbist-fault top-layer hold-libraries
 
 FINAL_ODB = $(CORE_OUT)/final.odb
 
@@ -27,6 +27,22 @@ mbist-fault: $(FINAL_ODB)
 # above it only on the bond pad of its own net.
 top-layer: $(CHIP_OUT)/final.odb
 	DATABASE=$(CHIP_OUT)/final.odb openroad -no_init -exit scripts/check_top_layer.tcl
+
+# HOLD WITH EITHER CELL LIBERTY
+# Not part of own-checks: a report of the partition's fast-corner hold in the
+# functional mode with the kit's cell Liberty and with the flow platform's
+# copy that the sign-off command reads, both on the sign-off run's database
+# and parasitics. Flat timing reads the kit's.
+HOLD_SIGNOFF := build/signoff/shebelle_core
+hold-libraries:
+	@mkdir -p build/hold_libraries
+	@for libraries in kit platform; do \
+		LIBRARIES=$$libraries MODE=func DATABASE=$(HOLD_SIGNOFF)/layout/final.odb \
+			SPEF=$(HOLD_SIGNOFF)/parasitics/fast_1p32V_m40C.spef SDC_FILE=$(CORE_SDC) MACROS="$(CORE_MACROS)" \
+			openroad -no_init -exit -threads $(THREADS) scripts/hold_libraries.tcl \
+			> build/hold_libraries/$$libraries.log 2>&1 || { tail -3 build/hold_libraries/$$libraries.log; exit 1; }; \
+		grep "worst hold" build/hold_libraries/$$libraries.log; \
+	done
 
 # ALL, STOPPING AT THE FIRST FAILURE
 own-checks: $(FINAL_ODB)
