@@ -144,7 +144,9 @@ IR     instruction   DR     use
 =====  ============  =====  ==============================================
 
 MBIST: a run tests all 14 SRAMs with March C- at speed on ``clk_core``, in
-four power groups, in about 21,000 cycles (0.18 ms). Starting it resets every
+four power groups, in about 21,000 cycles (0.18 ms; in ``make mbist-fault`` on the
+release run's final netlist the macros are enabled from 247.8 ns to
+178,863.7 ns of simulated time, 20,542 cycles). Starting it resets every
 function, so traffic stops, and a link start follows the run. Read
 MBIST_STATUS before any chip reset, since ``rst_n`` clears it. The failing
 macro map is in the order retry 0 to 3, reorder 0 to 3, Ethernet RX, Ethernet
@@ -167,12 +169,16 @@ the grid is sized on all four.
 Pad supplies are one ``IOVDD`` and one ``IOVSS`` pad per side, and two of each
 on the east side for the link transmit bus.
 
-Run 19 and chip run C8 met the IR limits in their sign-off runs at the
-workload's power (partition 37.67 mW, chip 69.43 mW with the pads): 0.07%
-on VDD and 0.03% on VSS inside the partition, 0.22% on each rail at the chip,
-or 0.09% and 0.27% at 1.25 times that power. The largest MBIST group
-(84.64 mW) drops 0.11% on VDD inside the partition (``make ir-bist``). The
-closure run's figures replace these in ``build/reports/ir.txt``.
+The release run (run 22 and chip run C10, release 1.0) met the IR limits in
+its sign-off runs at the workload's power (partition 36.38 mW, chip
+69.51 mW with the pads): 0.052% on VDD and 0.054% on VSS inside the
+partition, 0.208% on VDD and 0.212% on VSS at the chip fed from its four
+core supply pads per rail, or 0.260% and 0.265% at 1.25 times that power.
+Both levels together at 1.25 times drop 0.325% on VDD and 0.333% on VSS,
+at most 16.7% of the 2%. The largest MBIST
+group (retry 0 to 2, 82.89 mW with the standard cells) drops 0.073% inside
+the partition (``make ir-bist``). ``make reports`` writes these figures
+into ``build/reports/ir.txt``.
 
 Partition budgets
 -----------------
@@ -220,12 +226,13 @@ Everything is rebuilt from a clean checkout with the installed tools and
 the IHP SG13G2 kit in ``$PDK_ROOT``:
 
 - ``make ci`` runs the function checks, the partition's placement and the
-  early constraint checks (about 15 to 30 minutes).
+  early constraint checks (722 s on commit ccf6b88 with 4 threads a step).
 - ``make signoff THREADS=12`` builds both levels to GDS and their views,
   runs the signoff command on both with ``--record``, flat timing, the own
   checks and the reports. Each stage is redone only when the content of its
   inputs changes, and a run at the same thread count gives the same
-  databases. It takes most of a working day.
+  databases. The release run took 10,220 s at 12 threads (run 22 and
+  C10, ``runs/release-1.0.rst``), and run 21 on a slower machine 19,543 s.
 
 Views
 -----

@@ -65,10 +65,16 @@ run    change                                    stage        cells      WNS (ns
 21     closure run: ``make signoff`` from a      GDS and      33,256     +0.185    0         +0.058    0          0          1,021,030 um2
        fresh clone of ccf6b88, run 20's          sign-off                                                         (deck)
        databases again: SIGNOFF OPEN (mutants)
+22     release run of release 1.0: ``make        GDS and      33,256     +0.185    0         +0.058    0          0          1,021,030 um2
+       signoff`` from a fresh clone of           sign-off                                                         (deck)
+       003c912, run 21's databases again:
+       SIGNOFF OPEN (mutants); ``--release``
+       as recorded
 =====  ========================================  ===========  =========  ========  ========  ========  =========  =========  =============
 
-Run 21's row is its whole sign-off run's (``SIGNOFF OPEN shebelle_core``,
-27 checks, mutants open): setup at ``jtag_tdo``, hold at the fast corner.
+Runs 21 and 22 give their whole sign-off runs' figures (``SIGNOFF OPEN
+shebelle_core``, 27 and 28 checks, mutants open): setup at ``jtag_tdo``,
+hold at the fast corner. Run 22 is recorded in ``release-1.0.rst``.
 Run 20's row is its finish stage's own timing at the slow corner on its
 extraction (RC times 1.12); its sign-off run was going when the row was
 written. Runs 11, 13 and 18
@@ -144,6 +150,10 @@ C9     around run 21's views, built by the       GDS and      die 2,972 x 2,972 
                                                               LVS and slack among them;
                                                               electrical and levels open
                                                               as listed
+C10    around run 22's views, built by the       GDS and      C9's figures again; 28 checks
+       same ``make signoff`` (release run)       sign-off     pass, the lock, DRC, LVS and
+                                                              slack among them; electrical
+                                                              and levels open as listed
 =====  ========================================  ===========  ================================
 
 Runs 8 and 9 are timed with the built trees. Run 8 never finished global
@@ -154,4 +164,4 @@ global route.
 Records: ``trial-netlist.rst`` (runs 1 to 4), ``placement-scan.rst`` (runs 5
 and 6), ``routing.rst`` (runs 8 and 9), ``chip-floorplan.rst`` (run C1),
 ``first-full-pass.rst`` (runs 11 to 13 and C2), ``timing-closure.rst`` (runs
-14 to 17 and C3 to C6).
+14 to 21 and C3 to C9), ``release-1.0.rst`` (run 22 and C10).

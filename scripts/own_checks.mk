@@ -1,4 +1,4 @@
-.PHONY: own-checks check-floorplan-final spare-distance ir-bist mbist-fault top-layer hold-libraries
+.PHONY: own-checks check-floorplan-final spare-distance ir-bist mbist-fault top-layer hold-libraries strict-antenna
 
 FINAL_ODB = $(CORE_OUT)/final.odb
 
@@ -43,6 +43,12 @@ hold-libraries:
 			> build/hold_libraries/$$libraries.log 2>&1 || { tail -3 build/hold_libraries/$$libraries.log; exit 1; }; \
 		grep "worst hold" build/hold_libraries/$$libraries.log; \
 	done
+
+# STRICTER ANTENNA DECK ON THE CHIP'S GDS
+# Not part of own-checks (about half an hour or more): the kit's antenna deck
+# with a diode counted only where the ratio's layers reach it.
+strict-antenna: $(CHIP_OUT)/final.gds
+	bash scripts/strict_antenna.sh $(CHIP_OUT)/final.gds shebelle_chip build/strict_antenna
 
 # ALL, STOPPING AT THE FIRST FAILURE
 own-checks: $(FINAL_ODB)
