@@ -191,7 +191,9 @@ partition's origin is at 358.56, 355.74 um):
   and ``g_retry_ram[1].u_ram.u_macro``), so they are gates of macro inputs;
   one lies on the flop ``u_eth_rx_fifo.a_din[0]_reg``;
 - one lies in the south pad ring, outside the partition, at (1,808.2,
-  164.0) um, with a ratio of 245.7.
+  164.0) um, with a ratio of 245.7, inside the kit's input pad cell
+  ``sg13g2_IOPadIn`` of ``link_rx_data[7]`` (``u_pad_s_link_rx_data_7``).
+  None of the other input pads is marked.
 
 The sign-off's antenna check passed on both levels, and the kit's own
 deck counts a diode of more than 0.16 um2 anywhere on a net. The check is not part of

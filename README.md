@@ -128,7 +128,8 @@ Open (each sign-off miss has a row in `signoff/pending`):
   It counts a diode only where the ratio's layers reach it, and finds 12
   gates at cumulative metal ratios of 207.8 to 247.7 against 200, six of
   them above 220. Eleven are inside the partition, several of them SRAM
-  input gates, and one is in the south pad ring. The sign-off's antenna
+  input gates, and one is inside the kit's input pad cell of
+  `link_rx_data[7]`. The sign-off's antenna
   check and the kit's own deck pass them.
 
 Changes after the RTL freeze, each for a failing test or a report: the USB
