@@ -197,8 +197,11 @@ partition's origin is at 358.56, 355.74 um):
 
 The sign-off's antenna check passed on both levels, and the kit's own
 deck counts a diode of more than 0.16 um2 anywhere on a net. The check is not part of
-``make signoff``, and the release's GDS is as built. Which nets they are, and why the
-partition's antenna repair left them, was not worked out in this run. The
+``make signoff``, and the release's GDS is as built. The kit's SRAM LEFs give their
+input pins' gate areas (``ANTENNAGATEAREA``), so the partition's antenna
+repair (OpenROAD's checker, with a 20% ratio margin) sees these gates.
+Which nets they are, and why that repair and this deck judge them
+differently, was not worked out in this run. The
 next step is to name each net and add diodes that its lowest metal reaches,
 beside the macro inputs and gates that it drives, then to run this check on
 the rebuilt chip.
