@@ -129,6 +129,14 @@ netlist (clean run status 0003, a stuck bit in macro 6 reported as status
 four-state run; and the chip's signal layer check (no signal wire or via
 above Metal5). ``make reports`` wrote the pinout (96 pads, its check
 against ``doc/integration.rst`` passed), density, IR, spares and test.
+The picture of the spare groups (red) over the partition, which
+``scripts/spare_report.tcl`` draws into ``build/reports/spares.png``, is
+committed as ``runs/spares_release.png``; the white circle marks the point
+farthest from any group (231.9 um).
+
+.. image:: spares_release.png
+   :alt: The 77 spare groups over the partition, between and beside the
+         SRAM columns
 
 The views of each corner
 ------------------------
