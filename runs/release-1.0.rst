@@ -193,11 +193,14 @@ Metal5, TopMetal1 and TopMetal2. They mark 12 gates, at cumulative ratios
 from 207.8 to 247.7; six of them lie above 220. In chip coordinates (the
 partition's origin is at 358.56, 355.74 um):
 
-- eleven lie inside the partition, near its west edge at x 397 to 470 um
-  and near the retry macros at x 1,773 to 1,787 um. At least four of
-  them lie inside the outlines of SRAM macros (``u_eth_rx_fifo.g_ram_512.u_ram.u_macro``
-  and ``g_retry_ram[1].u_ram.u_macro``), so they are gates of macro inputs;
-  one lies on the flop ``u_eth_rx_fifo.a_din[0]_reg``;
+- eleven lie inside the partition. Nine of them lie inside the outlines
+  of four SRAM macros (``u_eth_rx_fifo``'s, ``g_reorder_ram[1]``'s,
+  ``g_retry_ram[1]``'s and ``g_retry_ram[3]``'s), 37 to 157 um from the
+  nearest macro input pin (``A_DIN[0]`` and ``B_DIN[0]``, ``A_DIN[3]``,
+  ``A_BIST_DIN`` and ``A_BIST_BM`` bits), so they are gates of the macros'
+  own circuits, reached through the macros' internal wiring. One lies
+  1.4 um from the scan enable pin of ``u_eth_rx_fifo.a_din[0]_reg``, and
+  one on the diode cell ``ANTENNA_2`` (net ``_02643_``);
 - one lies in the south pad ring, outside the partition, at (1,808.2,
   164.0) um, with a ratio of 245.7, inside the kit's input pad cell
   ``sg13g2_IOPadIn`` of ``link_rx_data[7]`` (``u_pad_s_link_rx_data_7``).

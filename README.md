@@ -127,8 +127,8 @@ Open (each sign-off miss has a row in `signoff/pending`):
   (`make strict-antenna`, `runs/release-1.0.rst`), fails on the chip's GDS.
   It counts a diode only where the ratio's layers reach it, and finds 12
   gates at cumulative metal ratios of 207.8 to 247.7 against 200, six of
-  them above 220. Eleven are inside the partition, several of them SRAM
-  input gates, and one is inside the kit's input pad cell of
+  them above 220. Eleven are inside the partition, nine of them inside
+  SRAM macros' outlines, and one is inside the kit's input pad cell of
   `link_rx_data[7]`. The sign-off's antenna
   check and the kit's own deck pass them.
 
