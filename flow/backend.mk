@@ -72,16 +72,19 @@ ECO_INPUTS = flow/eco.tcl flow/eco_tdo.tcl flow/eco_sizes.tcl flow/load_repair.t
 # two sessions: the first two leave their antenna misses to the next one,
 # which adds the diodes before its own routing pass.
 
+# The fast session's hold margin in ns (flow/eco.tcl).
+ECO_HOLD_MARGIN ?= 0.05
+
 # FIRST SESSION PAIR
 # The slow session also shortens the TDO launch (flow/eco_tdo.tcl).
 $(CORE_OUT)/eco.sha: $(CORE_OUT)/route.odb FORCE
-	$(call input_hash,$(CORE_OUT)/route.odb $(ECO_INPUTS),)
+	$(call input_hash,$(CORE_OUT)/route.odb $(ECO_INPUTS),$(ECO_HOLD_MARGIN))
 
 $(CORE_OUT)/eco.odb: $(CORE_OUT)/eco.sha
 	mkdir -p $(CORE_OUT)/eco
 	rm -f $(CORE_OUT)/eco/eco_slow.odb $(CORE_OUT)/eco/eco_fast.odb
 	$(call eco_session,$(CORE_OUT)/eco,$(CORE_OUT)/route.odb,slow,ECO_CAP_MARGIN=20 ECO_LOAD_MARGIN=10 ECO_ANTENNA_ROUNDS=0 ECO_EDITS="flow/eco_tdo.tcl flow/eco_sizes.tcl")
-	$(call eco_session,$(CORE_OUT)/eco,$(CORE_OUT)/eco/eco_slow.odb,fast,ECO_ANTENNA_ROUNDS=0)
+	$(call eco_session,$(CORE_OUT)/eco,$(CORE_OUT)/eco/eco_slow.odb,fast,ECO_ANTENNA_ROUNDS=0 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
 	mv $(CORE_OUT)/eco/eco_fast.odb $@
 	@grep -h "^eco:\|^eco tdo:\|^eco sizes:\|^load repair:\|^worst slack\|^tns\|^antenna:" $(CORE_OUT)/eco/eco_slow.log $(CORE_OUT)/eco/eco_fast.log
 

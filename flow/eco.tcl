@@ -100,8 +100,17 @@ if {$eco_corner eq "slow" && !$loads_only} {
   puts "eco: [repair_macro_pins 0.10 eco] buffers at SRAM pins within 10% of their limits"
   repair_timing -setup -setup_margin 0.10 -repair_tns 100
 }
+# ECO_HOLD_MARGIN sets the fast session's hold margin in ns (0.05 unless
+# given). The sessions read the kit's cell Liberty, on which the partition's
+# fast-corner hold reads about 0.03 ns less than on the flow platform's copy
+# that the sign-off command reads (make hold-libraries).
+set hold_margin 0.05
+if {$eco_corner eq "fast" && [info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 if {!$loads_only} {
-  repair_timing -hold -hold_margin 0.05
+  puts "eco: hold margin $hold_margin ns"
+  repair_timing -hold -hold_margin $hold_margin
 }
 
 # ANTENNA ROUNDS

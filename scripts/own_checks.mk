@@ -33,7 +33,7 @@ top-layer: $(CHIP_OUT)/final.odb
 # functional mode with the kit's cell Liberty and with the flow platform's
 # copy that the sign-off command reads, both on the sign-off run's database
 # and parasitics. Flat timing reads the kit's.
-HOLD_SIGNOFF := build/signoff/shebelle_core
+HOLD_SIGNOFF ?= build/signoff/shebelle_core
 hold-libraries:
 	@mkdir -p build/hold_libraries
 	@for libraries in kit platform; do \
