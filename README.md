@@ -45,8 +45,9 @@ is signed off:
 
 CI (`make ci`) runs its steps in three lanes (Building and testing,
 below). It passed on commit 003c912, the release commit, in 690 s (12 minutes)
-on a clean clone with an empty HOME, with `tests/cases/mutant_proof` among
-the unit tests. The partition's function run with mutants and coverage
+on a clean clone with an empty HOME, and all 8 steps passed in 431 s on a
+clean clone of commit 676a9e8 (4 threads a step), with
+`tests/cases/mutant_proof` among the unit tests. The partition's function run with mutants and coverage
 is the longest lane; its mutant check reads `open: mutants` on the row in
 `signoff/pending` and passes as a step.
 
