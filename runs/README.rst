@@ -70,11 +70,15 @@ run    change                                    stage        cells      WNS (ns
        003c912, run 21's databases again:
        SIGNOFF OPEN (mutants); ``--release``
        as recorded
+23     trial: run 22's routed build, fast ECO    timing       33,256     +0.188    0         +0.070    0          0          -
+       session at a 0.07 ns hold margin          sign-off                                                         (router)
+       (``ECO_HOLD_MARGIN``), 203 hold buffers   only
 =====  ========================================  ===========  =========  ========  ========  ========  =========  =========  =============
 
 Runs 21 and 22 give their whole sign-off runs' figures (``SIGNOFF OPEN
 shebelle_core``, 27 and 28 checks, mutants open): setup at ``jtag_tdo``,
-hold at the fast corner. Run 22 is recorded in ``release-1.0.rst``.
+hold at the fast corner. Run 22 is recorded in ``release-1.0.rst``. Run
+23's row is its ``signoff run --only timing,routing,antenna``.
 Run 20's row is its finish stage's own timing at the slow corner on its
 extraction (RC times 1.12); its sign-off run was going when the row was
 written. Runs 11, 13 and 18
@@ -164,4 +168,4 @@ global route.
 Records: ``trial-netlist.rst`` (runs 1 to 4), ``placement-scan.rst`` (runs 5
 and 6), ``routing.rst`` (runs 8 and 9), ``chip-floorplan.rst`` (run C1),
 ``first-full-pass.rst`` (runs 11 to 13 and C2), ``timing-closure.rst`` (runs
-14 to 21 and C3 to C9), ``release-1.0.rst`` (run 22 and C10).
+14 to 21, 23 and C3 to C9), ``release-1.0.rst`` (run 22 and C10).

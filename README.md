@@ -122,8 +122,11 @@ Open (each sign-off miss has a row in `signoff/pending`):
   OpenROAD platform's copy of the cell Liberty (revision 0.1.3), while the
   flow and flat timing read the kit's (0.1.4). `make hold-libraries` reads
   the partition alone at +0.058 ns with the first and +0.030 ns with the
-  second (`runs/release-1.0.rst`). Hold is met with both; the next fix would
-  be a 0.07 ns hold margin in the fast ECO session.
+  second (`runs/release-1.0.rst`). Hold is met with both. A trial with a
+  0.07 ns margin in the fast ECO session (run 23, `runs/timing-closure.rst`)
+  raised the sign-off's figure to +0.070 ns but left the kit's at
+  +0.029 ns, so the flow keeps 0.05 ns; why the session's repair misses
+  these paths on the kit's Liberty is not yet traced.
 - A stricter copy of the kit's antenna deck, run after the release run
   (`make strict-antenna`, `runs/release-1.0.rst`), fails on the chip's GDS.
   It counts a diode only where the ratio's layers reach it, and finds 12
