@@ -134,7 +134,8 @@ Open (each sign-off miss has a row in `signoff/pending`):
   them above 220. Eleven are inside the partition, nine of them inside
   SRAM macros' outlines, and one is inside the kit's input pad cell of
   `link_rx_data[7]`. The sign-off's antenna
-  check and the kit's own deck pass them.
+  check passes on both levels; the kit's own deck counts a diode anywhere
+  on a net.
 
 Changes after the RTL freeze, each for a failing test or a report: the USB
 fixes for design review DR-14 and DR-15 (`tests/cases/usb_blocking`,
