@@ -45,12 +45,25 @@ $(CORE_OUT)/synth.v: $(CORE_OUT)/synth.sha
 
 synth: $(CORE_OUT)/synth.v
 
+# SRAM LEFS FOR THE ANTENNA CHECKER
+# Run-time copies of the kit's SRAM LEFs, in which each input pin's gate area
+# is scaled so that OpenROAD's antenna checker, which reads no macro's own
+# wiring, holds a net into the pin to the kit deck's limit on both
+# (flow/sram_antenna.py). The floorplan reads them; every later stage takes
+# the masters from its database.
+MACRO_LEF_DIR := $(CORE_OUT)/lef
+MACRO_LEFS := $(CORE_MACROS:%=$(MACRO_LEF_DIR)/%.lef)
+
+$(MACRO_LEF_DIR)/%.lef: $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/%.lef flow/sram_antenna.py
+	@mkdir -p $(MACRO_LEF_DIR)
+	python3 flow/sram_antenna.py $< $@
+
 # FLOORPLAN
-$(CORE_OUT)/floorplan.sha: $(CORE_OUT)/synth.v FORCE
-	$(call input_hash,$(CORE_OUT)/synth.v flow/floorplan.tcl flow/kit.tcl flow/pinout.tcl flow/scan.tcl flow/scan_swap.tcl,$(DIE_WIDTH) $(DIE_HEIGHT))
+$(CORE_OUT)/floorplan.sha: $(CORE_OUT)/synth.v $(MACRO_LEFS) FORCE
+	$(call input_hash,$(CORE_OUT)/synth.v $(MACRO_LEFS) flow/floorplan.tcl flow/kit.tcl flow/pinout.tcl flow/scan.tcl flow/scan_swap.tcl,$(DIE_WIDTH) $(DIE_HEIGHT))
 
 $(CORE_OUT)/floorplan.odb: $(CORE_OUT)/floorplan.sha
-	$(CORE_ENV) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT) \
+	$(CORE_ENV) MACRO_LEF_DIR=$(MACRO_LEF_DIR) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT) \
 		openroad -no_init -exit flow/floorplan.tcl > $(CORE_OUT)/floorplan.log 2>&1 || { tail -20 $(CORE_OUT)/floorplan.log; rm -f $@; exit 1; }
 	@grep "^floorplan:\|^scan:" $(CORE_OUT)/floorplan.log
 

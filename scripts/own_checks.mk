@@ -45,8 +45,9 @@ hold-libraries:
 	done
 
 # STRICTER ANTENNA DECK ON THE CHIP'S GDS
-# Not part of own-checks (about half an hour or more): the kit's antenna deck
-# with a diode counted only where the ratio's layers reach it.
+# The kit's antenna deck with a diode counted only where the ratio's layers
+# reach it. It takes about half an hour, so make signoff runs it as a step of
+# its own beside the partition's sign-off run, not within own-checks.
 strict-antenna: $(CHIP_OUT)/final.gds
 	bash scripts/strict_antenna.sh $(CHIP_OUT)/final.gds shebelle_chip build/strict_antenna
 

@@ -71,6 +71,7 @@ background_step core-signoff signoff run signoff/shebelle_core.toml --record -j 
 step chip-gds make chip THREADS="$side_threads"
 step chip-views make chip-views THREADS="$side_threads"
 step own-checks make own-checks THREADS="$side_threads"
+step strict-antenna make strict-antenna
 wait_step core-signoff
 step chip-signoff signoff run signoff/shebelle_chip.toml --record -j "$chip_jobs"
 
