@@ -190,32 +190,47 @@ release run. It took 1,679 s and failed with 116 markers, all
 of rule Ant.b (cumulative metal area to gate area without a protection
 diode, at most 200): 2 on Metal2, 18 on Metal3 and 24 on each of Metal4,
 Metal5, TopMetal1 and TopMetal2. They mark 12 gates, at cumulative ratios
-from 207.8 to 247.7; six of them lie above 220. In chip coordinates (the
-partition's origin is at 358.56, 355.74 um):
+from 207.8 to 247.7; six of them lie above 220.
 
-- eleven lie inside the partition. Nine of them lie inside the outlines
-  of four SRAM macros (``u_eth_rx_fifo``'s, ``g_reorder_ram[1]``'s,
-  ``g_retry_ram[1]``'s and ``g_retry_ram[3]``'s), 37 to 157 um from the
-  nearest macro input pin (``A_DIN[0]`` and ``B_DIN[0]``, ``A_DIN[3]``,
-  ``A_BIST_DIN`` and ``A_BIST_BM`` bits), so they are gates of the macros'
-  own circuits, reached through the macros' internal wiring. One lies
-  1.4 um from the scan enable pin of ``u_eth_rx_fifo.a_din[0]_reg``, and
-  one on the diode cell ``ANTENNA_2`` (net ``_02643_``);
-- one lies in the south pad ring, outside the partition, at (1,808.2,
-  164.0) um, with a ratio of 245.7, inside the kit's input pad cell
-  ``sg13g2_IOPadIn`` of ``link_rx_data[7]`` (``u_pad_s_link_rx_data_7``).
-  None of the other input pads is marked.
+Where they lie (corrected after the release: a first reading took the
+report's coordinates for the chip's, but the report gives every marker in
+the coordinates of cell ``shebelle_core``, the partition). All 12 lie in
+the partition, each a pair of gate shapes (0.073 and 0.128 um2) of one
+input stage:
 
-The sign-off's antenna check passed on both levels, and the kit's own
-deck counts a diode of more than 0.16 um2 anywhere on a net. The check is not part of
-``make signoff``, and the release's GDS is as built. The kit's SRAM LEFs give their
-input pins' gate areas (``ANTENNAGATEAREA``), so the partition's antenna
-repair (OpenROAD's checker, with a 20% ratio margin) sees these gates.
-Which nets they are, and why that repair and this deck judge them
-differently, was not worked out in this run. The
-next step is to name each net and add diodes that its lowest metal reaches,
-beside the macro inputs and gates that it drives, then to run this check on
-the rebuilt chip.
+- ten inside five SRAM macros, 37 to 157 um from their pin edge:
+  ``u_link_rx_fifo`` (ratio 245.7), ``u_usb_tx_fifo`` (four gates, 216.1 to
+  247.7), ``g_reorder_ram[0]`` (two, 210.3 and 211.3), ``g_retry_ram[0]``
+  (two, 207.8 and 221.6) and ``g_retry_ram[2]`` (228.3);
+- two at the inputs of the buffers ``place12455`` and ``place12421``
+  (sg13g2_buf_2, 211.1 and 210.0), which share their nets with
+  ``g_reorder_ram[0]``'s ``A_BIST_ADDR[1]`` and ``A_BIST_ADDR[4]``.
+
+A net trace in the partition's GDS (KLayout, from a marked gate up one
+layer at a time) was run for five of the 12 gates. For the
+``u_link_rx_fifo`` gate it found 48.75 um2 of Metal2 from the gate to the
+macro's pin and on to ``u_link_tx_fifo``'s facing pin, with the driver's
+diffusion joined only at Metal5; the other four traces end, at Metal2, on
+SRAM address or BIST address pins as well, or on a buffer sharing such a
+net. OpenROAD's antenna checker reads these pins' gate area
+(``ANTENNAGATEAREA``, 0.20085 um2) but not the macro's own metal on the
+pin (``ANTENNAPARTIALMETALAREA``, 8.6 to 16.4 um2 on the address pins, a
+ratio of up to 82 by the LEF's ``ANTENNAMAXAREACAR``). For
+``g_reorder_ram[0]``'s ``A_BIST_ADDR[1]`` net it read a cumulative ratio of
+189.5 on Metal3, where the deck reads 211 at ``place12455``; the difference,
+8.6 um2, is that pin's own metal in the LEF.
+
+The fix is commit b6c9331: the floorplan reads copies of the SRAM LEFs in
+which each input pin's gate area is scaled by (1 - its own ratio / 200).
+Read with those copies on this run's routed partition, OpenROAD's checker
+flags 9 nets (13 pins), all into SRAM address or BIST address pins,
+among them the nets of the traced gates; with the kit's LEFs it flags
+none. Whether the rebuilt layout leaves no marker is for the stricter deck
+on the rebuilt chip to show.
+
+The sign-off's antenna check passed on both levels, and the kit's own deck
+counts a diode of more than 0.16 um2 anywhere on a net. At the release the
+check was not part of ``make signoff``, and the release's GDS is as built.
 
 Release verdicts
 ----------------

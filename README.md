@@ -128,14 +128,21 @@ Open (each sign-off miss has a row in `signoff/pending`):
   +0.029 ns, so the flow keeps 0.05 ns; why the session's repair misses
   these paths on the kit's Liberty is not yet traced.
 - A stricter copy of the kit's antenna deck, run after the release run
-  (`make strict-antenna`, `runs/release-1.0.rst`), fails on the chip's GDS.
-  It counts a diode only where the ratio's layers reach it, and finds 12
-  gates at cumulative metal ratios of 207.8 to 247.7 against 200, six of
-  them above 220. Eleven are inside the partition, nine of them inside
-  SRAM macros' outlines, and one is inside the kit's input pad cell of
-  `link_rx_data[7]`. The sign-off's antenna
-  check passes on both levels; the kit's own deck counts a diode anywhere
-  on a net.
+  (`make strict-antenna`, `runs/release-1.0.rst`), fails on the release's
+  chip GDS. It counts a diode only where the ratio's layers reach it, and
+  finds 12 gates at cumulative metal ratios of 207.8 to 247.7 against 200,
+  six of them above 220. All 12 lie in the partition (the report gives
+  them in the partition's own coordinates): ten are input stages inside
+  five SRAM macros and two are buffer inputs on the nets of SRAM address
+  and BIST address pins. OpenROAD's antenna checker reads the SRAM pins'
+  gate areas but not the macro's own wiring on each pin
+  (`ANTENNAPARTIALMETALAREA`, a ratio of up to 82 on the address pins), so
+  the flow saw these nets at up to 190. Commit b6c9331 gives the floorplan
+  copies of the SRAM LEFs with each gate area scaled by (1 - the macro's
+  own ratio / 200); read on the release's routed partition, that model
+  flags 9 nets, all into SRAM address or BIST address pins, among them
+  those of the five gates traced. The sign-off's antenna check passes on both
+  levels; the kit's own deck counts a diode anywhere on a net.
 
 Changes after the RTL freeze, each for a failing test or a report: the USB
 fixes for design review DR-14 and DR-15 (`tests/cases/usb_blocking`,
