@@ -20,6 +20,19 @@ set_thread_count $::env(THREADS)
 set out_dir $::env(OUT_DIR)
 read_db $::env(ECO_INPUT)
 
+# PARASITICS
+# The routed database was extracted in a session of its own, because
+# extraction drops the router's patches from the database that is written.
+# They are read before the constraints: the SDC's port budgets count from the
+# register whose clock arrival is nearest the clock's mean (at_mean_arrival),
+# chosen when the SDC is read. Read after the SDC, the parasitics left that
+# choice to unannotated arrivals: the release run's fast session counted
+# scan_in[1]'s budget from a register clocked 0.088 ns later than the one
+# that the sign-off chose, so it read the port's hold path to
+# u_link_rx_fifo.rd_position[8]_reg at +0.112 ns, and left it unrepaired;
+# with the sign-off's choice, the same parasitics read +0.023 ns.
+read_spef $::env(ECO_SPEF)
+
 # CONSTRAINTS
 set SIGNOFF_MODE func
 set SIGNOFF_ROLE $eco_corner
@@ -29,11 +42,6 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/rc.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-
-# PARASITICS
-# The routed database was extracted in a session of its own, because
-# extraction drops the router's patches from the database that is written.
-read_spef $::env(ECO_SPEF)
 
 puts "eco: $eco_corner corner before repair"
 report_worst_slack -max
