@@ -125,8 +125,12 @@ Open (each sign-off miss has a row in `signoff/pending`):
   second (`runs/release-1.0.rst`). Hold is met with both. A trial with a
   0.07 ns margin in the fast ECO session (run 23, `runs/timing-closure.rst`)
   raised the sign-off's figure to +0.070 ns but left the kit's at
-  +0.029 ns, so the flow keeps 0.05 ns; why the session's repair misses
-  these paths on the kit's Liberty is not yet traced.
+  +0.029 ns, so the flow keeps 0.05 ns. The cause was then traced
+  (`runs/timing-closure.rst`, the last section): the ECO sessions read the
+  SDC before the extraction, so its port budgets counted from a register
+  clocked 0.088 ns later than the sign-off's choice, and the fast session
+  read `scan_in[1]`'s hold path at +0.112 ns instead of +0.023 ns and left
+  it. Commit 3cd7c4b reads the extraction first.
 - A stricter copy of the kit's antenna deck, run after the release run
   (`make strict-antenna`, `runs/release-1.0.rst`), fails on the release's
   chip GDS. It counts a diode only where the ratio's layers reach it, and
