@@ -382,6 +382,12 @@ survivors 1, 5, 11, 17 and 28, and 17 of 20 in control logic with survivors
 --cpu=20`` (its ``proofs/proof11.log.cmd``) and its log is empty, so it
 ended undecided at that limit. The row in ``signoff/pending`` stays.
 
+It was run once more on 2026-12-24, with the same signoff 1.6d, on the
+release build of commit 003c912 (``--only lock,design,bench,mutants``, 4
+threads, 424 s for the mutants group): again 25 of 30 caught (one other
+proved equivalent), the same survivors (1, 5, 11, 17 and 28; 97, 107 and
+108 in the control draw, whose item passed), and the row stays.
+
 Survivor 17 explained
 ---------------------
 
