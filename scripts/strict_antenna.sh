@@ -14,9 +14,12 @@ if [ $# -ne 3 ]; then
   echo "strict antenna: FAIL usage: $0 GDS TOPCELL OUT_DIR"
   exit 1
 fi
-gds=$1
+# Paths are made absolute, since KLayout's DRC takes a relative report path
+# from the input's folder (run 25's make signoff step failed so, without a
+# report).
+gds=$(realpath -m "$1")
 top=$2
-out=$3
+out=$(realpath -m "$3")
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 deck=$deck_dir/antenna.drc
 
