@@ -169,12 +169,12 @@ the grid is sized on all four.
 Pad supplies are one ``IOVDD`` and one ``IOVSS`` pad per side, and two of each
 on the east side for the link transmit bus.
 
-The release run (run 22 and chip run C10, release 1.0) met the IR limits in
-its sign-off runs at the workload's power (partition 36.38 mW, chip
-69.51 mW with the pads): 0.052% on VDD and 0.054% on VSS inside the
+The release run of release 1.1 (run 25 and chip run C11) met the IR limits
+in its sign-off runs at the workload's power (partition 36.39 mW, chip
+69.52 mW with the pads): 0.050% on VDD and 0.054% on VSS inside the
 partition, 0.208% on VDD and 0.212% on VSS at the chip fed from its four
 core supply pads per rail, or 0.260% and 0.265% at 1.25 times that power.
-Both levels together at 1.25 times drop 0.325% on VDD and 0.333% on VSS,
+Both levels together at 1.25 times drop 0.323% on VDD and 0.333% on VSS,
 at most 16.7% of the 2%. The largest MBIST
 group (retry 0 to 2, 82.89 mW with the standard cells) drops 0.073% inside
 the partition (``make ir-bist``). ``make reports`` writes these figures
@@ -226,13 +226,14 @@ Everything is rebuilt from a clean checkout with the installed tools and
 the IHP SG13G2 kit in ``$PDK_ROOT``:
 
 - ``make ci`` runs the function checks, the partition's placement and the
-  early constraint checks (722 s on commit ccf6b88 with 4 threads a step).
+  early constraint checks (470 s on commit 3ceece2 with 4 threads a step).
 - ``make signoff THREADS=12`` builds both levels to GDS and their views,
   runs the signoff command on both with ``--record``, flat timing, the own
   checks and the reports. Each stage is redone only when the content of its
   inputs changes, and a run at the same thread count gives the same
-  databases. The release run took 10,220 s at 12 threads (run 22 and
-  C10, ``runs/release-1.0.rst``), and run 21 on a slower machine 19,543 s.
+  databases. The release run of release 1.1 took 12,515 s at 12
+  threads (run 25 and C11, ``runs/release-1.1.rst``), that of release 1.0
+  10,220 s (run 22 and C10), and run 21 on a slower machine 19,543 s.
 
 Views
 -----

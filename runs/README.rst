@@ -73,12 +73,22 @@ run    change                                    stage        cells      WNS (ns
 23     trial: run 22's routed build, fast ECO    timing       33,256     +0.188    0         +0.070    0          0          -
        session at a 0.07 ns hold margin          sign-off                                                         (router)
        (``ECO_HOLD_MARGIN``), 203 hold buffers   only
+24     ``make signoff`` from a fresh clone of    -            33,256     -         -         -         -          -          -
+       b6c9331 (SRAM LEF copies for the
+       antenna checker); stopped by us in
+       detailed routing, no result
+25     release run of release 1.1: ``make        GDS and      33,256     +0.185    0         +0.056    0          0          1,021,040 um2
+       signoff`` from a fresh clone of           sign-off                                                         (deck)
+       3cd7c4b, both fixes: SIGNOFF OPEN
+       (mutants); strict antenna deck 0
+       markers; ``--release`` as recorded
 =====  ========================================  ===========  =========  ========  ========  ========  =========  =========  =============
 
 Runs 21 and 22 give their whole sign-off runs' figures (``SIGNOFF OPEN
 shebelle_core``, 27 and 28 checks, mutants open): setup at ``jtag_tdo``,
 hold at the fast corner. Run 22 is recorded in ``release-1.0.rst``. Run
-23's row is its ``signoff run --only timing,routing,antenna``.
+23's row is its ``signoff run --only timing,routing,antenna``. Run 25 gives
+its whole sign-off run's figures and is recorded in ``release-1.1.rst``.
 Run 20's row is its finish stage's own timing at the slow corner on its
 extraction (RC times 1.12); its sign-off run was going when the row was
 written. Runs 11, 13 and 18
@@ -158,6 +168,13 @@ C10    around run 22's views, built by the       GDS and      C9's figures again
        same ``make signoff`` (release run)       sign-off     pass, the lock, DRC, LVS and
                                                               slack among them; electrical
                                                               and levels open as listed
+C11    around run 25's views, built by the       GDS and      no router or antenna violation;
+       same ``make signoff`` (release run of     sign-off     flat timing met in every mode
+       release 1.1)                                           (+0.123 ns setup, +0.039 ns
+                                                              hold); 28 checks pass, the
+                                                              lock, DRC, LVS and slack among
+                                                              them; electrical and levels
+                                                              open as listed
 =====  ========================================  ===========  ================================
 
 Runs 8 and 9 are timed with the built trees. Run 8 never finished global
@@ -168,4 +185,5 @@ global route.
 Records: ``trial-netlist.rst`` (runs 1 to 4), ``placement-scan.rst`` (runs 5
 and 6), ``routing.rst`` (runs 8 and 9), ``chip-floorplan.rst`` (run C1),
 ``first-full-pass.rst`` (runs 11 to 13 and C2), ``timing-closure.rst`` (runs
-14 to 21, 23 and C3 to C9), ``release-1.0.rst`` (run 22 and C10).
+14 to 21, 23 and C3 to C9), ``release-1.0.rst`` (run 22 and C10), ``release-1.1.rst`` (runs 24, 25 and
+C11).

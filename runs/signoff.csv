@@ -6,26 +6,26 @@ shebelle_chip,core_area_um2,5.13931e+06
 shebelle_chip,die_area_um2,8.83278e+06
 shebelle_chip,excepted_endpoints,128
 shebelle_chip,exceptions,11
-shebelle_chip,hold_slack_ns,0.277541
+shebelle_chip,hold_slack_ns,0.28208
 shebelle_chip,max_delays_ns,18.695
 shebelle_chip,period_ns,8.695
-shebelle_chip,power_mw,69.5097
+shebelle_chip,power_mw,69.5174
 shebelle_chip,setup_slack_ns,0.360593
 shebelle_chip,synth_cells,78
 shebelle_chip,timed_endpoints,348
-shebelle_chip,wire_length_um,6454.52
+shebelle_chip,wire_length_um,6454.36
 shebelle_core,bench_link_load_pct,79.5
 shebelle_core,bench_offered_mbps,532.8
-shebelle_core,cell_area_um2,1.02103e+06
+shebelle_core,cell_area_um2,1.02104e+06
 shebelle_core,core_area_um2,5.00005e+06
 shebelle_core,die_area_um2,5.0963e+06
 shebelle_core,excepted_endpoints,21326
 shebelle_core,exceptions,18
-shebelle_core,hold_slack_ns,0.057957
+shebelle_core,hold_slack_ns,0.056324
 shebelle_core,max_delays_ns,18.695
 shebelle_core,period_ns,8.695
-shebelle_core,power_mw,36.3784
-shebelle_core,setup_slack_ns,0.184585
+shebelle_core,power_mw,36.386
+shebelle_core,setup_slack_ns,0.185103
 shebelle_core,synth_cells,33256
 shebelle_core,timed_endpoints,95873
-shebelle_core,wire_length_um,3.45669e+06
+shebelle_core,wire_length_um,3.45656e+06
