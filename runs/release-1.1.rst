@@ -42,6 +42,8 @@ What ran beside it
 - From 07:30: the partition's ``signoff run --release`` at 8 threads, and
   from 07:37 the chip's at 4 threads, while ``make signoff`` wrote its
   reports.
+- 07:46 to 08:09: the fixed stricter antenna script on this run's chip GDS
+  (below, Release verdicts).
 
 Steps of ``make signoff``
 -------------------------
@@ -186,7 +188,24 @@ partition is committed as ``runs/spares_run25.png``.
 Release verdicts
 ----------------
 
-Both levels' ``signoff run --release`` runs were going when this was written.
+Both ``signoff run --release`` runs read the same build as ``make
+signoff`` and wrote into folders of their own:
+
+- ``SIGNOFF FAIL shebelle_core (not signed off): 29 passed; failed:
+  mutants`` (07:30 to 08:03, 1,971 s at 8 threads). The record check passed,
+  17 of 17. Mutants: 25 of 30 against 26, the ``tool:`` row.
+- ``SIGNOFF FAIL shebelle_chip (not signed off): 29 passed; failed:
+  electrical, levels`` (07:37 to 08:12, 2,099 s at 4 threads). The record
+  check passed, 17 of 17. Electrical: the 8 ULPI data pads at 11.79 pF
+  against 10 pF; levels follows the partition's verdict.
+
+Both bars fail on the rows in ``signoff/pending``, as for release 1.0.
+
+After these, the fixed script of commit 3ceece2 was run in a clone of
+that commit on this build's chip GDS with the same relative arguments as
+``make strict-antenna`` (07:46 to 08:09): 1,377 s, 0
+markers, ``strict antenna: PASS``, report written under
+``build/strict_antenna``.
 
 What was not run
 ----------------
@@ -194,5 +213,6 @@ What was not run
 - The view check of one corner per session was not repeated on this run's
   views; ``flow/views.mk`` and ``flow/views_liberty.tcl`` are unchanged
   since release 1.0, where it was made.
-- ``make strict-antenna`` with the fixed script (3ceece2) was not run on
-  this build; the same deck on the same GDS ran by hand (above).
+- ``make strict-antenna`` itself was not run with the fixed script on this
+  build, since make would have rebuilt the chip's GDS in the newer clone;
+  the script was called directly with make's arguments (above).

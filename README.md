@@ -28,7 +28,16 @@ in commit 3ceece2; the same deck on the same chip GDS, run by hand with an
 absolute output folder, found 0 markers (release 1.0's GDS: 116 markers on
 12 gates).
 
-Both levels' `signoff run --release` runs were going when this was written.
+The release bars fail on both levels, on the rows listed under Open below,
+as for release 1.0: `SIGNOFF FAIL shebelle_core`, 29 checks passed,
+failed: mutants (25 of 30 against 26, the `tool:` row; 1,971 s at 8
+threads); `SIGNOFF FAIL shebelle_chip`, 29 checks passed, failed:
+electrical (the ULPI data pads' board load) and levels (which follows the
+partition's verdict; 2,099 s at 4 threads). Both record checks passed, 17
+of 17. Release 1.1 is therefore not signed off. After the release run, the
+fixed `scripts/strict_antenna.sh` of commit 3ceece2, called with the same
+relative arguments as `make strict-antenna`, ran on the same chip GDS:
+0 markers, `strict antenna: PASS` (1,377 s).
 
 ## Release 1.0
 
@@ -97,7 +106,7 @@ is the longest lane; its mutant check reads `open: mutants` on the row in
 | MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on the final netlist (gatesim, 24 of 24); a stuck bit in macro 6 reported (status 0101) | run 25, `signoff run`, `make mbist-fault` |
 | static IR drop, workload power | within 2% | partition 0.050% on VDD, 0.054% on VSS (0.063% and 0.068% at 1.25 times); chip from its four core supply pads per rail, 0.208% on VDD and 0.212% on VSS (0.260% and 0.265% at 1.25 times); both levels together at 1.25 times 0.333%, 16.7% of the 2% | run 25 and C11, `signoff` ir; `make reports` |
 | IR drop in MBIST, largest group (design review DR-11) | at most 1.2% in the partition | 0.073% at the largest group (retry 0 to 2), 82.89 mW with its standard cells | run 25, `make ir-bist` |
-| sign-off at slow and fast corners | SIGNOFF PASS | partition: `SIGNOFF OPEN shebelle_core`, 28 checks passed, mutants open; chip: `SIGNOFF OPEN shebelle_chip`, 28 checks passed, electrical (ULPI pad load) and levels open on their rows; `--release`: `SIGNOFF FAIL` on both, 29 checks passed each, failed: mutants (partition); electrical and levels (chip) | run 22 and C10, `signoff run` |
+| sign-off at slow and fast corners | SIGNOFF PASS | partition: `SIGNOFF OPEN shebelle_core`, 28 checks passed, mutants open; chip: `SIGNOFF OPEN shebelle_chip`, 28 checks passed, electrical (ULPI pad load) and levels open on their rows; `--release`: `SIGNOFF FAIL` on both, 29 checks passed each, failed: mutants (partition); electrical and levels (chip) | run 25 and C11, `signoff run` |
 
 Closed: the specification, the protocol models, the full RTL (frozen, below),
 the chip testbench and unit tests with coverage, the constraints of every mode
@@ -154,7 +163,8 @@ Open (each sign-off miss has a row in `signoff/pending`):
 - The stricter antenna step of `make signoff` has not yet passed within a
   `make signoff` run: in the release run of release 1.1 it failed on a
   fault of its script (no report written; fixed in commit
-  3ceece2). The same deck on the same GDS, run by hand, found 0 markers.
+  3ceece2). The same deck on the same GDS, run by hand, found 0 markers,
+  and so did the fixed script called with make's arguments.
   Release 1.0's GDS had 12 gates over the ratio (`runs/release-1.0.rst`):
   OpenROAD's antenna checker reads no SRAM's own wiring on its pins, which
   commit b6c9331 gives it through the gate areas of run-time copies of the
