@@ -73,7 +73,7 @@ C11, commit 3cd7c4b). Neither level is signed off:
   levels, which follows the partition's verdict.
 
 CI (`make ci`) runs its steps in three lanes (Building and testing,
-below). All 8 steps passed in 470 s on a clean clone of commit 3ceece2 with
+below). All 8 steps passed in 472 s on a clean clone of commit 3adac41 (470 s on 3ceece2) with
 an empty HOME (4 threads a step), with `tests/cases/mutant_proof` and
 `tests/cases/sram_antenna` among the unit tests. The partition's function run with mutants and coverage
 is the longest lane; its mutant check reads `open: mutants` on the row in
