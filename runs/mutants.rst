@@ -467,14 +467,48 @@ cycle the header arrives. The FIFO's read takes two cycles, and neither the
 reader nor the packet sender reads in the cycle before a fetch, so
 ``rd_valid`` is always low in that first cycle and ``received`` is 0 before
 the payload. A hand-written copy passes the ``workload``, ``reset_eth``,
-``usb_host``, ``usb_device`` and ``reset_usb`` runs. We did not prove it
-equivalent.
+``usb_host``, ``usb_device`` and ``reset_usb`` runs.
+
+``tests/cases/mutant_proof`` proves this for the reader and its FIFO. It
+builds the original ``usb_record_reader`` and a copy that clears
+``received`` under ``!rd_valid`` side by side on one ``packet_fifo`` read
+port, with the SRAM's read data and the clock-crossing synchronizers left
+free in every cycle. SymbiYosys (``smtbmc yices``, k-induction of depth 6
+from reset) proves that the two readers' outputs agree in every reachable
+state, along with invariants on the reader's counters and the FIFO's two
+read stages. The proof assumes exactly this of the packet sender, which
+shares the read port: a sender read falls only while the reader is idle and
+not fetching, and the reader does not fetch in the next cycle either. That
+the host and device sides keep to it is not proved here, and rests on the
+bench runs above. With ``--bad`` the second half of the assumption and the
+invariants are dropped, and the base case fails at step 9 on the readers'
+``idle`` and ``record_valid``.
 
 Mutant 109 stops the Ethernet parser loading ``kind``, so the records it
-writes to the Ethernet egress FIFO carry kind 0 instead of 1. The RMII
-transmitter reads only the length of a header, so no output changes. Only a
-scan unload after traffic would show the four flops. A hand-written copy
-that never loads ``kind`` in the Ethernet parser passes the ``workload``,
-``reset_eth``, ``reset_link``, ``link_faults``, ``credit``, ``errors``,
-``usb_host`` and ``usb_device`` runs. The same change in both parsers fails
-``usb_host`` and ``usb_device``, since USB records are told apart by kind.
+writes to the Ethernet egress FIFO carry kind 0 instead of 1. The ``kind``
+flops are read only by bits 15:12 of the parser's ``wr_patch_data``, which
+patch each record's header entry in that FIFO. Only the RMII transmitter
+reads the FIFO, and only the length of a header. No status register or
+record in the other direction shows them, and memory BIST writes every word
+before it reads. Only a scan unload after traffic would show the four flops.
+A hand-written copy that never loads ``kind`` in the Ethernet parser passes
+the ``workload``, ``reset_eth``, ``reset_link``, ``link_faults``,
+``credit``, ``errors``, ``usb_host`` and ``usb_device`` runs. The same
+change in both parsers fails ``usb_host`` and ``usb_device``, since USB
+records are told apart by kind.
+
+The same script proves the two halves of this by k-induction of depth 4
+from reset. The original ``record_parser`` and a copy that holds ``kind``
+agree on every output bit except ``wr_patch_data`` bits 15:12. Two
+``rmii_tx`` copies, the second given other values of bits 15:12 of its read
+data in every cycle that the first is in ``HEADER``, agree on every output.
+The proof assumes exactly this of the FIFO between them: an entry that the
+parser wrote as a record header reaches the transmitter only in its
+``HEADER`` state. That record alignment is not proved here. With ``--bad``
+the parser proof also compares bits 15:12 and fails at step 6 on
+``wr_patch_data``, and the transmitter proof replaces bits 11:8 instead and
+fails at step 3 on ``rd_en``.
+
+We ran ``tests/cases/mutant_proof/run.sh``, which printed ``PASS`` for
+mutants 11, 99 and 109 in 15 to 17 s, and the same script with ``--bad``, which
+printed ``FAIL`` for all three and exited 1.
