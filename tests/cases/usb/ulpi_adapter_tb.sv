@@ -3,87 +3,9 @@
 module ulpi_adapter_tb;
   import usb_bench_pkg::*;
 
-  // CLOCK AND DUT
+  localparam time WATCHDOG_TIME = 5ms;
 
-  logic        ulpi_clk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        usb_role = 1'b0;
-  logic        link_flush = 1'b0;
-
-  logic [7:0]  ulpi_data_i;
-  logic [7:0]  ulpi_data_o;
-  logic        ulpi_data_oe;
-  logic        ulpi_dir;
-  logic        ulpi_nxt;
-  logic        ulpi_stp;
-
-  logic        rx_wr_en;
-  logic [31:0] rx_wr_data;
-  logic        rx_wr_patch_en;
-  logic [31:0] rx_wr_patch_data;
-  logic        rx_wr_commit;
-  logic        rx_wr_discard;
-  logic [9:0]  rx_wr_free;
-  logic        tx_rd_en;
-  logic        tx_rd_release;
-  logic        tx_rd_rewind;
-  logic        tx_rd_release_to;
-  logic [9:0]  tx_rd_release_ptr;
-  logic        tx_rd_seek;
-  logic [9:0]  tx_rd_seek_ptr;
-  logic [9:0]  tx_rd_position;
-  logic        tx_rd_valid;
-  logic [31:0] tx_rd_data;
-  logic [9:0]  tx_rd_count;
-  logic        rx_packet;
-  logic        rx_error;
-  logic        tx_packet;
-
-  always #8.333 ulpi_clk = ~ulpi_clk;
-
-  ulpi_adapter dut (.*);
-
-  // BOOKKEEPING
-
-  int cycle = 0;
-  int errors = 0;
-  int break_test = 0;
-  int stall_nxt = 0;
-  int verbose = 0;
-  string test_name;
-
-  always @(posedge ulpi_clk) begin
-    cycle <= cycle + 1;
-  end
-
-  task automatic fail(input string message);
-    errors++;
-    $display("ERROR %0d: %s", cycle, message);
-  endtask
-
-  task automatic wait_cycles(input int count);
-    repeat (count) @(posedge ulpi_clk);
-  endtask
-
-  // COUNTER EVENTS
-
-  int rx_packet_count = 0;
-  int rx_error_count = 0;
-  int tx_packet_count = 0;
-
-  always @(posedge ulpi_clk) begin
-    if (rx_packet) rx_packet_count <= rx_packet_count + 1;
-    if (rx_error) rx_error_count <= rx_error_count + 1;
-    if (tx_packet) tx_packet_count <= tx_packet_count + 1;
-  end
-
-  // MODELS
-
-  bit phy_on = 0;
-
-  ulpi_phy_model phy (.*);
-
-  usb_fifo_models fifos (.*);
+  `include "ulpi_bench_harness.svh"
 
   // OUT or SETUP toward the device, whose data the device model checks
   task automatic push_out(input logic [3:0] token_pid, input logic [6:0] address, input logic [3:0] endpoint,
@@ -105,10 +27,6 @@ module ulpi_adapter_tb;
   logic [3:0] device_in_pid = PID_DATA0;
   int device_out_packets = 0;
   int device_in_tokens = 0;
-  int device_sof_count = 0;
-  int device_last_sof = 0;
-  int device_sof_gap_errors = 0;
-  bit device_active = 0;
   logic [7:0] device_out_copy [600];
   int device_out_length = 0;
 
@@ -134,31 +52,16 @@ module ulpi_adapter_tb;
       if (device_active && phy.link_count != seen_count) begin
         seen_count = phy.link_count;
         case (phy.link_packet[0][3:0])
-          PID_SOF: begin
-            logic [10:0] frame;
-            frame = {phy.link_packet[2][2:0], phy.link_packet[1]};
-            if (phy.link_packet[2][7:3] != crc5(frame)) fail("SOF with a bad CRC5");
-            if (device_sof_count > 0 && (phy.link_start_cycle - device_last_sof < 7490 || phy.link_start_cycle - device_last_sof > 8600)) begin
-              device_sof_gap_errors++;
-            end
-            device_last_sof = phy.link_start_cycle;
-            device_sof_count++;
-          end
+          PID_SOF: check_sof();
 
           PID_OUT, PID_SETUP: begin
-            int start_count;
-            int waited;
+            bit arrived;
             int endpoint;
             int index;
             endpoint = int'({phy.link_packet[2][2:0], phy.link_packet[1][7]});
-            start_count = phy.link_count;
-            waited = 0;
-            while (phy.link_count == start_count && waited < 800) begin
-              @(posedge ulpi_clk);
-              waited++;
-            end
+            wait_link_packet(800, arrived);
             seen_count = phy.link_count;
-            if (phy.link_count == start_count || phy.link_packet[0][1:0] != 2'b11) begin
+            if (!arrived || phy.link_packet[0][1:0] != 2'b11) begin
               fail("OUT token not followed by a data packet");
             end else begin
               int answer;
@@ -220,14 +123,12 @@ module ulpi_adapter_tb;
     phy.send_token(PID_OUT, 7'd5, 4'd2, 1'b0);
     phy.send_data(PID_DATA0, 512, 3, break_test != 0);
     phy.expect_handshake("bulk OUT", PID_ACK);
-    fifos.expect_token_record("bulk OUT", PID_OUT, 7'd5, 4'd2);
-    fifos.expect_data_record("bulk OUT", PID_DATA0, 512, 3);
+    fifos.expect_transfer_records("bulk OUT", PID_OUT, 7'd5, 4'd2, PID_DATA0, 512, 3);
 
     phy.send_token(PID_OUT, 7'd5, 4'd2, 1'b0);
     phy.send_data(PID_DATA1, 13, 40, 1'b0);
     phy.expect_handshake("second OUT", PID_ACK);
-    fifos.expect_token_record("second OUT", PID_OUT, 7'd5, 4'd2);
-    fifos.expect_data_record("second OUT", PID_DATA1, 13, 40);
+    fifos.expect_transfer_records("second OUT", PID_OUT, 7'd5, 4'd2, PID_DATA1, 13, 40);
 
     // Host missed the ACK and repeats DATA1: ACK again, store nothing
     phy.send_token(PID_OUT, 7'd5, 4'd2, 1'b0);
@@ -240,15 +141,13 @@ module ulpi_adapter_tb;
     phy.send_token(PID_SETUP, 7'd5, 4'd0, 1'b0);
     phy.send_data(PID_DATA0, 8, 90, 1'b0);
     phy.expect_handshake("SETUP", PID_ACK);
-    fifos.expect_token_record("SETUP", PID_SETUP, 7'd5, 4'd0);
-    fifos.expect_data_record("SETUP", PID_DATA0, 8, 90);
+    fifos.expect_transfer_records("SETUP", PID_SETUP, 7'd5, 4'd0, PID_DATA0, 8, 90);
 
     // Zero-length packet
     phy.send_token(PID_OUT, 7'd5, 4'd2, 1'b0);
     phy.send_data(PID_DATA0, 0, 0, 1'b0);
     phy.expect_handshake("zero-length OUT", PID_ACK);
-    fifos.expect_token_record("zero-length OUT", PID_OUT, 7'd5, 4'd2);
-    fifos.expect_data_record("zero-length OUT", PID_DATA0, 0, 0);
+    fifos.expect_transfer_records("zero-length OUT", PID_OUT, 7'd5, 4'd2, PID_DATA0, 0, 0);
 
     wait_cycles(10);
     if (rx_packet_count != 8) fail($sformatf("rx_packet counted %0d, expected 8", rx_packet_count));
@@ -274,8 +173,7 @@ module ulpi_adapter_tb;
     phy.send_token(PID_OUT, 7'd9, 4'd1, 1'b0);
     phy.send_data(PID_DATA0, 64, 5, 1'b0);
     phy.expect_handshake("OUT with room", PID_ACK);
-    fifos.expect_token_record("OUT with room", PID_OUT, 7'd9, 4'd1);
-    fifos.expect_data_record("OUT with room", PID_DATA0, 64, 5);
+    fifos.expect_transfer_records("OUT with room", PID_OUT, 7'd9, 4'd1, PID_DATA0, 64, 5);
   endtask
 
   task automatic test_host_refuse();
@@ -362,8 +260,7 @@ module ulpi_adapter_tb;
     phy.send_token(PID_OUT, 7'd2, 4'd1, 1'b0);
     phy.send_data(PID_DATA0, 30, 9, 1'b0);
     phy.expect_handshake("retry after bad data", PID_ACK);
-    fifos.expect_token_record("retry after bad data", PID_OUT, 7'd2, 4'd1);
-    fifos.expect_data_record("retry after bad data", PID_DATA0, 30, 9);
+    fifos.expect_transfer_records("retry after bad data", PID_OUT, 7'd2, 4'd1, PID_DATA0, 30, 9);
   endtask
 
   task automatic test_host_reset();
@@ -396,8 +293,7 @@ module ulpi_adapter_tb;
     phy.send_token(PID_OUT, 7'd8, 4'd1, break_test != 0);
     phy.send_data(PID_DATA0, 512, 50, 1'b0);
     phy.expect_handshake("OUT after reset", PID_ACK);
-    fifos.expect_token_record("OUT after reset", PID_OUT, 7'd8, 4'd1);
-    fifos.expect_data_record("OUT after reset", PID_DATA0, 512, 50);
+    fifos.expect_transfer_records("OUT after reset", PID_OUT, 7'd8, 4'd1, PID_DATA0, 512, 50);
   endtask
 
   // DEVICE-FACING TESTS
@@ -448,8 +344,7 @@ module ulpi_adapter_tb;
     wait_for("IN tries", device_in_tokens, 3, 30000);
     wait_cycles(300);
     if (device_in_tokens != 3) fail($sformatf("IN sent %0d times, expected 3", device_in_tokens));
-    fifos.expect_token_record("device IN", PID_IN, 7'd4, 4'd3);
-    fifos.expect_data_record("device IN", PID_DATA1, 200, 21);
+    fifos.expect_transfer_records("device IN", PID_IN, 7'd4, 4'd3, PID_DATA1, 200, 21);
     fifos.expect_no_record("device IN");
     if (rx_packet_count != 1) fail($sformatf("rx_packet counted %0d, expected 1", rx_packet_count));
   endtask
@@ -550,13 +445,6 @@ module ulpi_adapter_tb;
     if (expected_out.size() != 0) fail($sformatf("%0d OUT packets never acknowledged", expected_out.size()));
   endtask
 
-  task automatic pulse_link_flush();
-    @(negedge ulpi_clk);
-    link_flush = 1'b1;
-    @(negedge ulpi_clk);
-    link_flush = 1'b0;
-  endtask
-
   task automatic test_host_flush();
     // A forwarded IN blocks further forwards until a link start clears it
     phy.send_token(PID_IN, 7'd3, 4'd6, 1'b0);
@@ -597,27 +485,10 @@ module ulpi_adapter_tb;
   // MAIN
 
   initial begin
-    int timeout;
     int bound;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "host_out";
-    if (!$value$plusargs("break=%d", break_test)) break_test = 0;
-    if (!$value$plusargs("stall=%d", stall_nxt)) stall_nxt = 0;
-    if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
     // +bound= shortens the answer bound to prove the check
     if ($value$plusargs("bound=%d", bound)) phy.handshake_bound = bound;
-    usb_role = (test_name.substr(0, 5) == "device") ? 1'b1 : 1'b0;
-
-    wait_cycles(5);
-    rst_n = 1'b1;
-    phy_on = 1;
-
-    // PHY register setup after reset
-    timeout = 0;
-    while (phy.register_writes < (usb_role ? 2 : 1) && timeout < 200) begin
-      @(posedge ulpi_clk);
-      timeout++;
-    end
-    if (phy.phy_registers[6'h04] != 8'h40) fail("Function Control not written with 0x40");
+    start_bench("host_out");
     if (usb_role && phy.phy_registers[6'h0A] != 8'h06) fail("OTG Control not written with 0x06");
     if (!usb_role && phy.register_writes != 1) fail("OTG Control written while facing a host");
     wait_cycles(10);
@@ -646,19 +517,7 @@ module ulpi_adapter_tb;
     if (test_name != "device_rate" && (fifos.tx_read != fifos.tx_write || fifos.tx_released != fifos.tx_write)) begin
       fail($sformatf("USB TX FIFO: %0d entries written, %0d read, %0d released", fifos.tx_write, fifos.tx_read, fifos.tx_released));
     end
-    errors += phy.errors + fifos.errors;
-    $display("test %s: %0d errors, %0d cycles, %0d packets from the link, slowest answer %0d cycles", test_name, errors, cycle, phy.link_count, phy.worst_answer);
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL");
-    $finish;
-  end
-
-  // Watchdog
-  initial begin
-    #5ms;
-    $display("watchdog expired");
-    $display("BENCH FAIL");
-    $finish;
+    end_bench($sformatf(", slowest answer %0d cycles", phy.worst_answer));
   end
 
 endmodule

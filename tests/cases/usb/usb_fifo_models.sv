@@ -232,6 +232,13 @@ module usb_fifo_models
     end
   endtask
 
+  // Token record and the data record behind it
+  task automatic expect_transfer_records(input string what, input logic [3:0] token_pid, input logic [6:0] address,
+                                         input logic [3:0] endpoint, input logic [3:0] pid, input int size, input int seed);
+    expect_token_record(what, token_pid, address, endpoint);
+    expect_data_record(what, pid, size, seed);
+  endtask
+
   task automatic push_token(input logic [3:0] pid, input logic [6:0] address, input logic [3:0] endpoint);
     logic [7:0] bytes [600];
     bytes[0] = {~pid, pid};

@@ -3,87 +3,9 @@
 module ulpi_review_tb;
   import usb_bench_pkg::*;
 
-  // CLOCK AND DUT
+  localparam time WATCHDOG_TIME = 10ms;
 
-  logic        ulpi_clk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        usb_role = 1'b0;
-  logic        link_flush = 1'b0;
-
-  logic [7:0]  ulpi_data_i;
-  logic [7:0]  ulpi_data_o;
-  logic        ulpi_data_oe;
-  logic        ulpi_dir;
-  logic        ulpi_nxt;
-  logic        ulpi_stp;
-
-  logic        rx_wr_en;
-  logic [31:0] rx_wr_data;
-  logic        rx_wr_patch_en;
-  logic [31:0] rx_wr_patch_data;
-  logic        rx_wr_commit;
-  logic        rx_wr_discard;
-  logic [9:0]  rx_wr_free;
-  logic        tx_rd_en;
-  logic        tx_rd_release;
-  logic        tx_rd_rewind;
-  logic        tx_rd_release_to;
-  logic [9:0]  tx_rd_release_ptr;
-  logic        tx_rd_seek;
-  logic [9:0]  tx_rd_seek_ptr;
-  logic [9:0]  tx_rd_position;
-  logic        tx_rd_valid;
-  logic [31:0] tx_rd_data;
-  logic [9:0]  tx_rd_count;
-  logic        rx_packet;
-  logic        rx_error;
-  logic        tx_packet;
-
-  always #8.333 ulpi_clk = ~ulpi_clk;
-
-  ulpi_adapter dut (.*);
-
-  // BOOKKEEPING
-
-  int cycle = 0;
-  int errors = 0;
-  int break_test = 0;
-  int stall_nxt = 0;
-  int verbose = 0;
-  string test_name;
-
-  always @(posedge ulpi_clk) begin
-    cycle <= cycle + 1;
-  end
-
-  task automatic fail(input string message);
-    errors++;
-    $display("ERROR %0d: %s", cycle, message);
-  endtask
-
-  task automatic wait_cycles(input int count);
-    repeat (count) @(posedge ulpi_clk);
-  endtask
-
-  // COUNTER EVENTS
-
-  int rx_packet_count = 0;
-  int rx_error_count = 0;
-  int tx_packet_count = 0;
-
-  always @(posedge ulpi_clk) begin
-    if (rx_packet) rx_packet_count <= rx_packet_count + 1;
-    if (rx_error) rx_error_count <= rx_error_count + 1;
-    if (tx_packet) tx_packet_count <= tx_packet_count + 1;
-  end
-
-  // MODELS
-
-  bit phy_on = 0;
-
-  ulpi_phy_model phy (.*);
-
-  usb_fifo_models fifos (.*);
+  `include "ulpi_bench_harness.svh"
 
   // OUT or SETUP toward the device, whose data the device model checks
   task automatic push_out(input logic [3:0] token_pid, input logic [6:0] address, input logic [3:0] endpoint,
@@ -113,7 +35,6 @@ module ulpi_review_tb;
 
   // DEVICE MODEL
 
-  localparam int MICROFRAME = 7500;
   localparam int NEVER = 32'h7FFF_FFFF;
 
   localparam int ANSWER_DATA = 0;
@@ -159,10 +80,6 @@ module ulpi_review_tb;
   int out_try_key [$];                  // every OUT try in order, by address and endpoint
   int out_try_cycle [$];
   bit out_try_acked [$];
-  int device_sof_count = 0;
-  int device_last_sof = 0;
-  int device_sof_gap_errors = 0;
-  bit device_active = 0;
 
   initial begin
     for (int i = 0; i < 16; i++) begin
@@ -202,32 +119,17 @@ module ulpi_review_tb;
         endpoint = int'({phy.link_packet[2][2:0], phy.link_packet[1][7]});
         address = int'(phy.link_packet[1][6:0]);
         case (phy.link_packet[0][3:0])
-          PID_SOF: begin
-            logic [10:0] frame;
-            frame = {phy.link_packet[2][2:0], phy.link_packet[1]};
-            if (phy.link_packet[2][7:3] != crc5(frame)) fail("SOF with a bad CRC5");
-            if (device_sof_count > 0 && (phy.link_start_cycle - device_last_sof < 7490 || phy.link_start_cycle - device_last_sof > 8600)) begin
-              device_sof_gap_errors++;
-            end
-            device_last_sof = phy.link_start_cycle;
-            device_sof_count++;
-          end
+          PID_SOF: check_sof();
 
           PID_OUT, PID_SETUP: begin
-            int start_count;
-            int waited;
+            bit arrived;
             int index;
             // A refused OUT may come again only after the next SOF
             if (out_sof_mark[address * 16 + endpoint] == device_sof_count) out_repeat_errors++;
             out_sof_mark[address * 16 + endpoint] = -1;
-            start_count = phy.link_count;
-            waited = 0;
-            while (phy.link_count == start_count && waited < 800) begin
-              @(posedge ulpi_clk);
-              waited++;
-            end
+            wait_link_packet(800, arrived);
             seen_count = phy.link_count;
-            if (phy.link_count == start_count || phy.link_packet[0][1:0] != 2'b11) begin
+            if (!arrived || phy.link_packet[0][1:0] != 2'b11) begin
               fail("OUT token not followed by a data packet");
             end else begin
               if (out_first_cycle[endpoint] < 0) out_first_cycle[endpoint] = cycle;
@@ -290,13 +192,6 @@ module ulpi_review_tb;
       end
     end
   end
-
-  task automatic pulse_link_flush();
-    @(negedge ulpi_clk);
-    link_flush = 1'b1;
-    @(negedge ulpi_clk);
-    link_flush = 1'b0;
-  endtask
 
   // HOST-FACING TESTS
 
@@ -449,8 +344,7 @@ module ulpi_review_tb;
     if (in_data_cycle[3] < 0) fail("IN data never taken from the device");
     else if (in_data_cycle[3] - ready > 2 * MICROFRAME) fail("IN data taken more than two microframes late");
     if (in_repeat_errors != 0) fail($sformatf("%0d IN repeats without a SOF in between", in_repeat_errors));
-    fifos.expect_token_record("device IN", PID_IN, 7'd4, 4'd3);
-    fifos.expect_data_record("device IN", PID_DATA1, 200, 21);
+    fifos.expect_transfer_records("device IN", PID_IN, 7'd4, 4'd3, PID_DATA1, 200, 21);
     fifos.expect_no_record("device IN");
   endtask
 
@@ -500,8 +394,7 @@ module ulpi_review_tb;
     fifos.push_token(PID_IN, 7'd4, 4'd6);
     repeat (2 * MICROFRAME) if (in_data_cycle[6] < 0) @(posedge ulpi_clk);
     wait_cycles(300);
-    fifos.expect_token_record("IN after link start", PID_IN, 7'd4, 4'd6);
-    fifos.expect_data_record("IN after link start", PID_DATA0, 30, 8);
+    fifos.expect_transfer_records("IN after link start", PID_IN, 7'd4, 4'd6, PID_DATA0, 30, 8);
     fifos.expect_no_record("IN after link start");
   endtask
 
@@ -532,8 +425,7 @@ module ulpi_review_tb;
       fail("IN on endpoint 2 did not reach the device within three microframes of the OUT");
     end
     if (out_ack_cycle[1] < 0) fail("OUT on endpoint 1 never acknowledged");
-    fifos.expect_token_record("IN on endpoint 2", PID_IN, 7'd4, 4'd2);
-    fifos.expect_data_record("IN on endpoint 2", PID_DATA0, 64, break_test != 0 ? 51 : 50);
+    fifos.expect_transfer_records("IN on endpoint 2", PID_IN, 7'd4, 4'd2, PID_DATA0, 64, break_test != 0 ? 51 : 50);
     fifos.expect_no_record("IN on endpoint 2");
   endtask
 
@@ -571,8 +463,7 @@ module ulpi_review_tb;
       fail("IN on endpoint 2 did not reach the device within three microframes of the first OUT");
     end
     if (out_tries[1] != 3 || out_naks[1] != 1) fail($sformatf("OUT ep1 tried %0d times, NAKed %0d, expected 3 and 1", out_tries[1], out_naks[1]));
-    fifos.expect_token_record("IN on endpoint 2", PID_IN, 7'd4, 4'd2);
-    fifos.expect_data_record("IN on endpoint 2", PID_DATA0, 40, 60);
+    fifos.expect_transfer_records("IN on endpoint 2", PID_IN, 7'd4, 4'd2, PID_DATA0, 40, 60);
     fifos.expect_no_record("IN on endpoint 2");
   endtask
 
@@ -602,8 +493,7 @@ module ulpi_review_tb;
     for (int endpoint = 1; endpoint <= 5; endpoint++) begin
       if (out_tries[endpoint] < 2) fail($sformatf("OUT on endpoint %0d tried %0d times", endpoint, out_tries[endpoint]));
     end
-    fifos.expect_token_record("IN on endpoint 6", PID_IN, 7'd4, 4'd6);
-    fifos.expect_data_record("IN on endpoint 6", PID_DATA0, 24, 110);
+    fifos.expect_transfer_records("IN on endpoint 6", PID_IN, 7'd4, 4'd6, PID_DATA0, 24, 110);
     fifos.expect_no_record("IN on endpoint 6");
   endtask
 
@@ -640,23 +530,7 @@ module ulpi_review_tb;
   // MAIN
 
   initial begin
-    int timeout;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "host_stall";
-    if (!$value$plusargs("break=%d", break_test)) break_test = 0;
-    if (!$value$plusargs("stall=%d", stall_nxt)) stall_nxt = 0;
-    if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
-    usb_role = (test_name.substr(0, 5) == "device") ? 1'b1 : 1'b0;
-
-    wait_cycles(5);
-    rst_n = 1'b1;
-    phy_on = 1;
-
-    timeout = 0;
-    while (phy.register_writes < (usb_role ? 2 : 1) && timeout < 200) begin
-      @(posedge ulpi_clk);
-      timeout++;
-    end
-    if (phy.phy_registers[6'h04] != 8'h40) fail("Function Control not written with 0x40");
+    start_bench("host_stall");
     wait_cycles(10);
     device_active = usb_role;
 
@@ -685,18 +559,7 @@ module ulpi_review_tb;
     if (fifos.tx_read != fifos.tx_write || fifos.tx_released != fifos.tx_write) begin
       fail($sformatf("USB TX FIFO: %0d entries written, %0d read, %0d released", fifos.tx_write, fifos.tx_read, fifos.tx_released));
     end
-    errors += phy.errors + fifos.errors;
-    $display("test %s: %0d errors, %0d cycles, %0d packets from the link", test_name, errors, cycle, phy.link_count);
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL");
-    $finish;
-  end
-
-  initial begin
-    #10ms;
-    $display("watchdog expired");
-    $display("BENCH FAIL");
-    $finish;
+    end_bench("");
   end
 
 endmodule

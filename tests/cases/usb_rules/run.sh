@@ -2,34 +2,8 @@
 cd "$(dirname "$0")/../../.."
 
 build=${BUILD_DIR:-build/tests}/usb_rules
-mkdir -p "$build"
-
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-  --top-module usb_rules_tb --Mdir "$build" -o usb_rules_tb \
-  rtl/shebelle_pkg.sv rtl/usb_crc5.sv rtl/usb_crc16.sv rtl/ulpi_link.sv \
-  rtl/usb_rx_packet.sv rtl/usb_endpoint_table.sv \
-  rtl/usb_record_writer.sv rtl/usb_record_reader.sv rtl/usb_tx_packet.sv \
-  rtl/usb_host_side.sv rtl/usb_device_side.sv rtl/ulpi_adapter.sv \
-  tests/cases/usb/usb_bench_pkg.sv tests/cases/usb/ulpi_phy_model.sv \
-  tests/cases/usb/usb_fifo_models.sv tests/cases/usb_rules/usb_rules_tb.sv > "$build/build.log" 2>&1 || { cat "$build/build.log"; exit 1; }
-
-failed=0
-
-# run NAME EXPECTED ARGS: EXPECTED is PASS, or FAIL for a broken input
-run() {
-  name=$1
-  expected=$2
-  shift 2
-  "$build/usb_rules_tb" "$@" > "$build/$name.log" 2>&1
-  result=$(grep "^BENCH" "$build/$name.log" | tail -1 | cut -d' ' -f2)
-  [ -n "$result" ] || result=FAIL
-  if [ "$expected" = PASS ]; then
-    echo "$result $name"
-  else
-    echo "$result $name (broken input, must fail)"
-  fi
-  [ "$result" = "$expected" ] || { failed=1; grep -m 5 "^ERROR\|watchdog" "$build/$name.log" | sed 's/^/    /'; }
-}
+. tests/cases/usb/ulpi_bench.sh
+build_bench usb_rules_tb tests/cases/usb_rules/usb_rules_tb.sv
 
 # Transmit to transmit facing a device
 run device_gaps PASS +test=device_gaps
@@ -59,4 +33,4 @@ run host_out_stall PASS +test=host_out_stall
 run host_out_stall_in2_break FAIL +test=host_out_stall +break=1
 run host_out_stall_nak_break FAIL +test=host_out_stall +break=2
 
-[ $failed = 0 ] && echo "ALL PASS" || { echo "SOME FAILED"; exit 1; }
+verdict

@@ -3,79 +3,12 @@
 module usb_rules_tb;
   import usb_bench_pkg::*;
 
-  // CLOCK AND DUT
+  localparam time WATCHDOG_TIME = 10ms;
 
-  logic        ulpi_clk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        usb_role = 1'b0;
-  logic        link_flush = 1'b0;
+  `include "ulpi_bench_harness.svh"
 
-  logic [7:0]  ulpi_data_i;
-  logic [7:0]  ulpi_data_o;
-  logic        ulpi_data_oe;
-  logic        ulpi_dir;
-  logic        ulpi_nxt;
-  logic        ulpi_stp;
+  // STANDARD REQUESTS
 
-  logic        rx_wr_en;
-  logic [31:0] rx_wr_data;
-  logic        rx_wr_patch_en;
-  logic [31:0] rx_wr_patch_data;
-  logic        rx_wr_commit;
-  logic        rx_wr_discard;
-  logic [9:0]  rx_wr_free;
-  logic        tx_rd_en;
-  logic        tx_rd_release;
-  logic        tx_rd_rewind;
-  logic        tx_rd_release_to;
-  logic [9:0]  tx_rd_release_ptr;
-  logic        tx_rd_seek;
-  logic [9:0]  tx_rd_seek_ptr;
-  logic [9:0]  tx_rd_position;
-  logic        tx_rd_valid;
-  logic [31:0] tx_rd_data;
-  logic [9:0]  tx_rd_count;
-  logic        rx_packet;
-  logic        rx_error;
-  logic        tx_packet;
-
-  always #8.333 ulpi_clk = ~ulpi_clk;
-
-  ulpi_adapter dut (.*);
-
-  // BOOKKEEPING
-
-  int cycle = 0;
-  int errors = 0;
-  int break_test = 0;
-  int stall_nxt = 0;
-  int verbose = 0;
-  string test_name;
-
-  always @(posedge ulpi_clk) begin
-    cycle <= cycle + 1;
-  end
-
-  task automatic fail(input string message);
-    errors++;
-    $display("ERROR %0d: %s", cycle, message);
-  endtask
-
-  task automatic wait_cycles(input int count);
-    repeat (count) @(posedge ulpi_clk);
-  endtask
-
-  // MODELS
-
-  bit phy_on = 0;
-
-  ulpi_phy_model phy (.*);
-
-  usb_fifo_models fifos (.*);
-
-  localparam int MICROFRAME = 7500;
-
-  // Standard requests
   typedef logic [7:0] request_t [8];
 
   localparam request_t CLEAR_HALT_OUT1 = '{8'h02, 8'h01, 8'h00, 8'h00, 8'h01, 8'h00, 8'h00, 8'h00};
@@ -118,16 +51,6 @@ module usb_rules_tb;
         fail($sformatf("%s: request record byte %0d is %h, expected %h", what, i, bytes[i], expected[i]));
         return;
       end
-    end
-  endtask
-
-  task automatic expect_handshake_record(input string what, input logic [3:0] pid);
-    int kind;
-    int length;
-    logic [7:0] bytes [600];
-    fifos.rx_take_record(kind, length, bytes);
-    if (kind != 3 || length != 1 || bytes[0] != {~pid, pid}) begin
-      fail($sformatf("%s: record kind %0d length %0d byte %h, expected handshake %h", what, kind, length, bytes[0], pid));
     end
   endtask
 
@@ -241,7 +164,6 @@ module usb_rules_tb;
   int in_tokens [2048];
   int device_setups = 0;
   int device_outs = 0;
-  bit device_active = 0;
 
   initial begin
     for (int i = 0; i < 2048; i++) in_tokens[i] = 0;
@@ -264,16 +186,10 @@ module usb_rules_tb;
         token_pid = phy.link_packet[0][3:0];
         case (token_pid)
           PID_OUT, PID_SETUP: begin
-            int start_count;
-            int waited;
-            start_count = phy.link_count;
-            waited = 0;
-            while (phy.link_count == start_count && waited < 800) begin
-              @(posedge ulpi_clk);
-              waited++;
-            end
+            bit arrived;
+            wait_link_packet(800, arrived);
             seen_count = phy.link_count;
-            if (phy.link_count == start_count || phy.link_packet[0][1:0] != 2'b11) begin
+            if (!arrived || phy.link_packet[0][1:0] != 2'b11) begin
               fail({pid_name(token_pid), " token not followed by a data packet"});
             end else begin
               if (token_pid == PID_SETUP) device_setups++;
@@ -414,14 +330,10 @@ module usb_rules_tb;
     if (ack_token.size() == 0) fail("no token right after the chip's ACK");
 
     if (device_outs != 1 || device_setups != 1) fail($sformatf("device saw %0d OUT and %0d SETUP", device_outs, device_setups));
-    fifos.expect_token_record("first IN", PID_IN, 7'd4, 4'd2);
-    fifos.expect_data_record("first IN", PID_DATA0, 32, 11);
-    fifos.expect_token_record("second IN", PID_IN, 7'd4, 4'd2);
-    fifos.expect_data_record("second IN", PID_DATA1, 32, 12);
-    fifos.expect_token_record("IN sent again", PID_IN, 7'd4, 4'd3);
-    fifos.expect_data_record("IN sent again", PID_DATA0, 16, 13);
-    fifos.expect_token_record("IN behind the SOF", PID_IN, 7'd4, 4'd5);
-    fifos.expect_data_record("IN behind the SOF", PID_DATA0, 8, 14);
+    fifos.expect_transfer_records("first IN", PID_IN, 7'd4, 4'd2, PID_DATA0, 32, 11);
+    fifos.expect_transfer_records("second IN", PID_IN, 7'd4, 4'd2, PID_DATA1, 32, 12);
+    fifos.expect_transfer_records("IN sent again", PID_IN, 7'd4, 4'd3, PID_DATA0, 16, 13);
+    fifos.expect_transfer_records("IN behind the SOF", PID_IN, 7'd4, 4'd5, PID_DATA0, 8, 14);
     fifos.expect_no_record("device gaps");
   endtask
 
@@ -488,19 +400,13 @@ module usb_rules_tb;
 
     // Host: the next IN about ten cycles after each ACK or NAK
     while (delivered < PACKETS && tokens < 4 * PACKETS + 20) begin
-      int start_count;
-      int waited;
+      bit arrived;
       int gap;
       in_start = cycle;
       phy.send_token(PID_IN, 7'd5, 4'd1, 1'b0);
       tokens++;
-      start_count = phy.link_count;
-      waited = 0;
-      while (phy.link_count == start_count && waited < 1000) begin
-        @(posedge ulpi_clk);
-        waited++;
-      end
-      if (phy.link_count == start_count || gaps.size() == 0) begin
+      wait_link_packet(1000, arrived);
+      if (!arrived || gaps.size() == 0) begin
         fail($sformatf("IN %0d not answered", tokens));
         break;
       end
@@ -567,10 +473,8 @@ module usb_rules_tb;
     wait_cycles(300);
     $display("device_in_repeat: %0d INs sent to the device", in_tokens[key]);
     if (in_tokens[key] != 3) fail($sformatf("%0d INs sent to the device, expected 3", in_tokens[key]));
-    fifos.expect_token_record("first IN", PID_IN, 7'd14, 4'd1);
-    fifos.expect_data_record("first IN", PID_DATA0, 40, 30);
-    fifos.expect_token_record("second IN", PID_IN, 7'd14, 4'd1);
-    fifos.expect_data_record("second IN", PID_DATA1, 40, 31);
+    fifos.expect_transfer_records("first IN", PID_IN, 7'd14, 4'd1, PID_DATA0, 40, 30);
+    fifos.expect_transfer_records("second IN", PID_IN, 7'd14, 4'd1, PID_DATA1, 40, 31);
     fifos.expect_no_record("repeated IN data");
   endtask
 
@@ -581,8 +485,7 @@ module usb_rules_tb;
     // again, which is new data
     host_out("OUT before the request", 7'd6, 4'd1, PID_DATA0, 31, 40, PID_ACK);
     wait_record(100);
-    fifos.expect_token_record("OUT before the request", PID_OUT, 7'd6, 4'd1);
-    fifos.expect_data_record("OUT before the request", PID_DATA0, 31, 40);
+    fifos.expect_transfer_records("OUT before the request", PID_OUT, 7'd6, 4'd1, PID_DATA0, 31, 40);
 
     host_request(7'd6, break_test != 0 ? broken : request);
     phy.expect_handshake("SETUP", PID_ACK);
@@ -595,10 +498,8 @@ module usb_rules_tb;
     host_out("OUT DATA0 after the request", 7'd6, 4'd1, PID_DATA0, 47, 41, PID_ACK);
     host_out("OUT DATA1 after the request", 7'd6, 4'd1, PID_DATA1, 20, 42, PID_ACK);
     wait_record(100);
-    fifos.expect_token_record("OUT DATA0 after the request", PID_OUT, 7'd6, 4'd1);
-    fifos.expect_data_record("OUT DATA0 after the request", PID_DATA0, 47, 41);
-    fifos.expect_token_record("OUT DATA1 after the request", PID_OUT, 7'd6, 4'd1);
-    fifos.expect_data_record("OUT DATA1 after the request", PID_DATA1, 20, 42);
+    fifos.expect_transfer_records("OUT DATA0 after the request", PID_OUT, 7'd6, 4'd1, PID_DATA0, 47, 41);
+    fifos.expect_transfer_records("OUT DATA1 after the request", PID_OUT, 7'd6, 4'd1, PID_DATA1, 20, 42);
     fifos.expect_no_record("OUTs after the request");
   endtask
 
@@ -621,12 +522,9 @@ module usb_rules_tb;
     $display("device toggle reset: %0d INs to endpoint 2, %0d to endpoint 0, %0d SETUP", in_tokens[key],
              in_tokens[15 * 16], device_setups);
     if (device_setups != 1) fail($sformatf("device saw %0d SETUP", device_setups));
-    fifos.expect_token_record("IN before the request", PID_IN, 7'd15, 4'd2);
-    fifos.expect_data_record("IN before the request", PID_DATA0, 20, 50);
-    fifos.expect_token_record("status IN", PID_IN, 7'd15, 4'd0);
-    fifos.expect_data_record("status IN", PID_DATA1, 0, 0);
-    fifos.expect_token_record("IN after the request", PID_IN, 7'd15, 4'd2);
-    fifos.expect_data_record("IN after the request", PID_DATA0, 30, 51);
+    fifos.expect_transfer_records("IN before the request", PID_IN, 7'd15, 4'd2, PID_DATA0, 20, 50);
+    fifos.expect_transfer_records("status IN", PID_IN, 7'd15, 4'd0, PID_DATA1, 0, 0);
+    fifos.expect_transfer_records("IN after the request", PID_IN, 7'd15, 4'd2, PID_DATA0, 30, 51);
     fifos.expect_no_record("IN after the request");
   endtask
 
@@ -637,8 +535,7 @@ module usb_rules_tb;
 
     host_out("first OUT", 7'd9, 4'd2, PID_DATA0, 24, 60, PID_ACK);
     wait_record(100);
-    fifos.expect_token_record("first OUT", PID_OUT, 7'd9, 4'd2);
-    fifos.expect_data_record("first OUT", PID_DATA0, 24, 60);
+    fifos.expect_transfer_records("first OUT", PID_OUT, 7'd9, 4'd2, PID_DATA0, 24, 60);
 
     // The device stalled the OUT. A broken run returns NAK.
     fifos.push_token(PID_OUT, 7'd9, 4'd2);
@@ -668,30 +565,14 @@ module usb_rules_tb;
 
     host_out("OUT after the halt cleared", 7'd9, 4'd2, PID_DATA0, 24, 62, PID_ACK);
     wait_record(100);
-    fifos.expect_token_record("OUT after the halt cleared", PID_OUT, 7'd9, 4'd2);
-    fifos.expect_data_record("OUT after the halt cleared", PID_DATA0, 24, 62);
+    fifos.expect_transfer_records("OUT after the halt cleared", PID_OUT, 7'd9, 4'd2, PID_DATA0, 24, 62);
     fifos.expect_no_record("OUT after the halt cleared");
   endtask
 
   // MAIN
 
   initial begin
-    int timeout;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "device_gaps";
-    if (!$value$plusargs("break=%d", break_test)) break_test = 0;
-    if (!$value$plusargs("stall=%d", stall_nxt)) stall_nxt = 0;
-    if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
-    usb_role = (test_name.substr(0, 5) == "device") ? 1'b1 : 1'b0;
-
-    wait_cycles(5);
-    rst_n = 1'b1;
-    phy_on = 1;
-
-    timeout = 0;
-    while (phy.register_writes < (usb_role ? 2 : 1) && timeout < 200) begin
-      @(posedge ulpi_clk);
-      timeout++;
-    end
+    start_bench("device_gaps");
     wait_cycles(10);
     device_active = usb_role;
 
@@ -709,18 +590,7 @@ module usb_rules_tb;
     endcase
 
     wait_cycles(20);
-    errors += phy.errors + fifos.errors;
-    $display("test %s: %0d errors, %0d cycles, %0d packets from the link", test_name, errors, cycle, phy.link_count);
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL");
-    $finish;
-  end
-
-  initial begin
-    #10ms;
-    $display("watchdog expired");
-    $display("BENCH FAIL");
-    $finish;
+    end_bench("");
   end
 
 endmodule
