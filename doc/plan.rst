@@ -654,10 +654,14 @@ ends on a synchronizer's first stage. Clock gates (wrapper ``clock_gate`` over
 ``sg13g2_slgcp_1``) sit on every register bank, with the test enable on
 ``scan_en``. The RTL carries the scan ports, with ``scan_out`` tied low until
 the flow stitches the chains. Each chain leaves through an AND gate with
-``scan_en``, so the scan output pads stay low while ``scan_en`` is 0 instead
-of following a functional register at 115 MHz into 10 pF. The pads are then
-constant in the func and bist modes, which also keeps the chip's 40% output
-budget on ``scan_out`` from binding at the functional clock.
+``test_mode``, so the scan output pads stay low while ``test_mode`` is 0
+instead of following a functional register at 115 MHz into 10 pF. The pads
+are then constant in the func and bist modes, which also keeps the chip's 40%
+output budget on ``scan_out`` from binding at the functional clock. The gate
+takes ``test_mode`` and not ``scan_en``: the tester switches ``scan_en``, and
+a path from its pad to the ``scan_out`` pads would have to pass both pads
+and the partition within the 20% of the shift period that the two port
+budgets leave.
 
 MBIST: one March C- sequencer on ``clk_core`` with a collar at each SRAM, run in
 four power groups: retry macros 0 to 2; retry macro 3 and reorder macros 0 and
@@ -839,8 +843,8 @@ divided or generated. The sign-off times four modes: func and bist at the
 functional periods with ``test_mode`` and ``scan_en`` at 0, shift with both
 at 1, and jtag with ``test_mode`` at 1 and ``scan_en`` free. Scan test
 switches ``scan_en`` between the last shift and the capture clock, so the jtag
-mode times its network to the scan flops, the clock gates' test enables and
-the scan output gates at the shift period, with the scan inputs' budget. Setup uncertainty is 3% of the period and hold
+mode times its network to the scan flops and the clock gates' test enables at
+the shift period, with the scan inputs' budget. Setup uncertainty is 3% of the period and hold
 uncertainty 50 ps, with 5% derates early and late. Every crossing enters the
 first stage of a ``sync_2ff`` or the clear of a far-side ``reset_sync`` and is
 bounded by ``set_max_delay`` of one ``clk_core`` period with its hold check

@@ -94,9 +94,31 @@ if {[info exists ::env(ECO_CAP_MARGIN)]} {
 # repair: run 17 met setup and hold at sign-off, where the flow's own timing
 # read jtag_tdo at -0.06 ns and hold at the slow corner under its 0.05 ns
 # margin, so a session for one load repairs nothing else.
+# repair_design counts an antenna diode as a load, where the sign-off counts
+# it as capacitance only. A net with eight gates and a diode then breaks the
+# fanout limit of 8, and the resizer puts a buffer in front of all nine loads,
+# which serves nothing (run 27: fanout21687 in the third slow session, 0.44 ns
+# on a path that missed setup by 0.127 ns at sign-off). The diodes leave
+# their nets for repair_design and return to the same nets after it.
 set loads_only [expr {[info exists ::env(ECO_LOADS_ONLY)] && $::env(ECO_LOADS_ONLY)}]
 if {$eco_corner eq "slow" && !$loads_only} {
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+      continue
+    }
+    set iterm [$inst findITerm A]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend diodes $iterm $net
+      $iterm disconnect
+    }
+  }
+  puts "eco: [expr {[llength $diodes] / 2}] antenna diodes off their nets for repair_design"
   repair_design -slew_margin 10 -cap_margin $cap_margin
+  foreach {iterm net} $diodes {
+    $iterm connect $net
+  }
 }
 if {$eco_corner eq "slow" && [info exists ::env(ECO_LOAD_MARGIN)]} {
   source $::env(FLOW_DIR)/load_repair.tcl

@@ -156,6 +156,10 @@ if {$tie_high eq "NULL"} {
 }
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set and_master [$db findMaster sg13g2_and2_1]
+set test_mode_net [[$block findBTerm test_mode] getNet]
+if {$test_mode_net eq "NULL"} {
+  error "scan: test_mode has no net for the scan output gates"
+}
 
 set lengths [list]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -195,12 +199,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $scan_out disconnect
 
   # SCAN OUTPUT GATE
-  # The chain's end leaves through an AND with the scan enable, so the 16 mA
-  # scan output pads stay low in every mode but shift instead of following a
-  # functional register at the core clock's rate.
+  # The chain's end leaves through an AND with test_mode, so the 16 mA scan
+  # output pads stay low in the functional and MBIST modes instead of following
+  # a functional register at the core clock's rate. test_mode is static in
+  # every mode. Gated by scan_en, which the tester switches, the gate made a
+  # path from the scan_en pad to the scan_out pads within one shift period,
+  # which the port budgets cannot hold (run 27: -8.92 ns in the jtag mode).
   set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
   [$gate findITerm A] connect $net
-  [$gate findITerm B] connect [[$previous findITerm SCE] getNet]
+  [$gate findITerm B] connect $test_mode_net
   set net [odb::dbNet_create $block "scan_out_gated_$chain"]
   [$gate findITerm X] connect $net
   $gate setLocation {*}[$previous getLocation]
