@@ -34,8 +34,8 @@ set_timing_derate -late 1.05
 # test_mode is static in every mode. scan_en is held in func, bist and shift,
 # and left free in jtag, where the clocks run at the shift period: the tester
 # switches it between the last shift and the capture clock, so its network to
-# the scan flops, the clock gates' test enables and the scan output gates is
-# timed there against the test clock.
+# the scan flops and the clock gates' test enables is timed there against the
+# test clock.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
@@ -46,8 +46,8 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# The partition ANDs each scan output with scan_en, so its scan_out pins are
-# 0 where scan_en is held at 0. Its timing model cannot carry that condition,
+# The partition ANDs each scan output with test_mode, so its scan_out pins are
+# 0 where test_mode is held at 0. Its timing model cannot carry that condition,
 # so the constant is set on the pins themselves.
 if {$mode in {func bist}} {
   set_case_analysis 0 [get_pins {u_core/scan_out[*]}]

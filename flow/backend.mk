@@ -1,4 +1,4 @@
-.PHONY: cts grt route eco eco2 eco3 finish gds core-signoff tree-figures port-bounds path-report
+.PHONY: cts grt route eco eco2 eco3 eco-edit finish gds core-signoff tree-figures port-bounds path-report
 
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -125,9 +125,23 @@ $(CORE_OUT)/eco3.odb: $(CORE_OUT)/eco3.sha
 
 eco3: $(CORE_OUT)/eco3.odb
 
+# EDITS OF RUN 27
+# Netlist and metal edits of run 27's routed partition (flow/eco_scan_gates.tcl).
+$(CORE_OUT)/eco_edit.sha: $(CORE_OUT)/eco3.odb FORCE
+	$(call input_hash,$(CORE_OUT)/eco3.odb flow/eco_edit.tcl flow/eco_scan_gates.tcl flow/antenna_rounds.tcl,)
+
+$(CORE_OUT)/eco_edit.odb: $(CORE_OUT)/eco_edit.sha
+	mkdir -p $(CORE_OUT)/eco_edit
+	$(CORE_ENV) OUT_DIR=$(CORE_OUT)/eco_edit ECO_INPUT=$(CORE_OUT)/eco3.odb ECO_EDITS=flow/eco_scan_gates.tcl \
+		openroad -no_init -exit flow/eco_edit.tcl > $(CORE_OUT)/eco_edit/eco_edit.log 2>&1 || { tail -20 $(CORE_OUT)/eco_edit/eco_edit.log; exit 1; }
+	mv $(CORE_OUT)/eco_edit/eco_edit.odb $@
+	@grep -h "^eco edit:\|^antenna:" $(CORE_OUT)/eco_edit/eco_edit.log
+
+eco-edit: $(CORE_OUT)/eco_edit.odb
+
 # FILL, FINAL DATABASE AND NETLIST
-$(CORE_OUT)/final.sha: $(CORE_OUT)/eco3.odb FORCE
-	$(call input_hash,$(CORE_OUT)/eco3.odb flow/finish.tcl flow/fill_rules.json flow/kit.tcl $(CORE_SDC),)
+$(CORE_OUT)/final.sha: $(CORE_OUT)/eco_edit.odb FORCE
+	$(call input_hash,$(CORE_OUT)/eco_edit.odb flow/finish.tcl flow/fill_rules.json flow/kit.tcl $(CORE_SDC),)
 
 $(CORE_OUT)/final.odb: $(CORE_OUT)/final.sha
 	$(CORE_ENV) SDC_FILE=$(CORE_SDC) \
