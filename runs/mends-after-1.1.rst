@@ -51,5 +51,77 @@ Run 27
 ------
 
 ``make signoff THREADS=12`` from a fresh clone of commit 36c0e38 with an
-empty ``build/`` link, started at 21:33:38 UTC on 2026-12-24. Its results
-are not yet recorded here.
+empty ``build/`` link, started at 21:33:38 UTC on 2026-12-24. The machine
+stopped it in the second slow ECO session. On 2026-12-25 at 00:58 UTC the
+same ``make signoff THREADS=12`` ran again in that clone, fast-forwarded to
+d51b5f9 (whose flow inputs equal 36c0e38's), on the same build folder. The
+stages are hashed on the content of their inputs, so synthesis to the first
+ECO pair were taken as they stood.
+
+- Synthesis: 34,228 cells (32,465 without buffers and ties), 14 macros.
+  Floorplan: cell area 817,095 um2, utilization 56.3% in the fixed outline.
+  The chains hold 2,150, 2,149, 2,149 and 2,149 flops.
+- Detailed routing: 0 violations; the route stage read ``worst slack max
+  0.01`` and ``worst slack min 0.02``, as run 26.
+- ECO sessions, slow corner before repair: -0.03 ns (first), -0.36 ns
+  (second), -0.00 ns (third). The fast session read hold at -0.04 ns in
+  the func mode and -0.33 ns on the ``scan_en`` network in the jtag mode,
+  and met both at its 0.05 ns margin.
+- Finish, on its extraction at the slow corner (RC times 1.12): ``worst
+  slack max -0.26``, ``worst slack min 0.06``.
+
+The partition's sign-off (``signoff run --record``, 12 jobs) failed its
+slack item, with every item before it passed (the lock, design, size,
+structure, antenna, bench, placement, equivalence, crossings, parasitics,
+electrical, grid and coverage) and the corners, exceptions, constrained,
+clocks and sdc items after it:
+
+    fail setup/func/slow_1p08V_125C: -0.12737 ns (at least 0), u_transmit.g_port[0].u_port.read_address[0]_reg/Q to link_tx_wr_data[27]_reg/D; 3 of 19301 endpoints miss, by 0.1856 ns in all
+    fail output_setup/jtag/slow_1p08V_125C: -8.9212 ns (at least 0), scan_en to scan_out[1]; 4 of 37 endpoints miss, by 33.4 ns in all
+    fail output_setup/jtag/typ_1p20V_25C: -2.8006 ns (at least 0), scan_en to scan_out[1]; 4 of 37 endpoints miss, by 9.884 ns in all
+
+(The bist mode repeats the func line.) We stopped the run's remaining
+steps on the chip, and let the partition's sign-off run on to its end.
+
+Two causes:
+
+- The scan output gates took ``scan_en``. With ``scan_en`` free in the
+  jtag mode, the path from the ``scan_en`` port through its tree (hold
+  delay cells and fanout buffers, 9.2 ns) to ``scan_out`` had to fit
+  between an input budget of 14.16 ns and an output budget of 24.39 ns in
+  the 40 ns period. Both budgets are meant for register paths. The gates
+  now take ``test_mode``, which is static in every mode and keeps the pads
+  low in func and bist as before (``doc/plan.rst``, Test).
+- In the third slow session, ``repair_design`` counted an antenna diode as
+  the ninth load of ``fanout21685`` (eight gates and a diode, against
+  Liberty's fanout limit of 8) and put ``fanout21687`` in front of all nine
+  loads. The sign-off counts diodes as capacitance only. The buffer added
+  0.44 ns to the three failing paths, whose nets kept the parasitics that
+  the session had read (``_32575_``'s net: 244.9 fF before, 246.2 fF
+  after). In the session's own view the path met at -0.00 ns before and
+  the margin after, on wire load models for the new net.
+
+Commit 23a627e mends both in the flow: ``flow/scan_stitch.tcl`` connects
+the gates to ``test_mode``, and ``flow/eco.tcl`` takes the diodes off their
+nets for ``repair_design`` and puts them back after it. On run 27's second
+ECO database with the third session's extraction, that ``repair_design``
+added no cell (before: ``fanout21687``).
+
+ECO of run 27
+-------------
+
+Since every stage reads the SDC and the scan stage the stitch script, those
+mends take a new run from synthesis. Run 27's routed partition is mended by
+an ECO instead: commit a13adbe (a branch from d51b5f9, merged into main)
+adds the stage ``eco-edit`` between ``eco3`` and ``finish``. It runs
+``flow/eco_edit.tcl``, a session with no repair that unroutes and routes
+again only the nets whose pins change, with the edits of
+``flow/eco_scan_gates.tcl``: the four gates' second input moves to
+``test_mode``'s net behind its input buffer, and ``fanout21687`` is removed
+after a check that its input net holds only it and diodes. The edits
+changed 6 nets. Main's flow does not run the stage, since its own layout
+needs neither edit.
+
+``make signoff THREADS=12`` from a clone of a13adbe, with a copy of run
+27's partition build (synthesis to ``eco3``, taken as they stood), started
+at 03:13 UTC on 2026-12-25.
