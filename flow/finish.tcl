@@ -1,8 +1,8 @@
 source $::env(FLOW_DIR)/kit.tcl
 
 set out_dir $::env(OUT_DIR)
-# The database after the third slow ECO session.
-read_db $out_dir/eco3.odb
+# The database after the edits of run 27 (flow/eco_edit.tcl).
+read_db $out_dir/eco_edit.odb
 
 # CONSTRAINTS
 set SIGNOFF_MODE func
