@@ -112,8 +112,8 @@ ECO of run 27
 
 Since every stage reads the SDC and the scan stage the stitch script, those
 mends take a new run from synthesis. Run 27's routed partition is mended by
-an ECO instead: commit a13adbe (a branch from d51b5f9, merged into main)
-adds the stage ``eco-edit`` between ``eco3`` and ``finish``. It runs
+an ECO instead: commits a13adbe and 8090730 (a branch from d51b5f9, merged
+into main) add the stage ``eco-edit`` between ``eco3`` and ``finish``. It runs
 ``flow/eco_edit.tcl``, a session with no repair that unroutes and routes
 again only the nets whose pins change, with the edits of
 ``flow/eco_scan_gates.tcl``: the four gates' second input moves to
@@ -124,4 +124,10 @@ needs neither edit.
 
 ``make signoff THREADS=12`` from a clone of a13adbe, with a copy of run
 27's partition build (synthesis to ``eco3``, taken as they stood), started
-at 03:13 UTC on 2026-12-25.
+at 03:13 UTC on 2026-12-25. The session changed 6 nets, routed them in 36
+minutes, and needed two antenna rounds of one net each (23 minutes each)
+before ``check_antennas`` found none. At a13adbe, however, ``flow/finish.tcl``
+still read ``eco3.odb``: the finish stage read -0.26 ns again and the final
+database held ``fanout21687``. We stopped that run in its sign-off, and
+commit 8090730 makes the finish stage read ``eco_edit.odb``. The same
+``make signoff`` then ran again from 8090730 at 04:57, on the same build.
