@@ -31,11 +31,19 @@ The two checks:
 - CI now fails when `make port-bounds` fails. With one bound changed
   (`eth_rxd` 8.3 to 8.35 ns), CI on a clean clone of commit ce7a56d
   printed `failed: port-bounds` and `ci: 8 passed, 1 failed`.
-- The jtag mode leaves `scan_en` free, so its network to the scan flops,
-  the clock gates' test enables and the scan output gates is timed against
-  the test clock at every corner. The flow repairs its hold after the tree
-  and in the fast ECO session (on run 26's tree: 3,865 endpoints up to
-  -0.63 ns, met with 4 buffers).
+- The jtag mode leaves `scan_en` free, so its network to the scan flops
+  and the clock gates' test enables is timed against the test clock at
+  every corner. The flow repairs its hold after the tree and in the fast
+  ECO session (on run 26's tree: 3,865 endpoints up to -0.63 ns, met with 4
+  buffers). Timed so, the scan output gates, which took `scan_en`, gave a
+  path from the `scan_en` port to `scan_out` that missed by 8.92 ns (run
+  27), so they take `test_mode` now (`doc/plan.rst`, Test).
+
+Two flow faults showed in run 27's sign-off and are mended in the flow
+(commit 23a627e): the scan output gates above, and the ECO sessions'
+`repair_design`, which counted an antenna diode as a load and put a buffer
+on a path that then missed setup by 0.127 ns. The diodes now leave their
+nets for it.
 
 The specification, the interface specification, the integration notes and
 the reference and protocol models state the new rules, and the gaps that a
@@ -90,18 +98,29 @@ and reports are built by `make signoff` from the release commit.
 
 ## Status
 
-The RTL, the constraints and the bench of this commit are not yet laid out
-or signed off (Changes since release 1.1, above). Their layout run, run 27,
-is a `make signoff THREADS=12` from a clone of commit 36c0e38, whose flow
-inputs equal this commit's. Run 26, on the same RTL with the jtag mode's
-first constraints (commit fa47708), was stopped by us in its first ECO
-session once those constraints had failed the early sign-off
-(`runs/mends-after-1.1.rst`).
+This commit's RTL is laid out as run 27, a `make signoff THREADS=12` of
+commit 36c0e38's flow inputs (`runs/mends-after-1.1.rst`). Its partition
+failed sign-off on slack alone (`SIGNOFF FAIL shebelle_core`, 28 checks
+passed): three register paths at -0.127 ns at the slow corner, and the scan
+output gates' path from `scan_en` in the jtag mode at -8.92 ns. Both faults
+are mended twice:
 
-The layout figures below are therefore still those of the release run of
-release 1.1 (run 25 and C11, commit 3cd7c4b), on release 1.1's RTL. Rows
-that name another commit were measured on this RTL. Neither level is
-signed off:
+- in this commit's flow (commit 23a627e), which no run has laid out yet.
+  Run 28, `make signoff THREADS=12` from a clone of commit ee78dca, was
+  still running when this was written;
+- by an ECO of run 27's routed partition, the stage `eco-edit` on the
+  branch merged here (`flow/eco_edit.tcl` and `flow/eco_scan_gates.tcl`,
+  which this commit's flow does not run). At commit 8090730 the ECO met
+  every slack item (78 of 78), but the gates, fed from `test_mode`'s input
+  buffer, broke the slew limit (5.16 ns against 2.507 ns on 17 pins).
+  Commit e1e1f50 gives them a buffer of their own; its run was still
+  running when this was written.
+
+Neither level is signed off on this RTL, and the chip has no sign-off run
+on it. The layout figures below are therefore still those of the release
+run of release 1.1 (run 25 and C11, commit 3cd7c4b), on release 1.1's RTL.
+Rows that name another commit or run were measured on this RTL. Release
+1.1's verdicts:
 
 - `SIGNOFF OPEN shebelle_core` (run 25): 28 checks passed, the lock, DRC,
   LVS, equivalence, gate-level simulation, slack in all four modes at the
