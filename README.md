@@ -185,9 +185,9 @@ hand; see Open).
 
 Open (each sign-off miss has a row in `signoff/pending`):
 
-- This commit's RTL and constraints are not yet laid out or signed off
-  (run 27, above). Until then no figure of layout, timing, power or sign-off
-  in the table is of this RTL.
+- This commit's RTL is laid out (run 27) but signed off at neither level
+  (Status, above). Until then no figure of layout, timing, power or
+  sign-off in the table is of this RTL, unless its row names run 27.
 - Release 1.1 is not signed off (`SIGNOFF OPEN` on both, run 25 and C11),
   and its release bars fail on both levels (Release 1.1, above).
 - The ULPI data pads drive the specification's 11.5 pF board load
