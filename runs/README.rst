@@ -82,12 +82,22 @@ run    change                                    stage        cells      WNS (ns
        3cd7c4b, both fixes: SIGNOFF OPEN
        (mutants); strict antenna deck 0
        markers; ``--release`` as recorded
-26     RTL mends after release 1.1, jtag mode    routing,     34,242     +0.01     0         +0.02     0          0          1,039,013 um2
+26     RTL mends after release 1.1, jtag mode    routing,     34,228     +0.01     0         +0.02     0          0          1,039,013 um2
        times scan_en; stopped by us in the       first ECO
        first ECO pair when the early sign-off
        failed its constraints
-27     ``make signoff`` from a fresh clone of    running      -          -         -         -         -          -          -
-       36c0e38 (constraints mended)
+27     ``make signoff`` from a fresh clone of    GDS and      34,228     -0.127    -0.186    +0.057    0          0          1,041,630 um2
+       36c0e38 (constraints mended): SIGNOFF     sign-off                                                         (deck)
+       FAIL on slack alone (also jtag
+       ``scan_en`` to ``scan_out`` -8.92)
+27e    ECO of run 27 at 8090730: scan output     GDS and      34,228     +0.182    0         +0.057    0          -          -
+       gates on ``test_mode``, fanout21687       partial
+       removed; slew 5.16 ns on the gates'       sign-off
+       net
+27f    ECO of run 27 at e1e1f50: the gates get   running      34,228     -         -         -         -          -          -
+       a buf_8 of their own
+28     ``make signoff`` from a clone of ee78dca  running      -          -         -         -         -          -          -
+       (both mends in the flow)
 =====  ========================================  ===========  =========  ========  ========  ========  =========  =========  =============
 
 Runs 21 and 22 give their whole sign-off runs' figures (``SIGNOFF OPEN
