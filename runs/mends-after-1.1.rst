@@ -13,7 +13,7 @@ files fast-forwarded to fa47708 before any sign-off step, since no flow
 stage reads them), started at 19:01 UTC on 2026-12-24, beside CI runs, a
 mutant check and the unit benches.
 
-- Synthesis: 34,242 cells (33,256 in run 25). The floorplan log reads
+- Synthesis: 34,228 cells (33,256 in run 25). The floorplan log reads
   ``cell area 817095 um2``, ``utilization 56.3%`` in the fixed outline of
   2,254.56 x 2,260.44 um. The chains hold 2,150, 2,149, 2,149 and 2,149
   flops.

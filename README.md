@@ -253,7 +253,7 @@ reset runs) are the last such change so far: on run 19's synthesis (33,177
 cells) 799,677 um2 of standard cells give the same core and die. That
 outline is now fixed in the flow as the specification's die area goal. The
 mends after release 1.1 (Changes since release 1.1) are the latest such
-change: on run 26's synthesis (34,242 cells) 817,095 um2 of standard cells
+change: on run 26's synthesis (34,228 cells) 817,095 um2 of standard cells
 fill 56.3% of the same core (run 26's floorplan log).
 
 ## Documents
