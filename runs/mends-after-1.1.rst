@@ -131,3 +131,44 @@ still read ``eco3.odb``: the finish stage read -0.26 ns again and the final
 database held ``fanout21687``. We stopped that run in its sign-off, and
 commit 8090730 makes the finish stage read ``eco_edit.odb``. The same
 ``make signoff`` then ran again from 8090730 at 04:57, on the same build.
+
+- Finish, on its extraction at the slow corner (RC times 1.12): ``worst
+  slack max 0.12``, ``worst slack min 0.06``.
+- The partition's sign-off met every slack item, 78 of 78. Over the four
+  modes and three corners the worst setup is +0.182 ns (``jtag_tdo``, slow)
+  and the worst between registers at the slow corner +0.258 ns
+  (``read_address[0]_reg`` to ``link_tx_wr_data[27]_reg``, -0.127 ns
+  before the ECO). The worst hold is +0.057 ns at the fast corner
+  (``u_tap.g_status_sync[1].u_sync.q_reg``).
+- Its electrical item failed, 29 of 37:
+
+      fail slew/func/slow_1p08V_125C: 17 pins over; worst scan_out_gate_3/B 5.163 ns (at most 2.507), ANTENNA_224/A 5.163 ns (at most 2.507)
+
+  (the same at the typical corner with 3.117 ns, in every mode). The gates
+  hung on ``test_mode``'s input buffer, a buf_1 at the west edge, which
+  before drove 7 gates within about 1.3 mm; the gates sit at the four
+  chains' ends across the die.
+- Lock, design, size, structure, antenna, bench, placement, equivalence,
+  crossings, parasitics, grid, corners, coverage, constrained, exceptions,
+  clocks, sdc, macros, power and gate-level simulation (24 of 24) passed,
+  as far as this was written.
+
+The own checks of that run did not run to their end: commit e1e1f50,
+made in the same clone while the run went on, changed an input of the
+``eco-edit`` stage, so the MBIST fault check started that stage again, and
+we stopped it with the run's remaining steps. The sign-off run itself read
+the database of 05:00, which nothing overwrote.
+
+Commit e1e1f50 gives the four gates a buf_8 of their own, placed at their
+centre (legalized 11.8 um away on a dry run) and fed from the input
+buffer's net. ``make signoff THREADS=12`` from a clone of e1e1f50, on
+another copy of run 27's partition build, started at 05:26 UTC. It was in
+the ECO session's detailed routing when this was written.
+
+Run 28
+------
+
+``make signoff THREADS=12`` from a clone of commit ee78dca (this flow,
+both mends in it) with an empty ``build/`` link, started at 04:39 UTC at
+the lowest priority beside the ECO runs. It was in detailed routing when
+this was written.
