@@ -153,6 +153,7 @@ commit 8090730 makes the finish stage read ``eco_edit.odb``. The same
   clocks, sdc, macros, power and gate-level simulation (24 of 24) passed,
   as far as this was written.
 
+The finished partition of that run is ``runs/shebelle_core_final_run27.png``.
 The own checks of that run did not run to their end: commit e1e1f50,
 made in the same clone while the run went on, changed an input of the
 ``eco-edit`` stage, so the MBIST fault check started that stage again, and
