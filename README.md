@@ -134,11 +134,14 @@ Rows that name another commit or run were measured on this RTL. Release
   levels, which follows the partition's verdict.
 
 CI (`make ci`) runs its 9 steps in three lanes (Building and testing,
-below). All 9 steps passed in 892 s on a clean clone of commit 53e7450 with an
-empty HOME (4 threads a step, beside run 27), with 17 unit runners,
-`tests/cases/usb_rules` among them, and the partition's mutant check
-passing (2 of 2 items). The partition's function run with mutants and coverage
-is the longest lane.
+below). All 9 steps passed in 2,488 s on a clean clone of commit 9542cbb
+with an empty HOME (2 threads a step, beside the layout runs), with 17 unit
+runners and the partition's mutant check passing (2 of 2 items). The unit
+runners include `tests/cases/usb_rules` and `tests/cases/mutant_proof`,
+whose proofs show that the control survivors 99 and 109 change no output,
+each under one stated assumption about the units around it
+(`runs/mutants.rst`). The partition's function run with mutants and
+coverage is the longest lane.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -162,7 +165,7 @@ is the longest lane.
 | bulk IN, facing a host | 13 x 512 bytes per microframe (425.98 Mb/s) | 430.08 Mb/s, 105 packets in 1 ms | chip-level test `tests/cases/system`, commit 5c1b3ce |
 | chip bench runs | 12 of 12 pass | 12 of 12 pass (bench 18 of 18 items), 33 s together | commit 5c1b3ce, `signoff` bench and `tests/cases/bench/run_bench.sh` |
 | coverage | 90% of lines and branches | 94.2% of lines (2,880 of 3,058), 93.6% of branches (1,284 of 1,372) | CI on commits d8c0a49 and 53e7450, `signoff` coverage |
-| mutants caught | 26 of 30, 14 of 20 | partition 26 of 30, 18 of 20 (2 of 2 items); chip passed on release 1.1 | CI on commit 53e7450; run C11; `runs/mutants.rst` |
+| mutants caught | 26 of 30, 14 of 20 | partition 26 of 30, 18 of 20 (2 of 2 items), survivors 99 and 109 proved to change no output under stated assumptions; chip passed on release 1.1 | CI on commits 53e7450 and 9542cbb; run C11; `runs/mutants.rst` |
 | chip die | square | 2,972 x 2,972 um around the 2,254.56 x 2,260.44 um partition | run C11, `signoff` goals |
 | flat timing, both levels in sta | no negative slack | met in every mode: setup +0.123 ns at the slow corner, hold +0.039 ns at the fast corner and +0.120 ns at the slow one | run 25 with C11, `make flat-timing` |
 | MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on the final netlist (gatesim, 24 of 24); a stuck bit in macro 6 reported (status 0101) | run 25, `signoff run`, `make mbist-fault` |
