@@ -150,8 +150,8 @@ commit 8090730 makes the finish stage read ``eco_edit.odb``. The same
   chains' ends across the die.
 - Lock, design, size, structure, antenna, bench, placement, equivalence,
   crossings, parasitics, grid, corners, coverage, constrained, exceptions,
-  clocks, sdc, macros, power and gate-level simulation (24 of 24) passed,
-  as far as this was written.
+  clocks, sdc, macros, power, gate-level simulation (24 of 24), LVS, IR and
+  mutants passed, as far as this was written.
 
 The finished partition of that run is ``runs/shebelle_core_final_run27.png``.
 The own checks of that run did not run to their end: commit e1e1f50,

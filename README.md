@@ -111,8 +111,10 @@ are mended twice:
 - by an ECO of run 27's routed partition, the stage `eco-edit` on the
   branch merged here (`flow/eco_edit.tcl` and `flow/eco_scan_gates.tcl`,
   which this commit's flow does not run). At commit 8090730 the ECO met
-  every slack item (78 of 78), but the gates, fed from `test_mode`'s input
-  buffer, broke the slew limit (5.16 ns against 2.507 ns on 17 pins).
+  every slack item (78 of 78: setup +0.182 ns, hold +0.057 ns), and LVS,
+  gate-level simulation (24 of 24), mutants and IR passed as well, but the
+  gates, fed from `test_mode`'s input buffer, broke the slew limit (5.16 ns
+  against 2.507 ns on 17 pins).
   Commit e1e1f50 gives them a buffer of their own; its run was still
   running when this was written.
 
