@@ -163,8 +163,13 @@ the database of 05:00, which nothing overwrote.
 Commit e1e1f50 gives the four gates a buf_8 of their own, placed at their
 centre (legalized 11.8 um away on a dry run) and fed from the input
 buffer's net. ``make signoff THREADS=12`` from a clone of e1e1f50, on
-another copy of run 27's partition build, started at 05:26 UTC. It was in
-the ECO session's detailed routing when this was written.
+another copy of run 27's partition build, started at 05:26 UTC. The ECO
+session put the buffer at (1021.92, 1137.78) um and changed 7 nets, and
+after one antenna round (23.6 minutes of routing) ``check_antennas`` found
+none. Its finish stage read ``worst slack max 0.12`` and ``worst slack min
+0.06`` on its extraction at the slow corner, as at 8090730. The run was
+writing the partition's views when this was written, and its sign-off had
+not started.
 
 Run 28
 ------
