@@ -90,12 +90,13 @@ run    change                                    stage        cells      WNS (ns
        36c0e38 (constraints mended): SIGNOFF     sign-off                                                         (deck)
        FAIL on slack alone (also jtag
        ``scan_en`` to ``scan_out`` -8.92)
-27e    ECO of run 27 at 8090730: scan output     GDS and      34,228     +0.182    0         +0.057    0          -          -
+27e    ECO of run 27 at 8090730: scan output     GDS and      34,228     +0.182    0         +0.057    0          0          -
        gates on ``test_mode``, fanout21687       partial
        removed; slew 5.16 ns on the gates'       sign-off
        net
-27f    ECO of run 27 at e1e1f50: the gates get   running      34,228     -         -         -         -          -          -
-       a buf_8 of their own
+27f    ECO of run 27 at e1e1f50: the gates get   GDS and      34,228     met       0         met       0          -          -
+       a buf_8 of their own; electrical and      partial
+       slack pass                                sign-off
 28     ``make signoff`` from a clone of ee78dca  running      -          -         -         -         -          -          -
        (both mends in the flow)
 =====  ========================================  ===========  =========  ========  ========  ========  =========  =========  =============

@@ -148,10 +148,10 @@ commit 8090730 makes the finish stage read ``eco_edit.odb``. The same
   hung on ``test_mode``'s input buffer, a buf_1 at the west edge, which
   before drove 7 gates within about 1.3 mm; the gates sit at the four
   chains' ends across the die.
-- Lock, design, size, structure, antenna, bench, placement, equivalence,
-  crossings, parasitics, grid, corners, coverage, constrained, exceptions,
-  clocks, sdc, macros, power, gate-level simulation (24 of 24), LVS, IR and
-  mutants passed, as far as this was written.
+- Every other check passed, 28 in all, DRC (6,671 s on the loaded
+  machine), LVS, routing, IR, mutants and gate-level simulation (24 of 24)
+  among them: ``SIGNOFF FAIL shebelle_core (not signed off): 28 passed;
+  failed: electrical``.
 
 The finished partition of that run is ``runs/shebelle_core_final_run27.png``.
 The own checks of that run did not run to their end: commit e1e1f50,
@@ -167,9 +167,11 @@ another copy of run 27's partition build, started at 05:26 UTC. The ECO
 session put the buffer at (1021.92, 1137.78) um and changed 7 nets, and
 after one antenna round (23.6 minutes of routing) ``check_antennas`` found
 none. Its finish stage read ``worst slack max 0.12`` and ``worst slack min
-0.06`` on its extraction at the slow corner, as at 8090730. The run was
-writing the partition's views when this was written, and its sign-off had
-not started.
+0.06`` on its extraction at the slow corner, as at 8090730. Its partition
+sign-off (``--record``, 12 jobs, from 07:02) passed the electrical item, 37
+of 37, and the slack item, 78 of 78, with the 17 other checks that had ended
+when this was written (lock to sdc, and goals); power, macros, gate-level
+simulation, IR, LVS, mutants, rtl, routing and DRC were still running.
 
 Run 28
 ------

@@ -111,12 +111,14 @@ are mended twice:
 - by an ECO of run 27's routed partition, the stage `eco-edit` on the
   branch merged here (`flow/eco_edit.tcl` and `flow/eco_scan_gates.tcl`,
   which this commit's flow does not run). At commit 8090730 the ECO met
-  every slack item (78 of 78: setup +0.182 ns, hold +0.057 ns), and LVS,
-  gate-level simulation (24 of 24), mutants and IR passed as well, but the
+  every slack item (78 of 78: setup +0.182 ns, hold +0.057 ns), but the
   gates, fed from `test_mode`'s input buffer, broke the slew limit (5.16 ns
-  against 2.507 ns on 17 pins).
-  Commit e1e1f50 gives them a buffer of their own; its run was still
-  running when this was written.
+  against 2.507 ns on 17 pins): `SIGNOFF FAIL shebelle_core`, 28 checks
+  passed, DRC, LVS, gate-level simulation (24 of 24) and mutants among
+  them, failed: electrical. Commit e1e1f50 gives the gates a buffer of
+  their own. Its sign-off passed electrical (37 of 37) and slack (78 of
+  78) with 17 other checks, and was still running DRC, LVS and the rest
+  when this was written.
 
 Neither level is signed off on this RTL, and the chip has no sign-off run
 on it. The layout figures below are therefore still those of the release
