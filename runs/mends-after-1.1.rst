@@ -169,7 +169,9 @@ after one antenna round (23.6 minutes of routing) ``check_antennas`` found
 none. Its finish stage read ``worst slack max 0.12`` and ``worst slack min
 0.06`` on its extraction at the slow corner, as at 8090730. Its partition
 sign-off (``--record``, 12 jobs, from 07:02) passed the electrical item, 37
-of 37, and the slack item, 78 of 78, with the 17 other checks that had ended
+of 37, and the slack item, 78 of 78 (setup +0.182 ns at ``jtag_tdo``, +0.258
+ns between registers, hold +0.057 ns, as at 8090730), with the 17 other
+checks that had ended
 when this was written (lock to sdc, and goals); power, macros, gate-level
 simulation, IR, LVS, mutants, rtl, routing and DRC were still running.
 
