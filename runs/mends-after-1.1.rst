@@ -174,6 +174,17 @@ ns between registers, hold +0.057 ns, as at 8090730), with the 17 other
 checks that had ended
 when this was written (lock to sdc, and goals); power, macros, gate-level
 simulation, IR, LVS, mutants, rtl, routing and DRC were still running.
+Power, macros, gate-level simulation (24 of 24), IR, mutants, LVS and rtl
+passed later; routing and DRC were still running at 07:42.
+
+The run's own checks (``make own-checks``) passed on the same database:
+the floorplan rules (utilization 60.8%, chains of 2,150, 2,149, 2,149 and
+2,149 flops, all 8,597 scan flops on ``scan_en``), the spare distance (924
+gates in 77 groups, 1.82% of 50,836 instances, worst point 231.9 um from a
+group), IR at the largest BIST group (0.073% of 1.08 V at 84.27 mW), MBIST
+on the final netlist (status 0003 clean, 0101 with a stuck bit in macro 6),
+the scan shift on the final netlist (6,899 cycles at 40 ns, all chains
+pass) and the four-state run.
 
 Run 28
 ------

@@ -116,9 +116,10 @@ are mended twice:
   against 2.507 ns on 17 pins): `SIGNOFF FAIL shebelle_core`, 28 checks
   passed, DRC, LVS, gate-level simulation (24 of 24) and mutants among
   them, failed: electrical. Commit e1e1f50 gives the gates a buffer of
-  their own. Its sign-off passed electrical (37 of 37) and slack (78 of
-  78) with 17 other checks, and was still running DRC, LVS and the rest
-  when this was written.
+  their own. Its sign-off passed electrical (37 of 37), slack (78 of 78),
+  LVS, gate-level simulation (24 of 24), mutants and 19 other checks, and
+  was still running DRC and routing when this was written; its own checks
+  (`make own-checks`) passed. The chip's sign-off had not started.
 
 Neither level is signed off on this RTL, and the chip has no sign-off run
 on it. The layout figures below are therefore still those of the release
