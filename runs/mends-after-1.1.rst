@@ -172,7 +172,7 @@ sign-off (``--record``, 12 jobs, from 07:02) passed the electrical item, 37
 of 37, and the slack item, 78 of 78 (setup +0.182 ns at ``jtag_tdo``, +0.258
 ns between registers, hold +0.057 ns, as at 8090730), with the 17 other
 checks that had ended
-when this was written (lock to sdc, and goals); power, macros, gate-level
+when this was written (lock to sdc); power, macros, gate-level
 simulation, IR, LVS, mutants, rtl, routing and DRC were still running.
 Power, macros, gate-level simulation (24 of 24), IR, mutants, LVS and rtl
 passed later; routing and DRC were still running at 07:42.
