@@ -168,14 +168,12 @@ session put the buffer at (1021.92, 1137.78) um and changed 7 nets, and
 after one antenna round (23.6 minutes of routing) ``check_antennas`` found
 none. Its finish stage read ``worst slack max 0.12`` and ``worst slack min
 0.06`` on its extraction at the slow corner, as at 8090730. Its partition
-sign-off (``--record``, 12 jobs, from 07:02) passed the electrical item, 37
+sign-off (``--record``, 12 jobs, from 07:00) passed the electrical item, 37
 of 37, and the slack item, 78 of 78 (setup +0.182 ns at ``jtag_tdo``, +0.258
-ns between registers, hold +0.057 ns, as at 8090730), with the 17 other
-checks that had ended
-when this was written (lock to sdc); power, macros, gate-level
-simulation, IR, LVS, mutants, rtl, routing and DRC were still running.
-Power, macros, gate-level simulation (24 of 24), IR, mutants, LVS and rtl
-passed later; routing and DRC were still running at 07:42.
+ns between registers, hold +0.057 ns, as at 8090730), with 17 other checks
+(lock to sdc) by 07:11. Power, macros, gate-level simulation (24 of 24), IR,
+mutants, LVS and rtl passed by 07:37; routing and DRC were still running at
+07:42.
 
 The run's own checks (``make own-checks``) passed on the same database:
 the floorplan rules (utilization 60.8%, chains of 2,150, 2,149, 2,149 and
