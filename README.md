@@ -117,8 +117,8 @@ are mended twice:
   passed, DRC, LVS, gate-level simulation (24 of 24) and mutants among
   them, failed: electrical. Commit e1e1f50 gives the gates a buffer of
   their own. Its sign-off passed electrical (37 of 37), slack (78 of 78),
-  LVS, gate-level simulation (24 of 24), mutants and 21 other checks, and
-  was still running DRC and routing when this was written; its own checks
+  LVS, gate-level simulation (24 of 24), routing, mutants and 21 other
+  checks, and was still running DRC when this was written; its own checks
   (`make own-checks`) passed. The chip's sign-off had not started.
 
 Neither level is signed off on this RTL, and the chip has no sign-off run
