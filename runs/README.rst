@@ -94,9 +94,9 @@ run    change                                    stage        cells      WNS (ns
        gates on ``test_mode``, fanout21687       partial
        removed; slew 5.16 ns on the gates'       sign-off
        net
-27f    ECO of run 27 at e1e1f50: the gates get   GDS and      34,228     +0.182    0         +0.057    0          -          -
-       a buf_8 of their own; electrical and      partial
-       slack pass                                sign-off
+27f    ECO of run 27 at e1e1f50: the gates get   GDS and      34,228     +0.182    0         +0.057    0          0          1,041,660 um2
+       a buf_8 of their own: SIGNOFF PASS        sign-off                                                         (deck)
+       shebelle_core
 28     ``make signoff`` from a clone of ee78dca  running      -          -         -         -         -          -          -
        (both mends in the flow)
 =====  ========================================  ===========  =========  ========  ========  ========  =========  =========  =============

@@ -172,8 +172,10 @@ sign-off (``--record``, 12 jobs, from 07:00) passed the electrical item, 37
 of 37, and the slack item, 78 of 78 (setup +0.182 ns at ``jtag_tdo``, +0.258
 ns between registers, hold +0.057 ns, as at 8090730), with 17 other checks
 (lock to sdc) by 07:11. Power, macros, gate-level simulation (24 of 24), IR,
-mutants, LVS and rtl passed by 07:37, and routing (6 of 6) by 07:56. DRC
-was still running at 08:00.
+mutants, LVS and rtl passed by 07:37, routing (6 of 6) by 07:56, and DRC
+(3 of 3, 5,037 s) by 08:24: ``SIGNOFF PASS shebelle_core: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record``. Its figures are in
+``runs/signoff.csv``, written by that run's ``--record``.
 
 The run's own checks (``make own-checks``) passed on the same database:
 the floorplan rules (utilization 60.8%, chains of 2,150, 2,149, 2,149 and

@@ -116,13 +116,15 @@ are mended twice:
   against 2.507 ns on 17 pins): `SIGNOFF FAIL shebelle_core`, 28 checks
   passed, DRC, LVS, gate-level simulation (24 of 24) and mutants among
   them, failed: electrical. Commit e1e1f50 gives the gates a buffer of
-  their own. Its sign-off passed electrical (37 of 37), slack (78 of 78),
-  LVS, gate-level simulation (24 of 24), routing, mutants and 21 other
-  checks, and was still running DRC when this was written; its own checks
-  (`make own-checks`) passed. The chip's sign-off had not started.
+  their own. Its partition sign-off ended `SIGNOFF PASS shebelle_core: 29
+  passed`, DRC, LVS, electrical (37 of 37), slack (78 of 78: setup +0.182
+  ns, hold +0.057 ns), routing, gate-level simulation (24 of 24) and
+  mutants among them (`runs/signoff.csv` is its record). Its own checks
+  (`make own-checks`) passed. The chip's sign-off on these views had not
+  started.
 
-Neither level is signed off on this RTL, and the chip has no sign-off run
-on it. The layout figures below are therefore still those of the release
+The partition is signed off on this RTL by the ECO's run (commit
+e1e1f50); the chip has no sign-off run on it yet. The layout figures below are therefore still those of the release
 run of release 1.1 (run 25 and C11, commit 3cd7c4b), on release 1.1's RTL.
 Rows that name another commit or run were measured on this RTL. Release
 1.1's verdicts:
