@@ -178,7 +178,7 @@ coverage is the longest lane.
 | MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on the final netlist (gatesim, 24 of 24); a stuck bit in macro 6 reported (status 0101) | run 25, `signoff run`, `make mbist-fault` |
 | static IR drop, workload power | within 2% | partition 0.050% on VDD, 0.054% on VSS (0.063% and 0.068% at 1.25 times); chip from its four core supply pads per rail, 0.208% on VDD and 0.212% on VSS (0.260% and 0.265% at 1.25 times); both levels together at 1.25 times 0.333%, 16.7% of the 2% | run 25 and C11, `signoff` ir; `make reports` |
 | IR drop in MBIST, largest group (design review DR-11) | at most 1.2% in the partition | 0.073% at the largest group (retry 0 to 2), 82.89 mW with its standard cells | run 25, `make ir-bist` |
-| sign-off at slow and fast corners | SIGNOFF PASS | partition: `SIGNOFF OPEN shebelle_core`, 28 checks passed, mutants open; chip: `SIGNOFF OPEN shebelle_chip`, 28 checks passed, electrical (ULPI pad load) and levels open on their rows; `--release`: `SIGNOFF FAIL` on both, 29 checks passed each, failed: mutants (partition); electrical and levels (chip) | run 25 and C11, `signoff run` |
+| sign-off at slow and fast corners | SIGNOFF PASS | this RTL: `SIGNOFF PASS shebelle_core`, 29 checks passed (run 27 with the ECO of commit e1e1f50), chip not yet run; release 1.1: partition `SIGNOFF OPEN shebelle_core`, 28 checks passed, mutants open; chip: `SIGNOFF OPEN shebelle_chip`, 28 checks passed, electrical (ULPI pad load) and levels open on their rows; `--release`: `SIGNOFF FAIL` on both, 29 checks passed each, failed: mutants (partition); electrical and levels (chip) | run 25 and C11, `signoff run` |
 
 Closed: the specification, the protocol models, the full RTL (frozen, below),
 the chip testbench and unit tests with coverage, the constraints of every mode
@@ -195,8 +195,8 @@ hand; see Open).
 
 Open (each sign-off miss has a row in `signoff/pending`):
 
-- This commit's RTL is laid out (run 27) but signed off at neither level
-  (Status, above). Until then no figure of layout, timing, power or
+- This commit's RTL is laid out (run 27 with its ECO) and its partition is
+  signed off, but the chip has no sign-off run on it (Status, above). Until then no figure of layout, timing, power or
   sign-off in the table is of this RTL, unless its row names run 27.
 - Release 1.1 is not signed off (`SIGNOFF OPEN` on both, run 25 and C11),
   and its release bars fail on both levels (Release 1.1, above).
