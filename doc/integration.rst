@@ -110,12 +110,11 @@ value (1150 cycles, 10 us) covers a round trip of up to 10 us, against about
 write a larger value before releasing the link soft reset when the link PHYs
 add more latency.
 
-Start requests carry a start count that steps at each link soft reset and
-MBIST run, so the far end restarts its streams for every new start of this
-end. The count starts again at 0 after ``rst_n``, so after a chip reset of one
-end, set and clear the link soft reset of the far end if it stayed up.
-Otherwise the far end may take the first request as a repeat and send its
-unacknowledged segments again.
+The start takes two exchanges: a restart request, which makes a far end that
+is up empty its buffers and restart its streams, and then a confirm request,
+which restarts nothing and brings the end up on its reply. A start of either
+end, after any of the three causes, therefore restarts both ends' streams, and
+a repeated request does not.
 
 ``RETRY_TIMEOUT`` (reset value 2300 cycles, 20 us) should also be longer than
 the round trip plus the time a report can wait behind a data packet. A shorter

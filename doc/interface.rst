@@ -190,11 +190,11 @@ address  name                acc  reset         function
                                                 link_rx_err, link_up, no room
                                                 in the FIFO)
 0x1A     LINK_NAKS_SENT      rc   0             NAK reports sent
-0x1B     LINK_STARTS         rc   0             link starts: a start reply
+0x1B     LINK_STARTS         rc   0             link starts: a confirm reply
                                                 received while down (the end
-                                                goes up), or a start request
-                                                received while up that restarts
-                                                the streams
+                                                goes up), or a restart request
+                                                received while up (it restarts
+                                                the streams)
 0x1C     LINK_CRC_ERRORS     rc   0             packets dropped by the receive
                                                 checker (CRC, reserved type or
                                                 report)
@@ -267,13 +267,10 @@ OUT before the status stage of      judged against the old toggle and halt; both
 ClearFeature(ENDPOINT_HALT),        reset when the host acknowledges the status
 SetConfiguration or SetInterface    stage's data
 (``USB_ROLE`` 0)
-start request while up, same count  answered with a start reply; nothing
-as the last request answered, no    restarts
-packet taken since going up or
-since that request
-start request while up, other       the end empties its buffers and restarts its
-count, none answered yet, or        streams, then replies
-packets taken
-start reply while down with a       dropped; the end stays down
-count other than the end's own
+restart request while up           the end empties its buffers and restarts its
+                                    streams, then sends a restart reply
+confirm request while up            answered with a confirm reply; nothing
+                                    restarts
+start reply while down of the       dropped; the end stays down in its phase
+other phase
 ==================================  ==============================================

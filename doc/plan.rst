@@ -108,8 +108,9 @@ bits     data packet (``h[31]`` = 0)       other packets (``h[31]`` = 1)
 =======  ================================  ================================
 31       0                                 1
 30       stream of the segment             type bit 1
-29:21    sequence number of the segment    type bit 0 in 29, 28:21 start
-                                           count (zero in control packets)
+29:21    sequence number of the segment    type bit 0 in 29, 28:22 zero, 21
+                                           start phase (zero in control
+                                           packets)
 20:19    report: 0 none, 1 ACK, 2 NAK      same
 18       report stream                     same
 17:9     report sequence number            same
@@ -254,60 +255,52 @@ or the end of an MBIST run an end is ``down``: it empties its retry and reorder
 buffers, resets every stream to sequence 0 and credit 0, resets both record
 parsers, and drops the rest of any record the encapsulator has started.
 
-Each end also keeps an 8-bit start count. It is 0 after ``rst_n`` and steps by
-one, modulo 256, each time the end goes ``down`` by a link soft reset or an
-MBIST run. Overlapping causes step it once, and a cause that begins before the
-link has first left reset after ``rst_n`` does not step it. A start request
-carries the count of its sender in bits 28:21, and a start reply carries the
-count of the request it answers. Each end records the count of the last
-request it answered, with a valid bit. Both are cleared when the end goes
-``down`` and set by every request it answers.
+A start packet's bit 21 gives its phase: 0 for a restart request or reply,
+1 for a confirm request or reply. A reply carries the phase of the request it
+answers. An end that is ``down`` is first in its restart phase and then in its
+confirm phase.
 
 - An end that goes ``down`` drops every packet it receives and waits one
-  ``START_PERIOD`` before its first start request, then sends one every
-  ``START_PERIOD`` cycles while it stays ``down``. ``START_PERIOD`` must be
-  longer than the link round trip, so nothing sent before the reset is still
-  on either wire when the first request goes out.
-- A start request received while ``down`` is answered with a start reply, and
-  the end stays ``down``.
-- A start request received while ``up`` is answered with a start reply. The end
-  first empties its buffers and resets its streams as above when its record is
-  not valid, when the request's count differs from the record, or when it has
-  taken a data or control packet since it went ``up`` or since it last
-  answered a request. A repeated request from an end that has not yet seen the
-  first reply therefore restarts nothing. A request from an end that went
-  ``down`` again restarts the end even when nothing from the requester arrived
-  in between, so segments that the requester took before its reset are not
-  sent to it again.
+  ``START_PERIOD``. It then sends a restart request at once and one every
+  ``START_PERIOD`` cycles until a restart reply arrives.
+- A restart reply received in the restart phase moves the end to its confirm
+  phase: it sends a confirm request at once and one every ``START_PERIOD``
+  cycles until a confirm reply arrives.
+- A confirm reply received in the confirm phase brings the end ``up``. It keeps
+  the reset state it took when it went ``down``. Every other start reply is
+  dropped: one of the other phase, any reply during the first
+  ``START_PERIOD``, and any reply received while ``up``.
+- A start request received while ``down``, after the first ``START_PERIOD``,
+  is answered with a start reply of its phase. The end stays ``down`` and in
+  its phase, and restarts nothing, since it holds the reset state already.
+- A restart request received while ``up`` empties the end's buffers and resets
+  its streams as above, and is answered with a restart reply. The end stays
+  ``up``. A confirm request received while ``up`` is answered with a confirm
+  reply and restarts nothing.
+- The link keeps the order of packets. Every restart request of one start of
+  an end therefore reaches the far end ahead of that end's first confirm
+  request, and the end goes ``up`` only after the far end has answered a
+  confirm request. Once both ends are ``up`` no restart request from an
+  earlier start is still on the wire, so a repeated request restarts no end
+  alone, and a request from an end that went ``down`` for any reason always
+  restarts the far end, so segments that the requester took before it went
+  ``down`` are not sent to it again.
 - A start reply is the next packet the end sends, ahead of any new data or
-  control packet.
-- An end goes ``up`` only on a start reply received while ``down`` whose count
-  equals its own start count, and keeps the reset state it took when it went
-  ``down``. Any other start reply is dropped. A start reply received while
-  ``up`` is ignored.
-- Start packets carry report 0 and credit 0, and those fields are ignored on
-  receipt. Data, control and reports received while ``down`` are dropped.
-- The first request is due exactly ``START_PERIOD`` cycles after the end went
-  ``down``. A request or reply received during that wait is dropped. The flag
-  of a packet taken is set by a good data or control header received while
-  ``up`` and cleared by every request received while ``up``. A reply received
-  while ``down`` when the end still owes a reply brings it ``up``, and the owed
-  reply is still sent. A request that arrives while a reply is still owed is
-  answered by that reply. A packet already started when a request arrives
-  finishes first, and the reply is the next packet to start. Start packets do
-  not count as carrying a credit for the credit repeat.
+  control packet. A request that arrives while a reply is still owed is
+  answered by that reply, which takes the phase of the later request. A
+  confirm reply received when the end still owes a reply brings it ``up``, and
+  the owed reply is still sent. A packet already started when a request
+  arrives finishes first, and the reply is the next packet to start.
+- Start packets carry report 0 and credit 0, and those fields and bits 28:22
+  are ignored on receipt. Data, control and reports received while ``down``
+  are dropped. Start packets do not count as carrying a credit for the credit
+  repeat.
 - Every stream therefore restarts at sequence 0 with a record header at both
   ends, and no byte of a record cut by the start is delivered.
 
 The exchange assumes that the link never duplicates a start request: a
-stale copy would restart one end alone. A link PHY repeats nothing of its own,
-so this holds on a real link.
-
-The start count starts again at 0 after ``rst_n``. A chip reset of one end can
-therefore meet a far end that is ``up`` with a valid record of 0 and nothing
-taken since. That far end replies without a restart, and segments that it
-still holds unacknowledged can be delivered a second time. A link soft reset
-of the far end after the chip reset avoids this.
+stale copy of a restart request would restart one end alone. A link PHY
+repeats nothing of its own, so this holds on a real link.
 
 ``link_up`` low stops the link PHY interface sending new packets and drops any
 received packet in progress. It starts no link start of its own. The retransmit

@@ -17,8 +17,8 @@ module link_state (
 
   output logic        start_request_due,
   output logic        start_reply_due,
-  output logic [7:0]  start_count,
-  output logic [7:0]  answered_count,
+  output logic        request_confirm,   // kind of the request to send
+  output logic        reply_confirm,     // kind of the request a reply answers
   input  logic        start_request_sent,
   input  logic        start_reply_sent
 );
@@ -27,17 +27,14 @@ module link_state (
 
   logic        hold;
   logic        waiting;          // first START_PERIOD after going down
-  logic        taken;            // data or control packet taken while up
-  logic        released;         // down request has ended once since rst_n
-  logic        answered;         // answered_count holds a request
   logic [15:0] period_count;
   logic [15:0] period_next;
   logic        period_done;
   logic        request_received;
   logic        reply_received;
-  logic        traffic_received;
-  logic [7:0]  received_count;
+  logic        received_confirm;
   logic        own_reply;
+  logic        advance;          // restart reply taken: send confirm requests
   logic        restart;
   logic        flush_next;
 
@@ -45,32 +42,19 @@ module link_state (
 
   assign request_received = header_valid && header[HDR_NOT_DATA] && header[30:29] == TYPE_START_REQUEST;
   assign reply_received = header_valid && header[HDR_NOT_DATA] && header[30:29] == TYPE_START_REPLY;
-  assign traffic_received = header_valid && (!header[HDR_NOT_DATA] || header[30:29] == TYPE_CONTROL);
-  assign received_count = header[HDR_START_COUNT_MSB:HDR_START_COUNT_LSB];
+  assign received_confirm = header[HDR_START_CONFIRM];
 
-  // START COUNT
+  // START PHASES
 
-  // A request restarts an up end when it comes from a start of the far end
-  // that this end has not answered yet, or when something has been taken
-  // since the last answer. A repeat of the answered request restarts nothing.
-  assign own_reply = received_count == start_count;
-  assign restart = taken || !answered || (received_count != answered_count);
-
-  // The count steps on each down request after the first release, so the
-  // down request that follows rst_n leaves it at 0.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      released <= 1'b0;
-      start_count <= 8'd0;
-    end else begin
-      if (!link_down_request) begin
-        released <= 1'b1;
-      end
-      if (link_down_request && !hold && released) begin
-        start_count <= start_count + 8'd1;
-      end
-    end
-  end
+  // A down end sends restart requests until a restart reply comes back, then
+  // confirm requests until a confirm reply brings it up. The link keeps
+  // order, so every restart request of one start reaches the far end ahead
+  // of its first confirm request, and none can arrive once both ends are up.
+  // An up end therefore restarts on every restart request and never on a
+  // confirm request.
+  assign own_reply = reply_received && !waiting && !link_is_up && (received_confirm == request_confirm);
+  assign advance = own_reply && !request_confirm;
+  assign restart = request_received && !received_confirm;
 
   // REQUEST PERIOD
 
@@ -80,7 +64,7 @@ module link_state (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       period_count <= 16'd0;
-    end else if (link_down_request || hold || link_is_up || period_done) begin
+    end else if (link_down_request || hold || link_is_up || period_done || advance) begin
       period_count <= 16'd0;
     end else begin
       period_count <= period_next;
@@ -93,9 +77,8 @@ module link_state (
     if (!rst_n) begin
       hold <= 1'b0;
       waiting <= 1'b1;
-      taken <= 1'b0;
-      answered <= 1'b0;
-      answered_count <= 8'd0;
+      request_confirm <= 1'b0;
+      reply_confirm <= 1'b0;
       link_is_up <= 1'b0;
       link_started <= 1'b0;
       start_request_due <= 1'b0;
@@ -114,9 +97,7 @@ module link_state (
       if (link_down_request) begin
         link_is_up <= 1'b0;
         waiting <= 1'b1;
-        taken <= 1'b0;
-        answered <= 1'b0;
-        answered_count <= 8'd0;
+        request_confirm <= 1'b0;
         start_request_due <= 1'b0;
         start_reply_due <= 1'b0;
 
@@ -129,30 +110,29 @@ module link_state (
           start_request_due <= 1'b1;
         end
 
-      // A reply to an earlier request of this end is dropped
+      // A reply of the other kind is dropped. A request is answered and
+      // restarts nothing, since a down end holds the reset state already.
       end else if (!link_is_up) begin
-        if (reply_received && own_reply) begin
+        if (own_reply && request_confirm) begin
           link_is_up <= 1'b1;
           link_started <= 1'b1;
           start_request_due <= 1'b0;
+        end else if (advance) begin
+          request_confirm <= 1'b1;
+          start_request_due <= 1'b1;
         end else if (period_done) begin
           start_request_due <= 1'b1;
         end
         if (request_received) begin
           start_reply_due <= 1'b1;
-          answered <= 1'b1;
-          answered_count <= received_count;
+          reply_confirm <= received_confirm;
         end
 
       end else begin
         if (request_received) begin
           start_reply_due <= 1'b1;
-          answered <= 1'b1;
-          answered_count <= received_count;
-          taken <= 1'b0;
+          reply_confirm <= received_confirm;
           link_started <= restart;
-        end else if (traffic_received) begin
-          taken <= 1'b1;
         end
       end
     end
@@ -160,8 +140,8 @@ module link_state (
 
   // FLUSH
 
-  // A flush pulses on going down, and on a start request that restarts the end
-  assign flush_next = link_down_request ? !hold : !waiting && link_is_up && request_received && restart;
+  // A flush pulses on going down, and on a restart request received while up
+  assign flush_next = link_down_request ? !hold : !waiting && link_is_up && restart;
 
   // The flush clears about a thousand flags and pointers, so it is registered
   // once for the transmit side, once for the receive side, and once for each

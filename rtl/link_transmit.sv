@@ -88,8 +88,8 @@ module link_transmit #(
   logic       start_reply_due;
   logic       start_request_sent;
   logic       start_reply_sent;
-  logic [7:0] start_count;
-  logic [7:0] answered_count;
+  logic       request_confirm;
+  logic       reply_confirm;
   logic [1:0] acked_flush;
 
   link_state u_state (
@@ -107,8 +107,8 @@ module link_transmit #(
     .link_started       (link_started),
     .start_request_due  (start_request_due),
     .start_reply_due    (start_reply_due),
-    .start_count        (start_count),
-    .answered_count     (answered_count),
+    .request_confirm    (request_confirm),
+    .reply_confirm      (reply_confirm),
     .start_request_sent (start_request_sent),
     .start_reply_sent   (start_reply_sent)
   );
@@ -255,8 +255,8 @@ module link_transmit #(
     .credit_period        (credit_period),
     .start_request_due    (start_request_due),
     .start_reply_due      (start_reply_due),
-    .start_count          (start_count),
-    .answered_count       (answered_count),
+    .request_confirm      (request_confirm),
+    .reply_confirm        (reply_confirm),
     .start_request_sent   (start_request_sent),
     .start_reply_sent     (start_reply_sent),
     .cut_in_valid         (cut_in_valid),

@@ -8,8 +8,8 @@ module link_tx_framer (
 
   input  logic             start_request_due,
   input  logic             start_reply_due,
-  input  logic [7:0]       start_count,
-  input  logic [7:0]       answered_count,     // count of the request a reply answers
+  input  logic             request_confirm,    // kind of the request to send
+  input  logic             reply_confirm,      // kind of the request a reply answers
   output logic             start_request_sent,
   output logic             start_reply_sent,
 
@@ -249,11 +249,11 @@ module link_tx_framer (
       case (packet_kind)
         PACKET_START_REQUEST: begin
           header[30:29] = TYPE_START_REQUEST;
-          header[HDR_START_COUNT_MSB:HDR_START_COUNT_LSB] = start_count;
+          header[HDR_START_CONFIRM] = request_confirm;
         end
         PACKET_START_REPLY: begin
           header[30:29] = TYPE_START_REPLY;
-          header[HDR_START_COUNT_MSB:HDR_START_COUNT_LSB] = answered_count;
+          header[HDR_START_CONFIRM] = reply_confirm;
         end
         default: begin
           header[30:29] = TYPE_CONTROL;
