@@ -285,13 +285,18 @@ case in ``model/README.rst``.
    * - DR-22
      - An end repeats its start request. The second copy reaches the far end
        after both are up and flushes it alone. Later a reply still in flight
-       brings a freshly reset end up against the old far state.
+       brings a freshly reset end up against the old far state. A far end
+       that tells a new start from a repeat by a start count takes the first
+       request after a chip reset, whose count is 0 again, or after a count
+       wraps, for a repeat, and replays segments that were delivered.
      - serious
      - A down end waits one ``START_PERIOD`` longer than the link round trip
-       before its first request, and goes up only on a reply that carries its
-       own start count. An up end flushes on a request from a start it has
-       not answered yet, or when it has taken a data or control packet since
-       its last flush or reply, otherwise it only replies.
+       before its first request. It sends restart requests until a restart
+       reply returns, then confirm requests, and goes up only on a confirm
+       reply. An up end flushes on every restart request and never on a
+       confirm request. The link keeps order, so no restart request of a
+       start is still on the wire once both ends are up, and every start of
+       an end, whatever took it down, restarts the far end.
      - Variants ``link_start_as_planned`` and ``link_start_flag_only`` of the
        model, the start tests of
        ``tests/cases/transmit``, and chip testbench run ``reset_link`` (a
