@@ -4,13 +4,13 @@ RUMUR ?= rumur
 CC ?= cc
 
 # link_protocol.m is checked in two cuts, each under five minutes: two streams
-# with no far-end reset, and one stream with three resets and a time-out that
-# may fire at any time.
+# with no reset, and one stream with four resets of either end, each a link
+# soft reset or a chip reset, and a time-out that may fire at any time.
 STEADY := -e 's/^  STREAMS: .*;/  STREAMS: 2;/' -e 's/^  RESETS: .*;/  RESETS: 0;/'
-START := -e 's/^  STREAMS: .*;/  STREAMS: 1;/' -e 's/^  RESETS: .*;/  RESETS: 3;/' -e 's/^  EAGER_TIMEOUT: .*;/  EAGER_TIMEOUT: 1;/'
+START := -e 's/^  STREAMS: .*;/  STREAMS: 1;/' -e 's/^  RESETS: .*;/  RESETS: 4;/' -e 's/^  EAGER_TIMEOUT: .*;/  EAGER_TIMEOUT: 1;/'
 
 CHECKS := link_steady link_start window window_after_release
-FAILS := link_credit_as_ahead link_behind_only link_ack_from_queue link_start_as_planned link_start_flag_only window_e_registered
+FAILS := link_credit_as_ahead link_behind_only link_ack_from_queue link_start_as_planned link_start_flag_only link_start_count link_start_no_wait window_e_registered
 
 .PHONY: all model counterexamples test clean
 
@@ -49,6 +49,12 @@ $(BUILD)/link_start_as_planned.m: link_protocol.m | $(BUILD)
 
 $(BUILD)/link_start_flag_only.m: link_protocol.m | $(BUILD)
 	sed $(START) -e 's/^  START_FLAG_ONLY: 0;/  START_FLAG_ONLY: 1;/' $< > $@
+
+$(BUILD)/link_start_count.m: link_protocol.m | $(BUILD)
+	sed $(START) -e 's/^  START_COUNT: 0;/  START_COUNT: 1;/' $< > $@
+
+$(BUILD)/link_start_no_wait.m: link_protocol.m | $(BUILD)
+	sed $(START) -e 's/^  START_NO_WAIT: 0;/  START_NO_WAIT: 1;/' $< > $@
 
 $(BUILD)/window_e_registered.m: window_pipeline.m | $(BUILD)
 	sed -e 's/^  E_REGISTERED: 0;/  E_REGISTERED: 1;/' $< > $@

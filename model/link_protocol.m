@@ -7,7 +7,7 @@ const
   DEPTH: 2;             -- packets on the wire each way
   REPORTS: 2;           -- report queue entries per end
   STREAMS: 2;
-  RESETS: 0;            -- far-end resets in one run, both ends together
+  RESETS: 0;            -- resets in one run, both ends and both kinds together
   TWO_WAY: 0;           -- 0: only end 0 sends segments, end 1 sends reports
   EAGER_TIMEOUT: 0;     -- 1: the retransmit time-out may fire at any time
 
@@ -19,8 +19,10 @@ const
   CREDIT_AS_AHEAD: 0;   -- 1: send while N is behind R + W, by the half-space compare
   BEHIND_ONLY: 0;       -- 1: only a sequence number behind R is a duplicate
   ACK_FROM_QUEUE: 0;    -- 1: a queued ACK is sent as it was queued, held or not
-  START_AS_PLANNED: 0;  -- 1: every start request flushes and brings the end up, no hold-off
-  START_FLAG_ONLY: 0;   -- 1: no start count, an up end restarts only when it has taken a packet
+  START_AS_PLANNED: 0;  -- 1: one exchange, every request flushes and brings the end up, no hold-off
+  START_FLAG_ONLY: 0;   -- 1: one exchange, an up end restarts only when it has taken a packet
+  START_COUNT: 0;       -- 1: one exchange with a start count, which a chip reset sets to 0
+  START_NO_WAIT: 0;     -- 1: two phases, but the first request goes out at once
 
 -- TYPES
 
@@ -30,7 +32,7 @@ type
   seq_t: 0..SEQ-1;
   lap_t: 0..LAP-1;
   count_t: 0..W;
-  start_t: 0..RESETS;         -- start count, one step per reset of the end
+  start_t: 0..RESETS;         -- start count of START_COUNT, one step per link soft reset
   depth_t: 0..DEPTH;
   kind_t: enum {DATA, CONTROL, REQUEST, REPLY};
   report_t: enum {NONE, ACK, NAK};
@@ -45,6 +47,7 @@ type
     report_seq: seq_t;
     credit: seq_t;            -- release count of report_stream
     answers_old: boolean;     -- ghost, a reply to a request sent before the requester's last flush
+    confirm: boolean;         -- phase of a start packet, false for restart
     count: start_t;           -- start count of a request, or of the request a reply answers
   end;
 
@@ -85,8 +88,10 @@ type
   node_t: record
     up: boolean;
     drain: depth_t;           -- inbound packets still to drop before the first request
+    confirm: boolean;         -- phase of a down end
     heard: boolean;           -- data or control taken since the last flush or reply
     reply_due: boolean;
+    reply_confirm: boolean;   -- phase of the reply due
     reply_old: boolean;       -- ghost, the reply due answers only old requests
     count: start_t;           -- own start count
     answered: boolean;        -- answered holds the count of a request answered since going down
@@ -105,6 +110,13 @@ var
 
 -- HELPERS
 
+-- Every start variant but START_NO_WAIT has a single exchange of request and
+-- reply, and keeps only the fields that its restart rule reads.
+function one_exchange(): boolean;
+begin
+  return START_AS_PLANNED = 1 | START_FLAG_ONLY = 1 | START_COUNT = 1;
+end;
+
 function next_seq(t: sender_t): seq_t;
 begin
   return (t.base + t.outstanding) % SEQ;
@@ -120,7 +132,7 @@ end;
 -- the reset, and no reply to it, is left on either wire or due at the far end.
 function holding(e: end_t): boolean;
 begin
-  if START_AS_PLANNED = 1 | node[e].up then
+  if START_AS_PLANNED = 1 | START_NO_WAIT = 1 | node[e].up then
     return false;
   endif;
   if node[e].drain > 0 | wire[e].stale > 0 then
@@ -281,7 +293,9 @@ begin
   endfor;
   undefine node[e].queue;
   node[e].queued := 0;
-  node[e].heard := false;
+  if one_exchange() then
+    node[e].heard := false;
+  endif;
   wire[e].stale := wire[e].count;
 
   -- A new sender session starts again at segment 0 at the far end
@@ -447,42 +461,95 @@ begin
 
   switch p.kind
   case REQUEST:
-    restart := node[e].heard;
-    if START_FLAG_ONLY = 0 & !restart then
-      if !node[e].answered then
-        restart := true;
-      elsif p.count != node[e].answered_count then
-        restart := true;
+    if one_exchange() then
+      restart := START_AS_PLANNED = 1 | node[e].heard;
+      if START_COUNT = 1 & !restart then
+        if !node[e].answered then
+          restart := true;
+        elsif p.count != node[e].answered_count then
+          restart := true;
+        endif;
       endif;
+      node[e].heard := false;
+      if START_COUNT = 1 then
+        node[e].answered := true;
+        node[e].answered_count := p.count;
+      endif;
+    else
+      restart := !p.confirm;
+      node[e].reply_confirm := p.confirm;
     endif;
-    if node[e].up & (START_AS_PLANNED = 1 | restart) then
+    if node[e].up & restart then
+      assert !node[1 - e].up "start: a request flushes an end while the far end is up";
       flush(e);
     endif;
-    node[e].answered := true;
-    node[e].answered_count := p.count;
     if node[e].reply_due then
       node[e].reply_old := node[e].reply_old & !trusted;
     else
       node[e].reply_old := !trusted;
     endif;
-    node[e].heard := false;
     node[e].reply_due := true;
     if START_AS_PLANNED = 1 then
       node[e].up := true;
     endif;
   case REPLY:
-    if START_FLAG_ONLY = 1 | p.count = node[e].count then
-      node[e].up := true;
+    if !node[e].up then
+      if one_exchange() then
+        if START_COUNT = 0 | p.count = node[e].count then
+          node[e].up := true;
+        endif;
+      elsif p.confirm = node[e].confirm then
+        if p.confirm then
+          node[e].up := true;
+          undefine node[e].confirm;
+        else
+          node[e].confirm := true;
+        endif;
+      endif;
     endif;
   case DATA, CONTROL:
     if node[e].up then
-      node[e].heard := true;
+      if one_exchange() then
+        node[e].heard := true;
+      endif;
       take_report_fields(e, p, trusted);
       if p.kind = DATA then
         arrive(e, p, trusted);
       endif;
     endif;
   endswitch;
+end;
+
+-- RESET
+
+procedure go_down(e: end_t);
+begin
+  flush(e);
+  node[e].up := false;
+  node[e].reply_due := false;
+  undefine node[e].reply_confirm;
+  undefine node[e].reply_old;
+  if !one_exchange() then
+    node[e].confirm := false;
+  endif;
+  if START_COUNT = 1 then
+    node[e].answered := false;
+    undefine node[e].answered_count;
+  endif;
+  if node[1 - e].reply_due then
+    node[1 - e].reply_old := true;
+  endif;
+  for i: 0..DEPTH-1 do
+    if i < wire[1 - e].count then
+      if wire[1 - e].packet[i].kind = REPLY then
+        wire[1 - e].packet[i].answers_old := true;
+      endif;
+    endif;
+  endfor;
+  if START_AS_PLANNED = 0 & START_NO_WAIT = 0 then
+    node[e].drain := wire[1 - e].count;
+  endif;
+  resets := resets + 1;
 end;
 
 -- START
@@ -500,9 +567,15 @@ startstate "both ends down"
     node[e].drain := 0;
     node[e].reply_due := false;
     node[e].idle_credit := 0;
-    node[e].count := 0;
-    node[e].answered := false;
-    undefine node[e].answered_count;
+    if one_exchange() then
+      undefine node[e].confirm;
+    else
+      node[e].confirm := false;
+    endif;
+    if START_COUNT = 1 then
+      node[e].count := 0;
+      node[e].answered := false;
+    endif;
     for s: stream_t do
       node[e].tx[s].session := false;
     endfor;
@@ -518,8 +591,7 @@ startstate "both ends down"
   if RESETS = 0 then
     for e: end_t do
       node[e].up := true;
-      node[e].answered := true;
-      node[e].answered_count := 0;
+      undefine node[e].confirm;
     endfor;
   endif;
 endstartstate;
@@ -605,7 +677,13 @@ ruleset e: end_t do
     p: packet_t;
   begin
     p.kind := REQUEST;
-    p.count := node[e].count;
+    if one_exchange() then
+      if START_COUNT = 1 then
+        p.count := node[e].count;
+      endif;
+    else
+      p.confirm := node[e].confirm;
+    endif;
     push(e, p);
   endrule;
 
@@ -617,9 +695,16 @@ ruleset e: end_t do
   begin
     p.kind := REPLY;
     p.answers_old := node[e].reply_old;
-    p.count := node[e].answered_count;
+    if one_exchange() then
+      if START_COUNT = 1 then
+        p.count := node[e].answered_count;
+      endif;
+    else
+      p.confirm := node[e].reply_confirm;
+    endif;
     push(e, p);
     node[e].reply_due := false;
+    undefine node[e].reply_confirm;
     undefine node[e].reply_old;
   endrule;
 
@@ -654,7 +739,7 @@ ruleset e: end_t do
         else
           assert r.source = r.session[slot] "data: released segment from another sender session";
         endif;
-        -- Only a far-end reset can repeat a segment, so the steady cut skips
+        -- Only a reset can repeat a segment, so the steady cut skips
         -- this check and keeps its state space. A segment of an older sender
         -- session may still be released after the sender flushed, and is not
         -- part of its current session.
@@ -695,31 +780,26 @@ ruleset e: end_t do
     pop(e);
   endrule;
 
-  rule "far-end reset"
+  -- A link soft reset or an MBIST run steps the start count of START_COUNT,
+  -- and rst_n sets it to 0. Otherwise the two lose the same state.
+  rule "link soft reset"
     resets < RESETS
   ==>
   begin
-    flush(e);
-    node[e].up := false;
-    node[e].reply_due := false;
-    undefine node[e].reply_old;
-    node[e].count := node[e].count + 1;
-    node[e].answered := false;
-    undefine node[e].answered_count;
-    if node[1 - e].reply_due then
-      node[1 - e].reply_old := true;
+    go_down(e);
+    if START_COUNT = 1 then
+      node[e].count := node[e].count + 1;
     endif;
-    for i: 0..DEPTH-1 do
-      if i < wire[1 - e].count then
-        if wire[1 - e].packet[i].kind = REPLY then
-          wire[1 - e].packet[i].answers_old := true;
-        endif;
-      endif;
-    endfor;
-    if START_AS_PLANNED = 0 then
-      node[e].drain := wire[1 - e].count;
+  endrule;
+
+  rule "chip reset"
+    resets < RESETS
+  ==>
+  begin
+    go_down(e);
+    if START_COUNT = 1 then
+      node[e].count := 0;
     endif;
-    resets := resets + 1;
   endrule;
 
 endruleset;
