@@ -24,6 +24,9 @@ TYPE_CONTROL = 0
 TYPE_START_REQUEST = 1
 TYPE_START_REPLY = 2
 
+PHASE_RESTART = 0
+PHASE_CONFIRM = 1
+
 
 # RECORDS
 
@@ -123,7 +126,7 @@ class Header:
     report_stream: int = 0
     report_seq: int = 0
     credit: int = 0
-    start_count: int = 0
+    phase: int = PHASE_RESTART
 
     def pack(self):
         word = (self.report & 0x3) << 19
@@ -138,7 +141,7 @@ class Header:
             word |= ((self.packet_type >> 1) & 1) << 30
             word |= (self.packet_type & 1) << 29
             if self.packet_type in (TYPE_START_REQUEST, TYPE_START_REPLY):
-                word |= (self.start_count & 0xFF) << 21
+                word |= (self.phase & 1) << 21
         return word
 
     @classmethod
@@ -154,8 +157,9 @@ class Header:
             header.seq = (word >> 21) & 0x1FF
         else:
             header.packet_type = ((word >> 30) & 1) << 1 | (word >> 29) & 1
+            # Bits 28:22 of a start packet are ignored on receipt
             if header.packet_type in (TYPE_START_REQUEST, TYPE_START_REPLY):
-                header.start_count = (word >> 21) & 0xFF
+                header.phase = (word >> 21) & 1
             elif (word >> 21) & 0xFF:
                 raise ValueError("bits 28:21 must be zero in a control packet")
         return header
@@ -332,15 +336,15 @@ def vector_header_lines():
         Header(data=True, stream=STREAM_ETH, seq=0x080, report=REPORT_NAK, report_stream=STREAM_ETH, report_seq=0x07F, credit=0x100),
         Header(data=False, packet_type=TYPE_CONTROL, report=REPORT_ACK, report_stream=STREAM_ETH, report_seq=0x001, credit=0x002),
         Header(data=False, packet_type=TYPE_CONTROL, report=REPORT_NONE, report_stream=STREAM_USB, credit=0x1FF),
-        Header(data=False, packet_type=TYPE_START_REQUEST),
-        Header(data=False, packet_type=TYPE_START_REPLY),
-        Header(data=False, packet_type=TYPE_START_REQUEST, start_count=0x01),
-        Header(data=False, packet_type=TYPE_START_REPLY, start_count=0xFF),
+        Header(data=False, packet_type=TYPE_START_REQUEST, phase=PHASE_RESTART),
+        Header(data=False, packet_type=TYPE_START_REPLY, phase=PHASE_RESTART),
+        Header(data=False, packet_type=TYPE_START_REQUEST, phase=PHASE_CONFIRM),
+        Header(data=False, packet_type=TYPE_START_REPLY, phase=PHASE_CONFIRM),
     ]
-    lines = ["// not_data stream_or_type seq_or_start_count report report_stream report_seq credit header"]
+    lines = ["// not_data stream_or_type seq_or_phase report report_stream report_seq credit header"]
     for header in cases:
         kind = header.stream if header.data else header.packet_type
-        seq = header.seq if header.data else header.start_count
+        seq = header.seq if header.data else header.phase
         lines.append(f"{int(not header.data):x} {kind:x} {seq:03x} {header.report:x} "
                      f"{header.report_stream:x} {header.report_seq:03x} {header.credit:03x} {header.pack():08x}")
     return lines

@@ -49,7 +49,14 @@ def test_header_encodings():
     assert Header(data=False, packet_type=model.TYPE_CONTROL).pack() == 0x80000000
     assert Header(data=False, packet_type=model.TYPE_START_REQUEST).pack() == 0xA0000000
     assert Header(data=False, packet_type=model.TYPE_START_REPLY).pack() == 0xC0000000
+    assert Header(data=False, packet_type=model.TYPE_START_REQUEST, phase=model.PHASE_CONFIRM).pack() == 0xA0200000
+    assert Header(data=False, packet_type=model.TYPE_START_REPLY, phase=model.PHASE_CONFIRM).pack() == 0xC0200000
     assert Header(data=False, report=model.REPORT_NAK, report_stream=0, report_seq=2, credit=1).pack() == 0x80100401
+
+
+def test_start_phase_ignores_bits_28_to_22():
+    assert Header.unpack(0xA7C00000) == Header(data=False, packet_type=model.TYPE_START_REQUEST, phase=model.PHASE_RESTART)
+    assert Header.unpack(0xDFE00000) == Header(data=False, packet_type=model.TYPE_START_REPLY, phase=model.PHASE_CONFIRM)
 
 
 def test_header_round_trip():
@@ -64,6 +71,8 @@ def test_header_round_trip():
             header.packet_type = generator.randrange(3)
             header.stream = 0
             header.seq = 0
+            if header.packet_type != model.TYPE_CONTROL:
+                header.phase = generator.randrange(2)
         assert Header.unpack(header.pack()) == header
 
 
