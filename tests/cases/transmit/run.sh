@@ -11,7 +11,7 @@ if [ "${1:-}" = "--break" ]; then
   plusargs="+break"
   shift
 fi
-tests=${*:-"nak_bound credit_limit window_full ack_via_credit timeout round_robin idle_pad close_pad link_start start_wait request_down reply_down request_repeat request_taken reply_first request_count reply_count stop reports scrub build_rate lossy_link flush_in_flight"}
+tests=${*:-"nak_bound credit_limit window_full ack_via_credit timeout round_robin idle_pad close_pad link_start start_wait request_down reply_down request_repeat request_taken reply_first request_phase reply_phase stop reports scrub build_rate lossy_link flush_in_flight"}
 
 sources="$root/rtl/shebelle_pkg.sv $root/rtl/crc32_word.sv $root/rtl/segment_packer.sv \
   $root/rtl/encapsulator.sv $root/rtl/retry_buffer_port.sv $root/rtl/retry_manager.sv \

@@ -5,6 +5,8 @@ module tb_link_transmit;
   parameter int WINDOW = 256;
 
   localparam int NAK_BOUND = 8;
+  localparam logic PHASE_RESTART = 1'b0;
+  localparam logic PHASE_CONFIRM = 1'b1;
 
   // CLOCK AND RESET
 
@@ -159,6 +161,8 @@ module tb_link_transmit;
   int          replay_cycle_log[$];
   int          start_requests = 0;
   int          start_replies = 0;
+  int          confirm_requests = 0;
+  int          confirm_replies = 0;
   int          control_packets = 0;
   int          nak_reports_seen = 0;
   int          started_pulses = 0;
@@ -219,8 +223,11 @@ module tb_link_transmit;
     end
     if (header[HDR_NOT_DATA] && header[30:29] != TYPE_CONTROL) begin
       if (header[HDR_REPORT_MSB:HDR_CREDIT_LSB] != '0) fail($sformatf("start packet %08x carries a report or credit", header));
+      if (header[28:22] != '0) fail($sformatf("start packet %08x has bits 28:22 set", header));
       if (header[30:29] == TYPE_START_REQUEST) start_requests++;
       if (header[30:29] == TYPE_START_REPLY) start_replies++;
+      if (header[30:29] == TYPE_START_REQUEST && header[HDR_START_CONFIRM]) confirm_requests++;
+      if (header[30:29] == TYPE_START_REPLY && header[HDR_START_CONFIRM]) confirm_replies++;
       return;
     end
     if (header[HDR_CREDIT_MSB:HDR_CREDIT_LSB] != release_count[header[HDR_REPORT_STREAM]]) begin
@@ -432,12 +439,12 @@ module tb_link_transmit;
     return header;
   endfunction
 
-  function automatic logic [31:0] start_header(input logic [1:0] packet_type, input logic [7:0] count = 8'd0);
+  function automatic logic [31:0] start_header(input logic [1:0] packet_type, input logic confirm = PHASE_RESTART);
     logic [31:0] header;
     header = 32'h0;
     header[HDR_NOT_DATA] = 1'b1;
     header[30:29] = packet_type;
-    header[28:21] = count;
+    header[HDR_START_CONFIRM] = confirm;
     return header;
   endfunction
 
@@ -471,21 +478,19 @@ module tb_link_transmit;
     end
     if (start_requests == 0) fail("no start request after reset");
 
-    // The requests cross, so this end answers one while down and holds a
-    // record of its count. Replies are counted from here on.
-    present_header(start_header(TYPE_START_REQUEST), presented);
+    // The requests cross, so this end answers a restart request while down.
+    // Replies are counted from here on.
+    present_header(start_header(TYPE_START_REQUEST, PHASE_RESTART), presented);
     for (int waited = 0; waited < 40 && start_replies == 0; waited++) begin
       @(posedge clk);
     end
     if (start_replies == 0) fail("no start reply to the far request while down");
     start_replies = 0;
-    present_header(start_header(TYPE_START_REPLY), presented);
-    wait_cycles(2);
-    if (!link_is_up) fail("link not up after a start reply");
+    confirm_replies = 0;
+    finish_start();
   endtask
 
-  // A crossed start: the far request is answered while down, so this end
-  // holds an answered request of count 0 when it goes up.
+  // A crossed start: the far restart request is answered while down
   task automatic bring_up_answered();
     int presented;
     int written;
@@ -495,25 +500,33 @@ module tb_link_transmit;
     rst_n = 1'b1;
     wait_header(start_mask(), start_value(TYPE_START_REQUEST), int'(start_period) + 100, written);
     if (written < 0) fail("no start request after reset");
-    present_header(start_header(TYPE_START_REQUEST), presented);
+    present_header(start_header(TYPE_START_REQUEST, PHASE_RESTART), presented);
     wait_header(start_mask(), start_value(TYPE_START_REPLY), 40, written);
     if (written < 0) fail("no start reply to the far request while down");
-    present_header(start_header(TYPE_START_REPLY), presented);
-    wait_cycles(2);
-    if (!link_is_up) fail("link not up after a start reply");
+    finish_start();
   endtask
 
-  // The reply to the request written in the given cycle carries its count
-  function automatic logic [31:0] reply_to(input int written);
-    logic [31:0] header;
-    header = start_header(TYPE_START_REPLY);
+  // First header of the given kind written at or after a cycle, -1 if none
+  function automatic int header_since(input int from_cycle, input logic [31:0] mask, input logic [31:0] value);
     for (int index = 0; index < header_cycle.size(); index++) begin
-      if (header_cycle[index] == written) begin
-        header[HDR_START_COUNT_MSB:HDR_START_COUNT_LSB] = header_value[index][HDR_START_COUNT_MSB:HDR_START_COUNT_LSB];
-      end
+      if (header_cycle[index] >= from_cycle && (header_value[index] & mask) == value) return header_cycle[index];
     end
-    return header;
+    return -1;
   endfunction
+
+  // A restart reply, the confirm request it draws at once, and the confirm
+  // reply that brings this end up
+  task automatic finish_start();
+    int presented;
+    int written;
+    present_header(start_header(TYPE_START_REPLY, PHASE_RESTART), presented);
+    wait_cycles(10);
+    written = header_since(presented, phase_mask(), phase_value(TYPE_START_REQUEST, PHASE_CONFIRM));
+    if (written < 0 || written - presented > 8) fail("no confirm request at once after the restart reply");
+    present_header(start_header(TYPE_START_REPLY, PHASE_CONFIRM), presented);
+    wait_cycles(2);
+    if (!link_is_up) fail("link not up after the confirm reply");
+  endtask
 
   task automatic wait_first(input int stream, input int count, input int limit);
     for (int waited = 0; waited < limit && sent_next[stream] < count; waited++) begin
@@ -775,6 +788,17 @@ module tb_link_transmit;
     return {1'b1, packet_type, 29'd0};
   endfunction
 
+  function automatic logic [31:0] phase_mask();
+    return 32'hE020_0000;
+  endfunction
+
+  function automatic logic [31:0] phase_value(input logic [1:0] packet_type, input logic confirm);
+    logic [31:0] value;
+    value = start_value(packet_type);
+    value[HDR_START_CONFIRM] = confirm;
+    return value;
+  endfunction
+
   task automatic reset_pulse(output int released);
     rst_n = 1'b0;
     wait_cycles(5);
@@ -791,35 +815,37 @@ module tb_link_transmit;
     return header_cycle.size();
   endfunction
 
-  // Both ends come out of reset together, so their requests cross. The far
-  // request is answered while down, and the far reply brings this end up.
+  // Both ends come out of reset together, so their restart requests cross.
+  // The far request is answered while down, and the far replies bring this
+  // end up.
   task automatic test_link_start();
     int presented;
     int released;
     int written;
+    int requests_before;
     start_period = 16'd230;
     reset_pulse(released);
-    wait_header(start_mask(), start_value(TYPE_START_REQUEST), 400, written);
-    if (written < 0) fail("no start request after reset");
+    wait_header(phase_mask(), phase_value(TYPE_START_REQUEST, PHASE_RESTART), 400, written);
+    if (written < 0) fail("no restart request after reset");
     present_header(broken ? start_header(TYPE_START_REPLY) : start_header(TYPE_START_REQUEST), presented);
     wait_cycles(20);
     if (link_is_up) fail("link up on a start request");
     if (start_replies != 1) fail($sformatf("%0d start replies to the far request", start_replies));
-    present_header(start_header(TYPE_START_REPLY), presented);
-    wait_cycles(3);
-    if (!link_is_up) fail("link not up after the far reply");
+    finish_start();
     if (started_pulses != 1 || flush_pulses != 0) fail($sformatf("%0d link_started and %0d link_flush pulses, expected 1 and 0", started_pulses, flush_pulses));
 
     // a forced down holds the link, flushes once and waits again
+    requests_before = start_requests;
     link_down_request = 1'b1;
     wait_cycles(300);
     if (link_is_up || flush_pulses != 1) fail("link_down_request did not take the link down");
-    if (start_requests != 1) fail("start request sent while link_down_request was held");
+    if (start_requests != requests_before) fail("start request sent while link_down_request was held");
     link_down_request = 1'b0;
-    wait_header(start_mask(), start_value(TYPE_START_REQUEST), 400, written);
-    if (written < 0) fail("no start request after the hold");
+    wait_header(phase_mask(), phase_value(TYPE_START_REQUEST, PHASE_RESTART), 400, written);
+    if (written < 0) fail("no restart request after the hold");
   endtask
 
+  // Restart requests, then confirm requests, each every START_PERIOD
   task automatic test_start_wait();
     int presented;
     int released;
@@ -829,60 +855,85 @@ module tb_link_transmit;
     reset_pulse(released);
     if (broken) start_period = 16'd30;
     for (int index = 0; index < 3; index++) begin
-      wait_header(start_mask(), start_value(TYPE_START_REQUEST), 1000, written[index]);
+      wait_header(phase_mask(), phase_value(TYPE_START_REQUEST, PHASE_RESTART), 1000, written[index]);
     end
-    $display("NOTE requests written %0d, %0d and %0d cycles after reset", written[0] - released, written[1] - released, written[2] - released);
+    $display("NOTE restart requests written %0d, %0d and %0d cycles after reset", written[0] - released, written[1] - released, written[2] - released);
     if (written[0] - released < 300 || written[0] - released > 310) fail($sformatf("first request %0d cycles after reset, expected 300", written[0] - released));
     for (int index = 1; index < 3; index++) begin
-      if (written[index] - written[index - 1] != 300) fail($sformatf("requests %0d cycles apart, expected 300", written[index] - written[index - 1]));
+      if (written[index] - written[index - 1] != 300) fail($sformatf("restart requests %0d cycles apart, expected 300", written[index] - written[index - 1]));
     end
 
-    // After a forced down every packet is dropped for one START_PERIOD, a
-    // far reply and request included.
-    present_header(start_header(TYPE_START_REPLY), presented);
+    present_header(start_header(TYPE_START_REPLY, PHASE_RESTART), presented);
+    for (int index = 0; index < 3; index++) begin
+      wait_header(phase_mask(), phase_value(TYPE_START_REQUEST, PHASE_CONFIRM), 1000, written[index]);
+    end
+    $display("NOTE confirm requests written %0d, %0d and %0d cycles after the restart reply", written[0] - presented, written[1] - presented, written[2] - presented);
+    if (written[0] < 0 || written[0] - presented > 8) fail($sformatf("first confirm request %0d cycles after the restart reply", written[0] - presented));
+    for (int index = 1; index < 3; index++) begin
+      if (written[index] - written[index - 1] != 300) fail($sformatf("confirm requests %0d cycles apart, expected 300", written[index] - written[index - 1]));
+    end
+    wait_cycles(20);
+    if (start_requests != 6) fail($sformatf("%0d start requests, expected 3 restart and 3 confirm", start_requests));
+    present_header(start_header(TYPE_START_REPLY, PHASE_CONFIRM), presented);
     wait_cycles(3);
-    if (!link_is_up) fail("link not up after a start reply");
+    if (!link_is_up) fail("link not up after the confirm reply");
+
+    // After a forced down every packet is dropped for one START_PERIOD, far
+    // replies and requests included.
     link_down_request = 1'b1;
     wait_cycles(50);
     #1;
     link_down_request = 1'b0;
     released = cycle;
     replies_before = start_replies;
-    wait_cycles(100);
-    present_header(start_header(TYPE_START_REPLY), presented);
-    wait_cycles(50);
-    present_header(start_header(TYPE_START_REQUEST), presented);
-    wait_cycles(50);
+    wait_cycles(60);
+    present_header(start_header(TYPE_START_REPLY, PHASE_RESTART), presented);
+    wait_cycles(40);
+    present_header(start_header(TYPE_START_REPLY, PHASE_CONFIRM), presented);
+    wait_cycles(40);
+    present_header(start_header(TYPE_START_REQUEST, PHASE_RESTART), presented);
+    wait_cycles(40);
     if (link_is_up) fail("a start reply during the wait brought the link up");
     if (start_replies != replies_before) fail("a start request during the wait was answered");
     wait_header(start_mask(), start_value(TYPE_START_REQUEST), 1000, written[0]);
     $display("NOTE first request %0d cycles after link_down_request fell", written[0] - released);
     if (written[0] - released < 300 || written[0] - released > 310) fail($sformatf("first request %0d cycles after the hold, expected 300", written[0] - released));
+    if (header_since(written[0], phase_mask(), phase_value(TYPE_START_REQUEST, PHASE_RESTART)) != written[0]) fail("first request after the hold is not a restart request");
   endtask
 
+  // A down end answers each request with a reply of its phase, in either of
+  // its own phases, and restarts nothing.
   task automatic test_request_down();
     int presented;
     int released;
     int written;
+    logic phases[4] = '{PHASE_RESTART, PHASE_CONFIRM, PHASE_RESTART, PHASE_CONFIRM};
     start_period = 16'd200;
     reset_pulse(released);
     wait_header(start_mask(), start_value(TYPE_START_REQUEST), 400, written);
     if (written < 0) fail("no start request after reset");
-    for (int index = 0; index < 2; index++) begin
-      present_header(broken ? control_header(REPORT_NONE, 0, 0, 0) : start_header(TYPE_START_REQUEST), presented);
+    foreach (phases[index]) begin
+      if (index == 2) present_header(start_header(TYPE_START_REPLY, PHASE_RESTART), presented);
+      present_header(broken ? control_header(REPORT_NONE, 0, 0, 0) : start_header(TYPE_START_REQUEST, phases[index]), presented);
       wait_header(start_mask(), start_value(TYPE_START_REPLY), 20, written);
-      if (written < 0) fail($sformatf("no start reply to request %0d while down", index));
+      if (written < 0) begin
+        fail($sformatf("no start reply to request %0d while down", index));
+      end else if (header_since(written, phase_mask(), phase_value(TYPE_START_REPLY, phases[index])) != written) begin
+        fail($sformatf("reply to request %0d while down is not of the request's phase %0d", index, phases[index]));
+      end
       if (link_is_up) fail("link up on a start request");
     end
     wait_cycles(20);
-    if (start_replies != 2) fail($sformatf("%0d start replies, expected 2", start_replies));
+    if (start_replies != 4 || confirm_replies != 2) fail($sformatf("%0d start replies, %0d of them confirm, expected 4 and 2", start_replies, confirm_replies));
     if (started_pulses != 0 || flush_pulses != 0) fail("link_started or link_flush on a start request while down");
 
-    // requests go on while down
+    // requests go on while down, in the confirm phase the restart reply began
     wait_header(start_mask(), start_value(TYPE_START_REQUEST), 400, written);
     if (written < 0) fail("requests stopped after answering a request");
+    else if (header_since(written, phase_mask(), phase_value(TYPE_START_REQUEST, PHASE_CONFIRM)) != written) fail("a request while down changed the phase");
   endtask
 
+  // Replies before the first request and replies while up change nothing.
   task automatic test_reply_down();
     int presented;
     int released;
@@ -892,37 +943,113 @@ module tb_link_transmit;
 
     // before the first request
     wait_cycles(50);
-    present_header(start_header(TYPE_START_REPLY), presented);
+    present_header(start_header(TYPE_START_REPLY, PHASE_RESTART), presented);
+    wait_cycles(20);
+    present_header(start_header(TYPE_START_REPLY, PHASE_CONFIRM), presented);
     wait_cycles(5);
     if (link_is_up) fail("link up on a start reply before the first request");
 
     wait_header(start_mask(), start_value(TYPE_START_REQUEST), 400, written);
     if (written < 0) fail("no start request after reset");
-    present_header(broken ? start_header(TYPE_START_REQUEST) : start_header(TYPE_START_REPLY), presented);
+    if (header_since(written, phase_mask(), phase_value(TYPE_START_REQUEST, PHASE_RESTART)) != written) fail("a reply before the first request changed the phase");
+    if (broken) present_header(start_header(TYPE_START_REPLY, PHASE_CONFIRM), presented);
+    else finish_start();
     wait_cycles(3);
-    if (!link_is_up) fail("link not up after a start reply while down");
+    if (!link_is_up) fail("link not up after the start replies");
     if (started_pulses != 1 || flush_pulses != 0) fail($sformatf("%0d link_started and %0d link_flush pulses, expected 1 and 0", started_pulses, flush_pulses));
 
-    // a reply while up changes nothing
-    present_header(start_header(TYPE_START_REPLY), presented);
+    // a reply of either phase while up changes nothing
+    present_header(start_header(TYPE_START_REPLY, PHASE_RESTART), presented);
+    wait_cycles(20);
+    present_header(start_header(TYPE_START_REPLY, PHASE_CONFIRM), presented);
     wait_cycles(20);
     if (!link_is_up || started_pulses != 1 || flush_pulses != 0 || start_replies != 0) fail("a start reply while up was not ignored");
-    if (start_requests != 1) fail($sformatf("%0d start requests, expected 1", start_requests));
+    if (start_requests != 2) fail($sformatf("%0d start requests, expected 2", start_requests));
   endtask
 
-  // Segments are sent but nothing is taken from the far end, so requests
-  // only draw replies and the streams go on where they were.
+  // A down end moves to its confirm phase only on a restart reply and goes
+  // up only on a confirm reply. Replies of the other phase are dropped.
+  task automatic test_reply_phase();
+    int presented;
+    int released;
+    int written;
+    start_period = 16'd200;
+    reset_pulse(released);
+    wait_header(start_mask(), start_value(TYPE_START_REQUEST), 400, written);
+    if (written < 0) fail("no start request after reset");
+    if (header_since(written, phase_mask(), phase_value(TYPE_START_REQUEST, PHASE_RESTART)) != written) fail("first request is not a restart request");
+
+    // a confirm reply in the restart phase
+    present_header(start_header(TYPE_START_REPLY, PHASE_CONFIRM), presented);
+    wait_cycles(20);
+    if (link_is_up) fail("link up on a confirm reply in the restart phase");
+    if (confirm_requests != 0) fail("confirm request after a confirm reply in the restart phase");
+    wait_header(start_mask(), start_value(TYPE_START_REQUEST), 400, written);
+    if (header_since(written, phase_mask(), phase_value(TYPE_START_REQUEST, PHASE_RESTART)) != written) fail("no restart request after a dropped confirm reply");
+
+    // a restart reply draws a confirm request at once
+    present_header(start_header(TYPE_START_REPLY, broken ? PHASE_CONFIRM : PHASE_RESTART), presented);
+    wait_cycles(10);
+    written = header_since(presented, phase_mask(), phase_value(TYPE_START_REQUEST, PHASE_CONFIRM));
+    if (written < 0 || written - presented > 8) fail("no confirm request at once after the restart reply");
+    else $display("NOTE restart reply at %0d, confirm request written at %0d", presented, written);
+    if (link_is_up) fail("link up on a restart reply");
+
+    // a restart reply in the confirm phase
+    present_header(start_header(TYPE_START_REPLY, PHASE_RESTART), presented);
+    wait_cycles(20);
+    if (link_is_up) fail("link up on a restart reply in the confirm phase");
+    wait_header(start_mask(), start_value(TYPE_START_REQUEST), 400, written);
+    if (written < 0 || header_since(written, phase_mask(), phase_value(TYPE_START_REQUEST, PHASE_CONFIRM)) != written) fail("no confirm request after a dropped restart reply");
+
+    present_header(start_header(TYPE_START_REPLY, PHASE_CONFIRM), presented);
+    wait_cycles(3);
+    if (!link_is_up) fail("link not up on a confirm reply in the confirm phase");
+    if (started_pulses != 1 || flush_pulses != 0) fail($sformatf("%0d link_started and %0d link_flush pulses, expected 1 and 0", started_pulses, flush_pulses));
+  endtask
+
+  // While up, every restart request restarts both streams and every confirm
+  // request restarts nothing. Each reply carries the phase of its request.
+  task automatic test_request_phase();
+    int presented;
+    int written;
+    logic phases[5] = '{PHASE_RESTART, PHASE_CONFIRM, PHASE_RESTART, PHASE_CONFIRM, PHASE_CONFIRM};
+    int flushes[5] = '{1, 1, 2, 2, 2};
+    bring_up();
+    push_record(0, 62);
+    push_record(1, 62);
+    wait_first(0, 2, 2000);
+    wait_first(1, 2, 2000);
+    if (broken) phases[1] = PHASE_RESTART;
+    foreach (phases[index]) begin
+      present_header(start_header(TYPE_START_REQUEST, phases[index]), presented);
+      wait_header(start_mask(), start_value(TYPE_START_REPLY), 40, written);
+      if (written < 0) fail($sformatf("no start reply to request %0d", index));
+      else if (header_since(written, phase_mask(), phase_value(TYPE_START_REPLY, phases[index])) != written) fail($sformatf("reply to request %0d is not of phase %0d", index, phases[index]));
+      wait_cycles(20);
+      if (flush_pulses != flushes[index] || started_pulses != 1 + flushes[index]) fail($sformatf("request %0d of phase %0d: %0d link_flush and %0d link_started pulses in all, expected %0d and %0d", index, phases[index], flush_pulses, started_pulses, flushes[index], 1 + flushes[index]));
+      if (!link_is_up) fail("link down after a start request");
+    end
+    if (dut.u_retry.base_seq[0] != 9'd0 || dut.u_retry.base_seq[1] != 9'd0) fail("streams not back at sequence 0");
+    first_before_start = sent_next[0] + sent_next[1];
+    sent_next = '{0, 0};
+    stream_bytes_eth.delete();
+    stream_bytes_usb.delete();
+  endtask
+
+  // Segments are sent but nothing is taken from the far end, so confirm
+  // requests only draw replies and the streams go on where they were.
   task automatic test_request_repeat();
     int presented;
     int written;
     bring_up_answered();
     for (int index = 0; index < 6; index++) push_record(0, 62);
     wait_first(0, 4, 2000);
-    if (broken) present_header(control_header(REPORT_NONE, 0, 0, 0), presented);
+    if (broken) present_header(start_header(TYPE_START_REQUEST, PHASE_RESTART), presented);
     for (int index = 0; index < 2; index++) begin
-      present_header(start_header(TYPE_START_REQUEST), presented);
-      wait_header(start_mask(), start_value(TYPE_START_REPLY), 40, written);
-      if (written < 0) fail($sformatf("no start reply to request %0d while up", index));
+      present_header(start_header(TYPE_START_REQUEST, PHASE_CONFIRM), presented);
+      wait_header(phase_mask(), phase_value(TYPE_START_REPLY, PHASE_CONFIRM), 40, written);
+      if (written < 0) fail($sformatf("no confirm reply to confirm request %0d while up", index));
       wait_cycles(100);
     end
     wait_first(0, 12, 2000);
@@ -932,8 +1059,9 @@ module tb_link_transmit;
     if (sent_next[0] != 12 || replay_seq_log.size() != 0) fail($sformatf("stream 0 at %0d with %0d replays, expected 12 and none", sent_next[0], replay_seq_log.size()));
   endtask
 
-  // A data packet taken since going up makes the next request restart both
-  // streams. A second request with nothing taken in between only draws a reply.
+  // A data packet taken since going up does not make a confirm request
+  // restart anything. A restart request restarts both streams, with or
+  // without a packet taken before it.
   task automatic test_request_taken();
     int presented;
     int written;
@@ -942,11 +1070,18 @@ module tb_link_transmit;
     push_record(1, 62);
     wait_first(0, 2, 2000);
     wait_first(1, 2, 2000);
-    if (!broken) present_header(32'h0, presented);
-    present_header(start_header(TYPE_START_REQUEST), presented);
+    present_header(32'h0, presented);
+    present_header(start_header(TYPE_START_REQUEST, broken ? PHASE_RESTART : PHASE_CONFIRM), presented);
     wait_header(start_mask(), start_value(TYPE_START_REPLY), 40, written);
-    if (written < 0) fail("no start reply to the request");
-    if (header_cycle[header_after(presented)] != written) fail("a packet went ahead of the start reply");
+    if (written < 0) fail("no start reply to the confirm request");
+    wait_cycles(20);
+    if (flush_pulses != 0 || started_pulses != 1) fail($sformatf("confirm request after a packet taken: %0d link_flush and %0d link_started pulses, expected 0 and 1", flush_pulses, started_pulses));
+
+    present_header(32'h0, presented);
+    present_header(start_header(TYPE_START_REQUEST, PHASE_RESTART), presented);
+    wait_header(phase_mask(), phase_value(TYPE_START_REPLY, PHASE_RESTART), 40, written);
+    if (written < 0) fail("no restart reply to the restart request");
+    else if (header_cycle[header_after(presented)] != written) fail("a packet went ahead of the start reply");
     if (flush_pulses != 1 || started_pulses != 2) fail($sformatf("%0d link_flush and %0d link_started pulses, expected 1 and 2", flush_pulses, started_pulses));
     if (!link_is_up) fail("link down after a start request");
     if (dut.u_retry.base_seq[0] != 9'd0 || dut.u_retry.base_seq[1] != 9'd0) fail("streams not back at sequence 0");
@@ -962,68 +1097,16 @@ module tb_link_transmit;
     wait_first(1, 2, 2000);
     if (sent_next[0] != 2 || sent_next[1] != 2) fail($sformatf("%0d and %0d segments after the restart, expected 2 and 2", sent_next[0], sent_next[1]));
 
-    present_header(start_header(TYPE_START_REQUEST), presented);
-    wait_header(start_mask(), start_value(TYPE_START_REPLY), 40, written);
-    if (written < 0) fail("no start reply to the second request");
+    // with nothing taken since
+    present_header(start_header(TYPE_START_REQUEST, PHASE_RESTART), presented);
+    wait_header(phase_mask(), phase_value(TYPE_START_REPLY, PHASE_RESTART), 40, written);
+    if (written < 0) fail("no restart reply to the second restart request");
     wait_cycles(20);
-    if (flush_pulses != 1 || started_pulses != 2) fail("the second request restarted the link");
-  endtask
-
-  // Nothing is taken from the far end. A request repeating the count this
-  // end last answered restarts nothing, one with a new count restarts both
-  // streams, and each reply carries the count of its request.
-  task automatic test_request_count();
-    int presented;
-    int written;
-    logic [7:0] counts[4] = '{8'd0, 8'd1, 8'd1, 8'd2};
-    int flushes[4] = '{0, 1, 1, 2};
-    bring_up();
-    push_record(0, 62);
-    push_record(1, 62);
-    wait_first(0, 2, 2000);
-    wait_first(1, 2, 2000);
-    if (broken) counts[1] = 8'd0;
-    foreach (counts[index]) begin
-      present_header(start_header(TYPE_START_REQUEST, counts[index]), presented);
-      wait_header(32'hFFE0_0000, start_value(TYPE_START_REPLY) | (32'(counts[index]) << 21), 40, written);
-      if (written < 0) fail($sformatf("no start reply with count %0d to request %0d", counts[index], index));
-      wait_cycles(20);
-      if (flush_pulses != flushes[index]) fail($sformatf("request %0d with count %0d: %0d link_flush pulses in all, expected %0d", index, counts[index], flush_pulses, flushes[index]));
-      if (!link_is_up) fail("link down after a start request");
-    end
-    if (dut.u_retry.base_seq[0] != 9'd0 || dut.u_retry.base_seq[1] != 9'd0) fail("streams not back at sequence 0");
-    first_before_start = sent_next[0] + sent_next[1];
+    if (flush_pulses != 2 || started_pulses != 3) fail($sformatf("second restart request: %0d link_flush and %0d link_started pulses, expected 2 and 3", flush_pulses, started_pulses));
+    first_before_start += sent_next[0] + sent_next[1];
     sent_next = '{0, 0};
     stream_bytes_eth.delete();
     stream_bytes_usb.delete();
-  endtask
-
-  // The count is 0 after rst_n and steps at each link_down_request once the
-  // request has been low since rst_n. A request carries it, and only a reply
-  // with it brings this end up.
-  task automatic test_reply_count();
-    int presented;
-    int released;
-    int written;
-    start_period = 16'd200;
-    reset_pulse(released);
-    wait_cycles(5);
-    for (int index = 1; index <= 2; index++) begin
-      link_down_request = 1'b1;
-      wait_cycles(10);
-      #1;
-      link_down_request = 1'b0;
-      wait_cycles(2);
-    end
-    wait_header(32'hFFE0_0000, start_value(TYPE_START_REQUEST) | (32'd2 << 21), 400, written);
-    if (written < 0) fail("no start request with count 2 after two link_down_request pulses");
-    present_header(start_header(TYPE_START_REPLY, broken ? 8'd2 : 8'd1), presented);
-    wait_cycles(5);
-    if (link_is_up) fail("link up on a start reply with another end's count");
-    present_header(start_header(TYPE_START_REPLY, 8'd2), presented);
-    wait_cycles(5);
-    if (!link_is_up) fail("link not up on a start reply with its own count");
-    if (started_pulses != 1) fail($sformatf("%0d link_started pulses, expected 1", started_pulses));
   endtask
 
   // The request comes while a data packet is being written and more are
@@ -1040,7 +1123,7 @@ module tb_link_transmit;
     wait_header(data_mask() & 32'h8000_0000, 32'h0, 400, written);
     if (written < 0) fail("no data packet to interrupt");
     if (broken) present_header(control_header(REPORT_NONE, 0, 0, 0), presented);
-    else present_header(start_header(TYPE_START_REQUEST), presented);
+    else present_header(start_header(TYPE_START_REQUEST, PHASE_CONFIRM), presented);
     wait_cycles(40);
     first = header_after(presented + 4);
     if (first >= header_cycle.size()) begin
@@ -1231,9 +1314,7 @@ module tb_link_transmit;
     u_usb_fifo.published = 1'b1;
     wait_header(start_mask(), start_value(TYPE_START_REQUEST), int'(start_period) + 100, written);
     if (written < 0) fail("no start request after the hold");
-    present_header(reply_to(written), presented);
-    wait_cycles(2);
-    if (!link_is_up) fail("link not up after the start reply");
+    finish_start();
     first_before_start = sent_next[0] + sent_next[1];
     sent_next = '{0, 0};
     repeat (stored_bytes) void'(stream_bytes_usb.pop_front());
@@ -1266,8 +1347,8 @@ module tb_link_transmit;
       "request_repeat": test_request_repeat();
       "request_taken": test_request_taken();
       "reply_first":  test_reply_first();
-      "request_count": test_request_count();
-      "reply_count":  test_reply_count();
+      "request_phase": test_request_phase();
+      "reply_phase":  test_reply_phase();
       "stop":         test_stop();
       "reports":      test_reports();
       "scrub":        test_scrub();
