@@ -23,7 +23,6 @@ module link_partner (
   bit hold_release;                     // withhold release, so credit stalls
   bit mute_reports;                     // queue no reports; credit repeats go on
   byte unsigned pad_fill;               // padding after the first zero byte of a closed segment
-  bit ignore_count;                     // restart only on a packet taken, as before the start count
 
   // SCOREBOARD HOOKS
   record_board rx_board[2];             // records this end must receive
@@ -47,11 +46,14 @@ module link_partner (
   int naks_sent;
   int starts;
   int start_requests_received;
+  int confirm_requests_received;
   int requests_sent;
+  int confirm_requests_sent;
   int replies_sent;
-  int restarts;                         // flushes on a request while up
-  int replies_dropped;                  // start replies whose count is not this end's
-  int downs;                            // link resets and go_down calls
+  int restarts;                         // flushes on a restart request while up
+  int replies_dropped;                  // start replies of the other phase
+  int downs;                            // link resets, go_down and chip_reset calls
+  int records_delivered[2];
   int segments_padded;
   int tokens_dropped;
   int empty_segments;
@@ -61,14 +63,12 @@ module link_partner (
   bit is_up;
   bit reply_pending;
   bit waiting;                          // down and no request sent yet
-  bit taken;                            // data or control packet taken since going up or the last reply
+  bit confirming;                       // down and past the restart reply
+  bit reply_confirm;                    // phase of the request the pending reply answers
   int start_timer;
   bit in_reset = 1;
   bit down_pending;
-  logic [7:0] start_count;
-  logic [7:0] answered_count;           // count of the last request answered
-  bit answered_valid;
-  logic [7:0] reply_count;
+  bit reset_pending;
 
   // SENDER
   byte unsigned pending_bytes[2][$];    // stream bytes not yet cut
@@ -143,6 +143,12 @@ module link_partner (
     down_pending = 1;
   endfunction
 
+  // Chip reset of this end alone at the next clk falling edge. Streams,
+  // buffers, phase and queued raw headers all go.
+  function automatic void chip_reset();
+    reset_pending = 1;
+  endfunction
+
   // SEGMENTS
   function automatic void cut_segment(int stream);
     bit padded;
@@ -205,8 +211,12 @@ module link_partner (
     naks_sent = 0;
     starts = 0;
     start_requests_received = 0;
+    confirm_requests_received = 0;
     requests_sent = 0;
+    confirm_requests_sent = 0;
     replies_sent = 0;
+    records_delivered[0] = 0;
+    records_delivered[1] = 0;
     restarts = 0;
     replies_dropped = 0;
     downs = 0;
@@ -225,12 +235,10 @@ module link_partner (
     mute_reports = 0;
     pad_fill = 8'd0;
     answer_in = 0;
-    ignore_count = 0;
     down_pending = 0;
-    start_count = 8'd0;
-    answered_count = 8'd0;
-    answered_valid = 0;
-    reply_count = 8'd0;
+    reset_pending = 0;
+    confirming = 0;
+    reply_confirm = 0;
     trace = $test$plusargs("trace");
     rx_board[0] = null;
     rx_board[1] = null;
@@ -245,6 +253,7 @@ module link_partner (
   function automatic void accept_record(int stream, int kind, bytes_t bytes);
     bytes_t reply;
     int length;
+    records_delivered[stream]++;
     if (rx_board[stream] != null)
       rx_board[stream].check(kind, bytes);
     if (stream == 1 && kind == KIND_USB_TOKEN && bytes.size() == 3 && bytes[0][3:0] == 4'(PID_IN)
@@ -276,6 +285,7 @@ module link_partner (
       token_held = 0;
       held_token.delete();
       if (kind == KIND_USB_DATA) begin
+        records_delivered[1] += 2;
         if (rx_board[1] != null)
           rx_board[1].check_pair(KIND_USB_TOKEN, token, KIND_USB_DATA, bytes);
         return;
@@ -461,51 +471,54 @@ module link_partner (
     if (waiting)
       return;
 
-    // A request restarts an up end unless it repeats the last one answered
-    // with nothing taken since.
+    // Bit 21 gives the phase and bits 28:22 are ignored. A restart request
+    // restarts an up end, a confirm request never does, and a down end
+    // holds the reset state already.
     packet_type = h[31] ? int'(h[30:29]) : -1;
     if (packet_type == TYPE_START_REQUEST) begin
       start_requests_received++;
-      if (is_up && (taken || (!ignore_count && (!answered_valid || h[28:21] != answered_count)))) begin
+      if (h[21])
+        confirm_requests_received++;
+      if (is_up && !h[21]) begin
         flush();
         restarts++;
         starts++;
       end
-      taken = 0;
-      answered_count = h[28:21];
-      answered_valid = 1;
-      reply_count = h[28:21];
+      reply_confirm = h[21];
       reply_pending = 1;
       return;
     end
     if (packet_type == TYPE_START_REPLY) begin
-      if (!is_up && (ignore_count || h[28:21] == start_count)) begin
+      if (!is_up && h[21] == confirming && confirming) begin
         is_up = 1;
-        taken = 0;
         starts++;
         if (trace)
           $display("far end %0d: up", $time);
+      end else if (!is_up && h[21] == confirming) begin
+        confirming = 1;
+        start_timer = start_period;
+        if (trace)
+          $display("far end %0d: restart reply, confirm requests from here", $time);
       end else if (!is_up) begin
         replies_dropped++;
         if (trace)
-          $display("far end %0d: start reply with count %0d dropped, own count %0d", $time, h[28:21], start_count);
+          $display("far end %0d: start reply of phase %0d dropped in phase %0d", $time, h[21], confirming);
       end
       return;
     end
     if (!is_up)
       return;
 
-    taken = 1;
     apply_report(h);
     if (!h[31])
       receive_data(h[30], h[29:21], bytes);
   endfunction
 
   // TRANSMIT
-  function automatic logic [31:0] start_header(int packet_type, logic [7:0] count);
+  function automatic logic [31:0] start_header(int packet_type, bit confirm);
     logic [31:0] h;
     h = other_header(packet_type, REPORT_NONE, 0, 0, 0);
-    h[28:21] = count;
+    h[21] = confirm;
     return h;
   endfunction
 
@@ -581,12 +594,14 @@ module link_partner (
       if (reply_pending) begin
         reply_pending = 0;
         replies_sent++;
-        build_packet(start_header(TYPE_START_REPLY, reply_count), 0, 0, 0);
+        build_packet(start_header(TYPE_START_REPLY, reply_confirm), 0, 0, 0);
       end else if (start_timer >= start_period) begin
         start_timer = 0;
         waiting = 0;
         requests_sent++;
-        build_packet(start_header(TYPE_START_REQUEST, start_count), 0, 0, 0);
+        if (confirming)
+          confirm_requests_sent++;
+        build_packet(start_header(TYPE_START_REQUEST, confirming), 0, 0, 0);
       end
       return;
     end
@@ -661,26 +676,24 @@ module link_partner (
   endfunction
 
   // CYCLE
-  // The first rst_n is the power-on reset and leaves the count at 0. Every
-  // later one, and every go_down, is a link reset and steps it.
   always @(negedge clk or negedge rst_n) begin
-    if (!rst_n || down_pending) begin
+    if (!rst_n || down_pending || reset_pending) begin
       if (!in_reset) begin
-        start_count = start_count + 8'd1;
         downs++;
         if (trace)
-          $display("far end %0d: down, start count %0d", $time, start_count);
+          $display("far end %0d: down", $time);
       end
+      if (!rst_n || reset_pending)
+        raw_headers.delete();
       in_reset = !rst_n;
       down_pending = 0;
+      reset_pending = 0;
       flush();
       is_up = 0;
       reply_pending = 0;
       waiting = 1;
-      taken = 0;
-      answered_valid = 0;
-      answered_count = 8'd0;
-      reply_count = 8'd0;
+      confirming = 0;
+      reply_confirm = 0;
       start_timer = 0;
       round_robin = 0;
       rx_beats.delete();

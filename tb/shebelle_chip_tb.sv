@@ -189,6 +189,26 @@ module shebelle_chip_tb;
     mark_lost(SCOPE_ALL);
   endfunction
 
+  // The chip passes an OUT token record on as the token arrives, and the
+  // board expects the pair only once the data packet has ended. A restart
+  // in between can lose the token record alone, so a USB record offered
+  // within 12 us of a restart may be lost too.
+  int restart_lossy_cycles;
+  bit in_reset_window;
+
+  function automatic void begin_restart_window();
+    usb_to_far.lossy = 1;
+    restart_lossy_cycles = 600;
+  endfunction
+
+  always @(negedge clk_ref) begin
+    if (restart_lossy_cycles > 0) begin
+      restart_lossy_cycles--;
+      if (restart_lossy_cycles == 0 && !in_reset_window)
+        usb_to_far.lossy = 0;
+    end
+  end
+
   // LINK MONITOR AT THE CHIP PINS
   int monitor_errors;
   bit monitor_tolerate_cut;
@@ -207,25 +227,22 @@ module shebelle_chip_tb;
   int chip_start_requests;
   int chip_start_replies;
   int chip_naks;
-  bit chip_down;                        // the chip is down and has had no start reply since
-  bit chip_taken;                       // data or control packet reached the chip since it went up or last answered
-  bit restart_pending;                  // a request reached the chip that must restart its streams
+  bit chip_down;                        // the chip is down and has had no confirm reply since
+  bit restart_pending;                  // a restart request reached the up chip
   bit reply_owed;                       // a start request reached the chip and no reply has left since
   int chip_restarts;
   int chip_restarts_done;               // start replies that followed a restart due
   int chip_ups;
   int starts_expected;                  // LINK_STARTS as the pins show it
   int chip_traffic_packets;             // data and control packets from the chip
-  longint chip_reply_at;                // first start reply to reach the down chip with its count
+  longint chip_reply_at;                // first confirm reply to reach the down chip
 
-  // START COUNTS AT THE PINS
-  int chip_count_expected;              // 0 after rst_n, one up for each link reset and MBIST run
-  bit link_reset_held;                  // CONTROL bit 2 as last written
-  bit request_count_checked;            // first request since going down checked
-  logic [7:0] chip_request_count;       // count of the chip's last start request
-  logic [7:0] far_request_count;        // count of the last start request that reached the chip
-  logic [7:0] chip_record;              // count of the last request the chip answered
-  bit chip_record_valid;
+  // START PHASES AT THE PINS
+  bit chip_requested;                   // a start request has left the chip since it went down
+  bit chip_confirming;                  // a restart reply has reached the down chip
+  bit far_request_confirm;              // phase of the last start request that reached the chip
+  int chip_confirm_requests;
+  int chip_confirm_replies;
   int chip_credit_shown[2];             // credit field of the chip's last packet for each stream
 
   // SENDER STATE AT THE PINS
@@ -280,10 +297,9 @@ module shebelle_chip_tb;
   // its own start request, so a restart still due is dropped here.
   function automatic void note_chip_down();
     chip_down = 1;
-    chip_taken = 0;
+    chip_requested = 0;
+    chip_confirming = 0;
     restart_pending = 0;
-    chip_record_valid = 0;
-    request_count_checked = 0;
   endfunction
 
   function automatic void advance_pin_base(int stream);
@@ -411,7 +427,6 @@ module shebelle_chip_tb;
     logic [255:0] segment;
     int stream;
     int seq;
-    bit keep_record;
     foreach (monitor_beats[i]) begin
       bytes.push_back(monitor_beats[i][7:0]);
       bytes.push_back(monitor_beats[i][15:8]);
@@ -448,37 +463,39 @@ module shebelle_chip_tb;
         monitor_errors++;
         fail($sformatf("start packet with header %08h carries a report or credit", h));
       end
+      if (h[28:22] != 0) begin
+        monitor_errors++;
+        fail($sformatf("start packet with header %08h has bits 28:22 set", h));
+      end
       if (h[30:29] == 2'b01) begin
         chip_start_requests++;
-        $display("chip sends a start request with count %0d at %0d ns", h[28:21], $time);
-        if (!request_count_checked && h[28:21] != chip_count_expected[7:0]) begin
-          monitor_errors++;
-          fail($sformatf("chip's start request carries count %0d, expected %0d after %0d link resets and MBIST runs since rst_n",
-                         h[28:21], chip_count_expected[7:0], chip_count_expected));
+        if (h[21])
+          chip_confirm_requests++;
+        $display("chip sends a %s request at %0d ns", h[21] ? "confirm" : "restart", $time);
+        // Requests leave only while down, restart requests until a restart
+        // reply has reached the chip and confirm requests from then on.
+        if (!chip_requested) begin
+          chip_down = 1;
+          restart_pending = 0;
+          reset_sender_view();
         end
-        // Requests repeat while the chip stays down, and the record of a
-        // request it answered meanwhile outlives them.
-        if (request_count_checked) begin
-          keep_record = chip_record_valid;
-          note_chip_down();
-          chip_record_valid = keep_record;
-        end else
-          note_chip_down();
-        request_count_checked = 1;
-        chip_request_count = h[28:21];
-        reset_sender_view();
+        if (h[21] != chip_confirming) begin
+          monitor_errors++;
+          fail($sformatf("chip sends a %s request, expected a %s request", h[21] ? "confirm" : "restart",
+                         chip_confirming ? "confirm" : "restart"));
+        end
+        chip_requested = 1;
       end else begin
         chip_start_replies++;
+        if (h[21])
+          chip_confirm_replies++;
         if (!reply_owed) begin
           monitor_errors++;
           fail("start reply from the chip with no start request behind it");
-        end else if (h[28:21] != far_request_count) begin
+        end else if (h[21] != far_request_confirm) begin
           monitor_errors++;
-          fail($sformatf("chip's start reply carries count %0d, the request it answers %0d", h[28:21],
-                         far_request_count));
+          fail($sformatf("chip's start reply has phase %0d, the request it answers %0d", h[21], far_request_confirm));
         end
-        chip_record = far_request_count;
-        chip_record_valid = 1;
         reply_owed = 0;
         if (restart_pending) begin
           chip_restarts_done++;
@@ -612,42 +629,36 @@ module shebelle_chip_tb;
       return;
     if ((h[31] && h[30:29] == 2'b11) || h[20:19] == 2'd3)
       return;
-    // A request restarts an up chip unless it repeats the count of the last
-    // one answered with nothing taken since.
+    // A restart request restarts an up chip, a confirm request never does
     if (h[31] && h[30:29] == 2'b01) begin
       reply_owed = 1;
-      far_request_count = h[28:21];
-      if (chip_down)
-        $display("start request with count %0d reaches the chip at %0d ns, chip down", h[28:21], $time);
-      else if (chip_taken)
-        $display("start request with count %0d reaches the chip at %0d ns, chip up, restart due", h[28:21], $time);
-      else if (!chip_record_valid || h[28:21] != chip_record)
-        $display("start request with count %0d reaches the chip at %0d ns, chip up, new count, restart due", h[28:21],
-                 $time);
-      else
-        $display("start request with count %0d reaches the chip at %0d ns, chip up, repeated, nothing taken since", h[28:21],
-                 $time);
-      if (!chip_down && (chip_taken || !chip_record_valid || h[28:21] != chip_record)) begin
+      far_request_confirm = h[21];
+      $display("%s request reaches the chip at %0d ns, chip %s", h[21] ? "confirm" : "restart", $time,
+               chip_down ? "down" : (h[21] ? "up" : "up, restart due"));
+      if (!chip_down && !h[21]) begin
         mark_all_lost();
+        begin_restart_window();
         chip_restarts++;
         restart_pending = 1;
       end
-      chip_taken = 0;
       return;
     end
+    // A reply of the chip's phase moves it on, and one of the other phase or
+    // one before its first request is dropped.
     if (h[31] && h[30:29] == 2'b10) begin
-      if (chip_down && h[28:21] == chip_request_count) begin
-        if (chip_reply_at == 0)
-          chip_reply_at = $time;
-        starts_expected++;
-        chip_ups++;
-        chip_down = 0;
-        chip_taken = 0;
+      if (chip_down && chip_requested && h[21] == chip_confirming) begin
+        if (chip_confirming) begin
+          if (chip_reply_at == 0)
+            chip_reply_at = $time;
+          starts_expected++;
+          chip_ups++;
+          chip_down = 0;
+        end
+        chip_confirming = 1;
       end
       return;
     end
     if (!chip_down) begin
-      chip_taken = 1;
       take_far_fields(h);
       if (!h[31])
         ack_balance[h[30]][h[29:21]]++;
@@ -662,8 +673,6 @@ module shebelle_chip_tb;
       far_active = 0;
       reply_owed = 0;
       note_chip_down();
-      chip_count_expected = 0;
-      link_reset_held = 0;
       starts_expected = 0;
       reset_sender_view();
     end else begin
@@ -895,6 +904,7 @@ module shebelle_chip_tb;
   // From the moment a reset takes effect until it ends, records offered at
   // the pins may be lost, and so may packets cut on the pins.
   function automatic void begin_reset_window(int scope);
+    in_reset_window = 1;
     mark_lost(scope);
     set_lossy(scope, 1);
     if (scope != SCOPE_USB)
@@ -911,7 +921,10 @@ module shebelle_chip_tb;
   endfunction
 
   function automatic void end_reset_window(int scope);
+    in_reset_window = 0;
     set_lossy(scope, 0);
+    if (restart_lossy_cycles > 0)
+      usb_to_far.lossy = 1;
     if (scope != SCOPE_USB)
       u_rmii.tolerate_cut = 0;
     if (scope != SCOPE_ETH)
@@ -934,9 +947,6 @@ module shebelle_chip_tb;
 
   // A CONTROL write takes effect when its 40th bit is sampled.
   task automatic write_control(logic [31:0] value, int scope, bit entering);
-    if (value[2] && !link_reset_held)
-      chip_count_expected++;
-    link_reset_held = value[2];
     fork
       spi_write(REG_CONTROL, value);
       begin
@@ -1070,6 +1080,10 @@ module shebelle_chip_tb;
     stop_traffic();
     drain(160);
     check(u_far.start_requests_received >= 2, "no link start after the chip reset");
+
+    // chip resets of one end with the other direction lost
+    lost_ack_at_chip(RESET_CHIP);
+    lost_ack_at_far(RESET_CHIP);
     finish_run();
   endtask
 
@@ -1265,6 +1279,7 @@ module shebelle_chip_tb;
     int requests_before;
     int replies_before;
     int restarts_before;
+    int dropped_before;
     int new_before;
     int waited;
     start_chip();
@@ -1279,14 +1294,16 @@ module shebelle_chip_tb;
     wait_new_start(starts_before);
     settle_us(40);
 
-    // far-end reset mid-record, with two start requests in flight
+    // far-end reset mid-record, with two restart requests in flight
     // The chip's replies are held in the channel, and the far end sends its
     // second request only once the chip has sent new data after the first
-    // reply. A second restart would then show as old sequence numbers with
-    // new bytes on link_tx.
+    // reply. Each request restarts the chip while the far end is down. The
+    // far end takes the first reply, drops the second in its confirm phase,
+    // and its confirm request restarts nothing.
     requests_before = u_far.requests_sent;
     replies_before = chip_start_replies;
     restarts_before = chip_restarts;
+    dropped_before = u_far.replies_dropped;
     u_far.start_period = 150;
     u_to_far.hold = 1;
     far_rst_n = 0;
@@ -1314,13 +1331,17 @@ module shebelle_chip_tb;
                     u_far.requests_sent - requests_before));
     check(chip_start_replies - replies_before == 2,
           $sformatf("chip answered %0d of the far end's two start requests", chip_start_replies - replies_before));
-    check(chip_restarts - restarts_before == 1,
-          $sformatf("%0d restarts due at the chip for two start requests, expected 1",
+    check(chip_restarts - restarts_before == 2,
+          $sformatf("%0d restarts due at the chip for two restart requests, expected 2",
                     chip_restarts - restarts_before));
     u_to_far.hold = 0;
     for (waited = 0; waited < 20 * 50 && !u_far.is_up; waited++)
       @(negedge clk_ref);
     check(u_far.is_up, "far end not up after the chip's replies were let through");
+    check(u_far.replies_dropped - dropped_before == 1,
+          $sformatf("far end dropped %0d start replies, expected the second restart reply",
+                    u_far.replies_dropped - dropped_before));
+    check(chip_restarts - restarts_before == 2, "the far end's confirm request restarted the chip");
     settle_us(40);
     stop_traffic();
     drain(160);
@@ -1344,8 +1365,11 @@ module shebelle_chip_tb;
     // link resets under back-to-back packets
     link_reset_rounds();
 
-    // one-sided far-end resets
-    start_count_rounds();
+    // one-sided resets with the other direction lost, and confirm requests
+    // while up
+    lost_ack_at_chip(RESET_LINK);
+    lost_ack_at_far(RESET_LINK);
+    confirm_repeat();
     finish_run();
   endtask
 
@@ -2123,7 +2147,6 @@ module shebelle_chip_tb;
     begin_reset_window(SCOPE_ALL);
     u_jtag.shift_dr(1, 64'd1, tdo);
     note_chip_down();
-    chip_count_expected++;
     stop_traffic();
     u_jtag.shift_ir(4'b0101, captured);
     polls = 0;
@@ -2220,22 +2243,24 @@ module shebelle_chip_tb;
     #(delay_ns);
   endtask
 
-  // Checks after a release: one start request, the chip up within
-  // START_PERIOD and a round trip, LINK_CRC_ERRORS still, and a frame sent
-  // after the release delivered on RMII.
+  // Checks after a release: one restart request and one confirm request,
+  // the chip up within START_PERIOD and two round trips, LINK_CRC_ERRORS
+  // still, and a frame sent after the release delivered on RMII.
   task automatic check_release(int point, longint released_at, int requests_before, int crc_before, int asserted_beat,
                                string how, output bit failed);
     int traffic_before;
     int delivered_before;
     int crc_after;
     int requests;
+    int confirms_before;
     longint up_at;
     longint reply_at;
     real limit_ns;
     failed = 0;
     traffic_before = chip_traffic_packets;
     delivered_before = eth_from_far.delivered;
-    limit_ns = 1150 * core_period_ns + 2500.0;
+    limit_ns = 1150 * core_period_ns + 5000.0;
+    confirms_before = chip_confirm_requests;
     up_at = 0;
     chip_reply_at = 0;
     for (int waited = 0; waited < 40 * 50 && up_at == 0; waited++) begin
@@ -2251,12 +2276,12 @@ module shebelle_chip_tb;
              requests, crc_before, crc_after);
     if (up_at == 0 || reply_at == 0 || reply_at - released_at > limit_ns) begin
       failed = 1;
-      fail($sformatf("%s at point %0d: chip not up on a start reply within %0.0f ns of the release", how, point, limit_ns));
+      fail($sformatf("%s at point %0d: chip not up on a confirm reply within %0.0f ns of the release", how, point, limit_ns));
     end
-    if (requests != 1) begin
+    if (requests != 2 || chip_confirm_requests - confirms_before != 1) begin
       failed = 1;
-      fail($sformatf("%s at point %0d: %0d start requests from the chip after the release, expected 1", how, point,
-                     requests));
+      fail($sformatf("%s at point %0d: %0d start requests from the chip after the release, %0d of them confirm, expected 2 and 1",
+                     how, point, requests, chip_confirm_requests - confirms_before));
     end
     if (crc_after != crc_before) begin
       failed = 1;
@@ -2309,7 +2334,6 @@ module shebelle_chip_tb;
         begin
           wait_spi_end();
           end_reset_window(SCOPE_ALL);
-          link_reset_held = 0;
           released_at = $time;
         end
       join
@@ -2352,7 +2376,6 @@ module shebelle_chip_tb;
       begin_reset_window(SCOPE_ALL);
       u_jtag.shift_dr(1, 64'd1, tdo);
       note_chip_down();
-      chip_count_expected++;
       requests_before = chip_start_requests;
       u_jtag.shift_ir(4'b0101, captured);
       tdo = 0;
@@ -2376,55 +2399,195 @@ module shebelle_chip_tb;
     $display("MBIST under back-to-back packets: %0d of %0d rounds failed", failed_rounds, rounds);
   endtask
 
-  // ONE-SIDED FAR-END RESETS
-  // The far end resets alone and restarts with the chip. From then on every
-  // packet from it is lost, and the chip sends frames that the far end
-  // delivers but cannot acknowledge. The far end resets again, the wire
-  // comes back, and its start request carries a new count, so the chip must
-  // restart and never replay those segments into the far end's new streams.
-  task automatic start_count_rounds();
-    int frames;
-    int delivered_before;
-    int errors_before;
-    int requests_before;
-    int lengths[3] = '{60, 100, 80};
-    settle_us(5);
-    for (int round = 0; round < 2; round++) begin
-      // The wire from the far end fails as the far end comes up, before its
-      // first credit repeat, so the chip takes nothing after its reply.
-      requests_before = u_far.requests_sent;
-      u_far.go_down();
-      for (int waited = 0; waited < 40 * 50 && !(u_far.is_up && u_far.requests_sent > requests_before); waited++)
-        @(negedge clk_ref);
-      u_to_chip.blackout = 1;
-      check(u_far.is_up, $sformatf("round %0d: far end not up after its first reset", round));
+  // LOST ACKNOWLEDGEMENTS ACROSS A ONE-SIDED RESET
+  // One end goes down and restarts with the other, which is up. From then
+  // on every packet from the reset end is lost. The other end sends a frame
+  // as segment 0 of stream 0, the reset end delivers it and its ACK and
+  // credits are lost. The reset end goes down again, the wire comes back,
+  // and its restart request must restart the other end, so that the
+  // segment is not replayed into the new streams and delivered twice.
+  localparam int RESET_CHIP = 0;        // rst_n
+  localparam int RESET_LINK = 1;        // link soft reset, or go_down at the far end
 
-      frames = round == 0 ? 1 : 3;
-      delivered_before = eth_to_far.delivered;
-      errors_before = eth_to_far.errors;
-      for (int i = 0; i < frames; i++)
-        u_rmii.send_frame(u_rmii.random_frame(lengths[i]), 0);
-      for (int waited = 0; waited < 100 * 50 && eth_to_far.delivered - delivered_before < frames; waited++)
-        @(negedge clk_ref);
-      check(eth_to_far.delivered - delivered_before == frames,
-            $sformatf("round %0d: %0d of %0d frames reached the far end before its second reset", round,
-                      eth_to_far.delivered - delivered_before, frames));
+  task automatic reset_chip_alone(int how);
+    if (how == RESET_CHIP) begin
+      rst_n = 0;
+      begin_reset_window(SCOPE_ALL);
+      #300;
+      repeat (2) @(negedge clk_ref);
+      @(negedge clk_core);
+      rst_n = 1;
+      end_reset_window(SCOPE_ALL);
+    end else begin
+      write_control(32'd4, SCOPE_ALL, 1);
+      note_chip_down();
       settle_us(2);
-
-      requests_before = u_far.requests_sent;
-      u_far.go_down();
-      repeat (3) @(negedge clk_ref);
-      u_to_chip.blackout = 0;
-      for (int waited = 0; waited < 40 * 50 && !(u_far.is_up && u_far.requests_sent > requests_before); waited++)
-        @(negedge clk_ref);
-      check(u_far.is_up, $sformatf("round %0d: far end not up after its second reset", round));
-      settle_us(60);
-      $display("start count round %0d: %0d frames sent, %0d delivered at the far end, %0d delivered again", round,
-               frames, eth_to_far.delivered - delivered_before, eth_to_far.errors - errors_before);
-      check(eth_to_far.errors == errors_before,
-            $sformatf("round %0d: frames from the chip delivered again after the far end's second reset", round));
+      write_control(32'd0, SCOPE_ALL, 0);
     end
+  endtask
+
+  task automatic wait_far_restart(int requests_before);
+    for (int waited = 0; waited < 40 * 50 && !(u_far.is_up && u_far.requests_sent > requests_before); waited++)
+      @(negedge clk_ref);
+  endtask
+
+  task automatic lost_ack_at_chip(int how);
+    string name;
+    int requests_before;
+    int restarts_before;
+    int frames_before;
+    int replays_before;
+    int starts;
+    name = how == RESET_CHIP ? "chip reset" : "link soft reset";
     drain(60);
+
+    // start against an up far end that has taken packets
+    requests_before = u_far.start_requests_received;
+    restarts_before = u_far.restarts;
+    reset_chip_alone(how);
+    wait_new_start(requests_before);
+    check(u_far.restarts == restarts_before + 1,
+          $sformatf("%s: far end restarted %0d times on the chip's first start, expected once", name,
+                    u_far.restarts - restarts_before));
+
+    // far end's frame, delivered, its ACK and every credit lost
+    u_to_far.blackout = 1;
+    check(u_far.next_seq[0] == 0 && next_new[0] == 0, $sformatf("%s: far end at segment %0d of stream 0, not 0", name,
+                                                                u_far.next_seq[0]));
+    frames_before = u_rmii.frames_received;
+    far_frame(60);
+    for (int waited = 0; waited < 40 * 50 && u_rmii.frames_received == frames_before; waited++)
+      @(negedge clk_ref);
+    check(u_rmii.frames_received - frames_before == 1, $sformatf("%s: far end's frame not on eth_txd", name));
+    settle_us(2);
+
+    // second start, with the wire back
+    requests_before = u_far.start_requests_received;
+    restarts_before = u_far.restarts;
+    replays_before = u_far.replays_sent;
+    reset_chip_alone(how);
+    u_to_far.blackout = 0;
+    wait_new_start(requests_before);
+    settle_us(60);
+    read_counter(REG_LINK_STARTS, starts);
+    $display("%s: far end's frame on eth_txd %0d times, far end restarted %0d times, %0d replays, LINK_STARTS %0d",
+             name, u_rmii.frames_received - frames_before, u_far.restarts - restarts_before,
+             u_far.replays_sent - replays_before, starts);
+    check(u_rmii.frames_received - frames_before == 1,
+          $sformatf("%s: far end's frame sent on eth_txd %0d times, expected once", name,
+                    u_rmii.frames_received - frames_before));
+    check(u_far.restarts == restarts_before + 1,
+          $sformatf("%s: far end restarted %0d times on the chip's second start, expected once", name,
+                    u_far.restarts - restarts_before));
+    check(starts == starts_expected,
+          $sformatf("%s: LINK_STARTS is %0d, the pins show %0d", name, starts, starts_expected));
+    if (how == RESET_CHIP)
+      check(starts == 1, $sformatf("chip reset: LINK_STARTS is %0d after rst_n and one start, expected 1", starts));
+  endtask
+
+  task automatic reset_far_alone(int how);
+    if (how == RESET_CHIP)
+      u_far.chip_reset();
+    else
+      u_far.go_down();
+  endtask
+
+  task automatic lost_ack_at_far(int how);
+    string name;
+    int requests_before;
+    int restarts_before;
+    int delivered_before;
+    int starts_before;
+    int starts;
+    name = how == RESET_CHIP ? "far-end chip reset" : "far-end link reset";
+    drain(60);
+    read_counter(REG_LINK_STARTS, starts_before);
+
+    // start against the up chip, which has taken packets
+    requests_before = u_far.requests_sent;
+    restarts_before = chip_restarts;
+    reset_far_alone(how);
+    wait_far_restart(requests_before);
+    check(u_far.is_up, $sformatf("%s: far end not up after its first reset", name));
+
+    // chip's frame, delivered, its ACK and every credit lost
+    u_to_chip.blackout = 1;
+    check(u_far.release_count[0] == 0, $sformatf("%s: far end expects segment %0d of stream 0, not 0", name,
+                                                 u_far.release_count[0]));
+    delivered_before = u_far.records_delivered[0];
+    u_rmii.send_frame(u_rmii.random_frame(60), 0);
+    for (int waited = 0; waited < 60 * 50 && u_far.records_delivered[0] == delivered_before; waited++)
+      @(negedge clk_ref);
+    check(u_far.records_delivered[0] - delivered_before == 1, $sformatf("%s: chip's frame not delivered at the far end",
+                                                                        name));
+    settle_us(2);
+
+    // second start, with the wire back
+    requests_before = u_far.requests_sent;
+    reset_far_alone(how);
+    repeat (3) @(negedge clk_ref);
+    u_to_chip.blackout = 0;
+    wait_far_restart(requests_before);
+    check(u_far.is_up, $sformatf("%s: far end not up after its second reset", name));
+    settle_us(60);
+    read_counter(REG_LINK_STARTS, starts);
+    $display("%s: chip's frame delivered %0d times at the far end, %0d restarts at the chip, LINK_STARTS %0d -> %0d",
+             name, u_far.records_delivered[0] - delivered_before, chip_restarts - restarts_before, starts_before, starts);
+    check(u_far.records_delivered[0] - delivered_before == 1,
+          $sformatf("%s: chip's frame delivered %0d times at the far end, expected once", name,
+                    u_far.records_delivered[0] - delivered_before));
+    check(chip_restarts - restarts_before == 2,
+          $sformatf("%s: %0d restarts due at the chip for two far-end starts, expected 2", name,
+                    chip_restarts - restarts_before));
+    check(starts - starts_before == 2,
+          $sformatf("%s: LINK_STARTS went from %0d to %0d over two far-end starts, expected 2 more", name, starts_before,
+                    starts));
+  endtask
+
+  // DR-22: copies of a confirm request that reach the chip after both ends
+  // are up only draw confirm replies, and traffic goes on with nothing lost.
+  task automatic confirm_repeat();
+    logic [31:0] request;
+    int replies_before;
+    int confirms_before;
+    int restarts_before;
+    int far_restarts_before;
+    int starts_before;
+    int starts;
+    int delivered_before;
+    int dropped_before;
+    drain(60);
+    read_counter(REG_LINK_STARTS, starts_before);
+    dropped_before = eth_to_far.dropped + eth_from_far.dropped + usb_to_far.dropped + usb_from_far.dropped;
+    replies_before = chip_start_replies;
+    confirms_before = chip_confirm_replies;
+    restarts_before = chip_restarts;
+    far_restarts_before = u_far.restarts;
+    delivered_before = eth_to_far.delivered + eth_from_far.delivered;
+    request = other_header(TYPE_START_REQUEST, REPORT_NONE, 0, 0, 0);
+    request[21] = 1'b1;
+    mixed_traffic();
+    settle_us(10);
+    u_far.send_header(request);
+    settle_us(5);
+    u_far.send_header(request);
+    settle_us(20);
+    stop_traffic();
+    drain(160);
+    read_counter(REG_LINK_STARTS, starts);
+    $display("repeated confirm requests: %0d start replies from the chip, %0d of them confirm, %0d restarts, LINK_STARTS %0d -> %0d",
+             chip_start_replies - replies_before, chip_confirm_replies - confirms_before, chip_restarts - restarts_before,
+             starts_before, starts);
+    check(chip_start_replies - replies_before == 2 && chip_confirm_replies - confirms_before == 2,
+          $sformatf("chip sent %0d start replies, %0d of them confirm, to two confirm requests",
+                    chip_start_replies - replies_before, chip_confirm_replies - confirms_before));
+    check(chip_restarts == restarts_before && u_far.restarts == far_restarts_before,
+          "a confirm request while both ends were up restarted an end");
+    check(starts == starts_before, $sformatf("LINK_STARTS went from %0d to %0d on confirm requests while up",
+                                             starts_before, starts));
+    check(eth_to_far.delivered + eth_from_far.delivered > delivered_before, "no frame delivered around the confirm requests");
+    check(eth_to_far.dropped + eth_from_far.dropped + usb_to_far.dropped + usb_from_far.dropped == dropped_before,
+          "records lost around the confirm requests");
   endtask
 
   // MAIN
@@ -2447,20 +2610,17 @@ module shebelle_chip_tb;
     chip_start_replies = 0;
     chip_naks = 0;
     chip_down = 1;
-    chip_taken = 0;
     restart_pending = 0;
     reply_owed = 0;
     chip_restarts = 0;
     chip_restarts_done = 0;
     chip_ups = 0;
     chip_traffic_packets = 0;
-    chip_count_expected = 0;
-    link_reset_held = 0;
-    request_count_checked = 0;
-    chip_request_count = 8'd0;
-    far_request_count = 8'd0;
-    chip_record = 8'd0;
-    chip_record_valid = 0;
+    chip_requested = 0;
+    chip_confirming = 0;
+    far_request_confirm = 0;
+    chip_confirm_requests = 0;
+    chip_confirm_replies = 0;
     chip_credit_shown[0] = 0;
     chip_credit_shown[1] = 0;
     for (int stream = 0; stream < 2; stream++)
@@ -2483,6 +2643,8 @@ module shebelle_chip_tb;
     watch_arrivals = 0;
     watch_acks = 0;
     starts_expected = 0;
+    restart_lossy_cycles = 0;
+    in_reset_window = 0;
     link_up = 1;
     test_mode = 0;
     scan_en = 0;
@@ -2508,11 +2670,6 @@ module shebelle_chip_tb;
     u_far.retry_timeout = 1000;
     u_far.credit_period = 500;
     u_far.idle_timeout = 500;
-
-    // +far_old_rule: the far end ignores start counts, as a design before
-    // them does, so that a run on such a design shows its other faults.
-    if ($test$plusargs("far_old_rule"))
-      u_far.ignore_count = 1;
 
     if (!$value$plusargs("test=%s", test))
       test = "workload";
