@@ -23,6 +23,7 @@ module link_partner (
   bit hold_release;                     // withhold release, so credit stalls
   bit mute_reports;                     // queue no reports; credit repeats go on
   byte unsigned pad_fill;               // padding after the first zero byte of a closed segment
+  bit skip_restart;                     // answer restart requests while up without restarting, a faulty far end
 
   // SCOREBOARD HOOKS
   record_board rx_board[2];             // records this end must receive
@@ -235,6 +236,7 @@ module link_partner (
     mute_reports = 0;
     pad_fill = 8'd0;
     answer_in = 0;
+    skip_restart = 0;
     down_pending = 0;
     reset_pending = 0;
     confirming = 0;
@@ -479,7 +481,7 @@ module link_partner (
       start_requests_received++;
       if (h[21])
         confirm_requests_received++;
-      if (is_up && !h[21]) begin
+      if (is_up && !h[21] && !skip_restart) begin
         flush();
         restarts++;
         starts++;

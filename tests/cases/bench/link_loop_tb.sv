@@ -34,6 +34,8 @@ module link_loop_tb;
   bit lossy;
   int restarts_before;
   int requests_before;
+  int confirms_before;
+  int restart_requests;
 
   task automatic offer(bit from_a, int stream, int length);
     bytes_t bytes;
@@ -97,27 +99,33 @@ module link_loop_tb;
   endtask
 
   // ONE-SIDED RESETS
-  // A resets alone twice. Between the resets nothing from A reaches B, and B
-  // sends records that A delivers but cannot acknowledge. B's second start
-  // request from A carries a new count, so B must restart and drop those
-  // segments instead of replaying them into A's new streams.
+  // A resets alone twice, by go_down in the first two rounds and by a chip
+  // reset in the last two. Between the resets nothing from A reaches B, and
+  // B sends records that A delivers but cannot acknowledge. A's second
+  // restart request must restart B, which drops those segments instead of
+  // replaying them into A's new streams.
+  task automatic reset_a_alone(int round);
+    if (round < 2)
+      u_a.go_down();
+    else
+      u_a.chip_reset();
+  endtask
+
   task automatic one_sided_restarts();
     int delivered_before;
     int errors_before;
     int restarts_before;
     int lengths[3] = '{60, 100, 44};
     bytes_t bytes;
-    if ($test$plusargs("break_count"))
-      u_b.ignore_count = 1;
-    for (int round = 0; round < 2; round++) begin
-      u_a.go_down();
+    for (int round = 0; round < 4; round++) begin
+      reset_a_alone(round);
       repeat (2) @(posedge clk);
       wait (u_a.is_up);
       repeat (100) @(posedge clk);
       u_ab.blackout = 1;
       delivered_before = to_a[0].delivered;
       errors_before = to_a[0].errors;
-      for (int i = 0; i <= round * 2; i++) begin
+      for (int i = 0; i <= (round % 2) * 2; i++) begin
         bytes.delete();
         for (int j = 0; j < lengths[i]; j++)
           bytes.push_back(byte'($urandom));
@@ -126,15 +134,17 @@ module link_loop_tb;
       end
       drain(5000);
       restarts_before = u_b.restarts;
-      u_a.go_down();
+      u_b.skip_restart = $test$plusargs("break_restart");
+      reset_a_alone(round);
       repeat (2) @(posedge clk);
       u_ab.blackout = 0;
       wait (u_a.is_up);
       repeat (3 * u_b.retry_timeout) @(posedge clk);
+      u_b.skip_restart = 0;
       $display("one-sided reset round %0d: %0d of %0d records delivered once, %0d delivered again, %0d restarts at b",
-               round, to_a[0].delivered - delivered_before, round * 2 + 1, to_a[0].errors - errors_before,
+               round, to_a[0].delivered - delivered_before, (round % 2) * 2 + 1, to_a[0].errors - errors_before,
                u_b.restarts - restarts_before);
-      if (to_a[0].delivered - delivered_before != round * 2 + 1 || to_a[0].errors != errors_before
+      if (to_a[0].delivered - delivered_before != (round % 2) * 2 + 1 || to_a[0].errors != errors_before
           || u_b.restarts - restarts_before != 1) begin
         failures++;
         $display("BENCH FAIL one-sided reset round %0d: records from b not delivered exactly once", round);
@@ -189,10 +199,12 @@ module link_loop_tb;
     u_b.hold_release = 0;
     repeat (4000) @(posedge clk);
 
-    // far end reset mid-record, second request sent before the first reply is back
+    // far end reset mid-record, second restart request sent before the first
+    // reply is back, so A restarts on every restart request of B
     lossy = 1;
     restarts_before = u_a.restarts;
     requests_before = u_b.requests_sent;
+    confirms_before = u_b.confirm_requests_sent;
     u_ab.hold = 1;
     rst_b_n = 0;
     repeat (3) @(posedge clk);
@@ -201,9 +213,13 @@ module link_loop_tb;
     repeat (50) @(posedge clk);
     u_ab.hold = 0;
     wait (u_b.is_up && u_a.is_up);
-    if (u_a.restarts - restarts_before != 1) begin
+    restart_requests = u_b.requests_sent - requests_before - (u_b.confirm_requests_sent - confirms_before);
+    $display("far end reset with replies held: %0d restart requests from b, %0d restarts at a", restart_requests,
+             u_a.restarts - restarts_before);
+    if (restart_requests < 2 || u_a.restarts - restarts_before != restart_requests) begin
       failures++;
-      $display("BENCH FAIL a restarted %0d times for two start requests", u_a.restarts - restarts_before);
+      $display("BENCH FAIL a restarted %0d times for %0d restart requests", u_a.restarts - restarts_before,
+               restart_requests);
     end
     repeat (300) @(posedge clk);
     lossy = 0;
