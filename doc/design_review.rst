@@ -297,11 +297,12 @@ case in ``model/README.rst``.
        confirm request. The link keeps order, so no restart request of a
        start is still on the wire once both ends are up, and every start of
        an end, whatever took it down, restarts the far end.
-     - Variants ``link_start_as_planned`` and ``link_start_flag_only`` of the
-       model, the start tests of
-       ``tests/cases/transmit``, and chip testbench run ``reset_link`` (a
-       second request reaches the chip after it has sent new data, and the
-       chip restarts only once).
+     - Variants ``link_start_as_planned``, ``link_start_flag_only``,
+       ``link_start_count`` and ``link_start_no_wait`` of the model, the
+       start tests of ``tests/cases/transmit``, and chip testbench runs
+       ``reset_link`` (two confirm requests after both ends are up restart
+       neither end) and ``reset_chip`` (a chip reset of either end, with the
+       other direction losing everything, delivers the frame once).
    * - DR-23
      - With ``E`` kept in a register that steps one entry a cycle, segments
        ``0`` and ``1`` arriving in back-to-back cycles give a NAK for ``0``,

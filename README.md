@@ -19,7 +19,7 @@ that fails on release 1.1's RTL and passes now:
 | fault | mend | cases |
 |---|---|---|
 | after a link soft reset or an MBIST run, the link receive deframer kept its framing and dropped every later packet as a CRC error in about one reset in eight | the deframer is reset with the link RX FIFO's core side | chip bench `reset_link` (22 reset points) and `mbist` (22 runs) |
-| a link start after a one-sided reset, with the other direction losing everything, let the far end replay a segment that this end had already delivered | start packets carry a start count in h[28:21]; an up end restarts on a request whose count it has not answered (design review DR-22 still holds) | chip bench `reset_link`, `tests/cases/transmit` (`request_phase`, `reply_phase`), Murphi variant `link_start_flag_only` |
+| a link start after a one-sided reset of either end (a chip reset, a link soft reset or an MBIST run), with the other direction losing everything, let the far end replay a segment that this end had already delivered | the link start runs in two phases: restart requests, which restart an up far end every time, then confirm requests, which restart nothing; an end goes up on a confirm reply (design review DR-22 still holds) | chip bench `reset_chip` and `reset_link`, `tests/cases/transmit` (`request_phase`, `reply_phase`), `tests/cases/bench` (`link_loop`), Murphi variant `link_start_count` |
 | facing a device, the chip's packets followed each other by 8 to 14 clocks | at least 15 clocks from each `ulpi_stp` to the next TX CMD (ULPI 1.1, link decision times) | `tests/cases/usb_rules` (`device_gaps`), chip bench `usb_device` |
 | facing a host, an IN that met a returned record being read waited up to 32 clocks | every IN is answered at once from the endpoint table, and the next returned answer is read while the host's ACK is awaited; at most 14 clocks | `tests/cases/usb_rules` (`host_in_meet`, `host_in_rate`) |
 | facing a device, data repeating the accepted toggle left its IN unanswered | the repeat is acknowledged and dropped, and the IN is sent again | `tests/cases/usb_rules` (`device_in_repeat`) |
