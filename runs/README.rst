@@ -97,8 +97,11 @@ run    change                                    stage        cells      WNS (ns
 27f    ECO of run 27 at e1e1f50: the gates get   GDS and      34,228     +0.182    0         +0.057    0          0          1,041,660 um2
        a buf_8 of their own: SIGNOFF PASS        sign-off                                                         (deck)
        shebelle_core
-28     ``make signoff`` from a clone of ee78dca  running      -          -         -         -         -          -          -
-       (both mends in the flow)
+28     ``make signoff`` from a clone of ee78dca  stopped in   -          -         -         -         -          -          -
+       (both mends in the flow); superseded by   the first
+       run 29                                    ECO pair
+29     ``make signoff`` from a clone of 968cd15  running      -          -         -         -         -          -          -
+       (two start phases)
 =====  ========================================  ===========  =========  ========  ========  ========  =========  =========  =============
 
 Runs 21 and 22 give their whole sign-off runs' figures (``SIGNOFF OPEN

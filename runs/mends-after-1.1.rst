@@ -191,5 +191,25 @@ Run 28
 
 ``make signoff THREADS=12`` from a clone of commit ee78dca (this flow,
 both mends in it) with an empty ``build/`` link, started at 04:39 UTC at
-the lowest priority beside the ECO runs. It was in detailed routing when
-this was written.
+the lowest priority beside the ECO runs. It finished detailed routing at
+07:42 and stopped in its first ECO pair, when every run on the machine
+stopped. The link start changed after it (below), so run 29 takes its
+place and run 28 gives no result.
+
+Run 29: two start phases
+------------------------
+
+The start count left a hole: after a chip reset of one end the count was 0
+again, so a far end that was up, held a record of 0 and had taken nothing
+since replied without a restart and replayed segments that this end had
+delivered (chip bench ``reset_chip``: the far end's frame twice on
+``eth_txd``, and in the mirror case the chip's frame twice at the far end,
+on commit 5b8bd3a). The link start now runs in two phases (commit 968cd15,
+``doc/plan.rst``, Link start), and the count is gone.
+
+``make signoff THREADS=12`` from a clone of commit 968cd15 with an empty
+``build/`` link, started at 08:58 UTC, at low priority. Its flow inputs
+equal those of the commits that follow it here, which change only tests,
+models and documents; the clone was moved to them before its sign-off
+steps.
+
