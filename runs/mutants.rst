@@ -512,3 +512,18 @@ fails at step 3 on ``rd_en``.
 We ran ``tests/cases/mutant_proof/run.sh``, which printed ``PASS`` for
 mutants 11, 99 and 109 in 15 to 17 s, and the same script with ``--bad``, which
 printed ``FAIL`` for all three and exited 1.
+
+After the two start phases
+--------------------------
+
+The two-phase link start changed ``link_state`` and the start tests, so the
+check drew again. On commit fea158a (``signoff run --only
+lock,design,bench,coverage,mutants``, 3 threads, 866 s for the mutants
+group) it caught 26 of 30 over all modules, two more proved equivalent
+(11, ``link_is_up`` stuck at 1 in the framer's request branch, and 15,
+``beat_valid`` never reset in the link PHY receiver), and one run hung
+(31, counted as caught). The survivors are 1 and 5 (the SRAM wrapper's
+``macro_b_men`` and the collar's address bit 8, as before) and 27, which
+is the former 28 (``queue_pop`` during a flush, as argued above). The
+control draw caught 18 of 20, with 99 and 109 left (above). Both items
+passed, and coverage passed (3 of 3).
