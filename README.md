@@ -98,36 +98,28 @@ and reports are built by `make signoff` from the release commit.
 
 ## Status
 
-This commit's RTL is laid out as run 27, a `make signoff THREADS=12` of
-commit 36c0e38's flow inputs (`runs/mends-after-1.1.rst`). Its partition
-failed sign-off on slack alone (`SIGNOFF FAIL shebelle_core`, 28 checks
-passed): three register paths at -0.127 ns at the slow corner, and the scan
-output gates' path from `scan_en` in the jtag mode at -8.92 ns. Both faults
-are mended twice:
+This commit's RTL, with the two-phase link start (commit 968cd15), is being
+laid out as run 29, a `make signoff THREADS=12` from a clone of commit
+968cd15, whose flow inputs equal this commit's (`runs/mends-after-1.1.rst`).
+It has no layout result yet, so no figure of layout, timing, power or
+sign-off in the table below is of this RTL.
 
-- in this commit's flow (commit 23a627e), which no run has laid out yet.
-  Run 28, `make signoff THREADS=12` from a clone of commit ee78dca, was
-  still running when this was written;
-- by an ECO of run 27's routed partition, the stage `eco-edit` on the
-  branch merged here (`flow/eco_edit.tcl` and `flow/eco_scan_gates.tcl`,
-  which this commit's flow does not run). At commit 8090730 the ECO met
-  every slack item (78 of 78: setup +0.182 ns, hold +0.057 ns), but the
-  gates, fed from `test_mode`'s input buffer, broke the slew limit (5.16 ns
-  against 2.507 ns on 17 pins): `SIGNOFF FAIL shebelle_core`, 28 checks
-  passed, DRC, LVS, gate-level simulation (24 of 24) and mutants among
-  them, failed: electrical. Commit e1e1f50 gives the gates a buffer of
-  their own. Its partition sign-off ended `SIGNOFF PASS shebelle_core: 29
-  passed`, DRC, LVS, electrical (37 of 37), slack (78 of 78: setup +0.182
-  ns, hold +0.057 ns), routing, gate-level simulation (24 of 24) and
-  mutants among them (`runs/signoff.csv` is its record). Its own checks
-  (`make own-checks`) passed. The chip's sign-off on these views had not
-  started.
+The RTL before it (commit 5b8bd3a, the other mends of Changes since release
+1.1 with the start count) was laid out as run 27. Its partition failed
+sign-off on slack alone (`SIGNOFF FAIL shebelle_core`, 28 checks passed):
+three register paths at -0.127 ns at the slow corner, and the scan output
+gates' path from `scan_en` in the jtag mode at -8.92 ns. Both faults are
+mended in this commit's flow (commit 23a627e), and were mended for run 27
+by an ECO of its routed partition, the stage `eco-edit` of commit e1e1f50
+(`flow/eco_edit.tcl` and `flow/eco_scan_gates.tcl`, which this commit's
+flow does not run). That ECO's partition sign-off ended `SIGNOFF PASS
+shebelle_core: 29 passed` (`runs/signoff.csv`); the chip was not signed
+off on it, and the RTL has changed since.
 
-The partition is signed off on this RTL by the ECO's run (commit
-e1e1f50); the chip has no sign-off run on it yet. The layout figures below are therefore still those of the release
-run of release 1.1 (run 25 and C11, commit 3cd7c4b), on release 1.1's RTL.
-Rows that name another commit or run were measured on this RTL. Release
-1.1's verdicts:
+The layout figures below are therefore still those of the release run of
+release 1.1 (run 25 and C11, commit 3cd7c4b), on release 1.1's RTL. Rows
+that name another commit or run were measured there. Release 1.1's
+verdicts:
 
 - `SIGNOFF OPEN shebelle_core` (run 25): 28 checks passed, the lock, DRC,
   LVS, equivalence, gate-level simulation, slack in all four modes at the
@@ -171,14 +163,14 @@ coverage is the longest lane.
 | USB packet gap, facing a device | 15 to 24 clocks from `ulpi_stp` to the next TX CMD | 15 clocks in every case | unit test `tests/cases/usb_rules`, commit 5c1b3ce |
 | bulk IN, facing a host | 13 x 512 bytes per microframe (425.98 Mb/s) | 430.08 Mb/s, 105 packets in 1 ms | chip-level test `tests/cases/system`, commit 5c1b3ce |
 | chip bench runs | 12 of 12 pass | 12 of 12 pass (bench 18 of 18 items), 33 s together | commit 5c1b3ce, `signoff` bench and `tests/cases/bench/run_bench.sh` |
-| coverage | 90% of lines and branches | 94.2% of lines (2,880 of 3,058), 93.6% of branches (1,284 of 1,372) | CI on commits d8c0a49 and 53e7450, `signoff` coverage |
-| mutants caught | 26 of 30, 14 of 20 | partition 26 of 30, 18 of 20 (2 of 2 items), survivors 99 and 109 proved to change no output under stated assumptions; chip passed on release 1.1 | CI on commits 53e7450 and 9542cbb; run C11; `runs/mutants.rst` |
+| coverage | 90% of lines and branches | 94.3% of lines (2,869 of 3,044), 93.5% of branches (1,277 of 1,366) | commit fea158a, `signoff run --only` coverage |
+| mutants caught | 26 of 30, 14 of 20 | partition 26 of 30, 18 of 20 (2 of 2 items), survivors 99 and 109 proved to change no output under stated assumptions; chip passed on release 1.1 | commit fea158a (`signoff run --only`), CI on commits 53e7450 and 9542cbb; run C11; `runs/mutants.rst` |
 | chip die | square | 2,972 x 2,972 um around the 2,254.56 x 2,260.44 um partition | run C11, `signoff` goals |
 | flat timing, both levels in sta | no negative slack | met in every mode: setup +0.123 ns at the slow corner, hold +0.039 ns at the fast corner and +0.120 ns at the slow one | run 25 with C11, `make flat-timing` |
 | MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on the final netlist (gatesim, 24 of 24); a stuck bit in macro 6 reported (status 0101) | run 25, `signoff run`, `make mbist-fault` |
 | static IR drop, workload power | within 2% | partition 0.050% on VDD, 0.054% on VSS (0.063% and 0.068% at 1.25 times); chip from its four core supply pads per rail, 0.208% on VDD and 0.212% on VSS (0.260% and 0.265% at 1.25 times); both levels together at 1.25 times 0.333%, 16.7% of the 2% | run 25 and C11, `signoff` ir; `make reports` |
 | IR drop in MBIST, largest group (design review DR-11) | at most 1.2% in the partition | 0.073% at the largest group (retry 0 to 2), 82.89 mW with its standard cells | run 25, `make ir-bist` |
-| sign-off at slow and fast corners | SIGNOFF PASS | this RTL: `SIGNOFF PASS shebelle_core`, 29 checks passed (run 27 with the ECO of commit e1e1f50), chip not yet run; release 1.1: partition `SIGNOFF OPEN shebelle_core`, 28 checks passed, mutants open; chip: `SIGNOFF OPEN shebelle_chip`, 28 checks passed, electrical (ULPI pad load) and levels open on their rows; `--release`: `SIGNOFF FAIL` on both, 29 checks passed each, failed: mutants (partition); electrical and levels (chip) | run 25 and C11, `signoff run` |
+| sign-off at slow and fast corners | SIGNOFF PASS | this RTL: not yet run (run 29 going); the RTL of commit 5b8bd3a: `SIGNOFF PASS shebelle_core`, 29 checks passed (run 27 with the ECO of commit e1e1f50), chip not run; release 1.1: partition `SIGNOFF OPEN shebelle_core`, 28 checks passed, mutants open; chip: `SIGNOFF OPEN shebelle_chip`, 28 checks passed, electrical (ULPI pad load) and levels open on their rows; `--release`: `SIGNOFF FAIL` on both, 29 checks passed each, failed: mutants (partition); electrical and levels (chip) | run 25 and C11, `signoff run` |
 
 Closed: the specification, the protocol models, the full RTL (frozen, below),
 the chip testbench and unit tests with coverage, the constraints of every mode
@@ -195,9 +187,8 @@ hand; see Open).
 
 Open (each sign-off miss has a row in `signoff/pending`):
 
-- This commit's RTL is laid out (run 27 with its ECO) and its partition is
-  signed off, but the chip has no sign-off run on it (Status, above). Until then no figure of layout, timing, power or
-  sign-off in the table is of this RTL, unless its row names run 27.
+- This commit's RTL has no layout result yet: run 29 is laying it out
+  (Status, above). Neither level is signed off on it.
 - Release 1.1 is not signed off (`SIGNOFF OPEN` on both, run 25 and C11),
   and its release bars fail on both levels (Release 1.1, above).
 - The ULPI data pads drive the specification's 11.5 pF board load
