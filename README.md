@@ -133,14 +133,14 @@ verdicts:
   levels, which follows the partition's verdict.
 
 CI (`make ci`) runs its 9 steps in three lanes (Building and testing,
-below). All 9 steps passed in 2,488 s on a clean clone of commit 9542cbb
-with an empty HOME (2 threads a step, beside the layout runs), with 17 unit
-runners and the partition's mutant check passing (2 of 2 items). The unit
-runners include `tests/cases/usb_rules` and `tests/cases/mutant_proof`,
-whose proofs show that the control survivors 99 and 109 change no output,
-each under one stated assumption about the units around it
-(`runs/mutants.rst`). The partition's function run with mutants and
-coverage is the longest lane.
+below). All 9 steps passed in 1,251 s on a clean clone of commit ccf95bf
+with an empty HOME (2 threads a step, beside the layout run), with 17 unit
+runners, both levels' bench runs (18 of 18 items each) and the partition's
+mutant and coverage checks passing. The unit runners include
+`tests/cases/usb_rules` and `tests/cases/mutant_proof`, whose proofs show
+that the control survivors 99 and 109 change no output, each under one
+stated assumption about the units around it (`runs/mutants.rst`). The
+partition's function run with mutants and coverage is the longest lane.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -162,7 +162,7 @@ coverage is the longest lane.
 | USB answer time, facing a host | TX CMD at most 14 clocks after the packet (ULPI 1.1, link decision times; USB 2.0 7.1.18.2) | 13 clocks, counted from the PHY's release of `ulpi_dir` (11 from the packet's end in `tests/cases/usb_rules`) | unit tests `tests/cases/usb` and `tests/cases/usb_rules`, commit 5c1b3ce |
 | USB packet gap, facing a device | 15 to 24 clocks from `ulpi_stp` to the next TX CMD | 15 clocks in every case | unit test `tests/cases/usb_rules`, commit 5c1b3ce |
 | bulk IN, facing a host | 13 x 512 bytes per microframe (425.98 Mb/s) | 430.08 Mb/s, 105 packets in 1 ms | chip-level test `tests/cases/system`, commit 5c1b3ce |
-| chip bench runs | 12 of 12 pass | 12 of 12 pass (bench 18 of 18 items), 33 s together | commit 5c1b3ce, `signoff` bench and `tests/cases/bench/run_bench.sh` |
+| chip bench runs | 12 of 12 pass | 12 of 12 pass on both levels (bench 18 of 18 items each) | CI on commit ccf95bf, `signoff` bench |
 | coverage | 90% of lines and branches | 94.3% of lines (2,869 of 3,044), 93.5% of branches (1,277 of 1,366) | commit fea158a, `signoff run --only` coverage |
 | mutants caught | 26 of 30, 14 of 20 | partition 26 of 30, 18 of 20 (2 of 2 items), survivors 99 and 109 proved to change no output under stated assumptions; chip passed on release 1.1 | commit fea158a (`signoff run --only`), CI on commits 53e7450 and 9542cbb; run C11; `runs/mutants.rst` |
 | chip die | square | 2,972 x 2,972 um around the 2,254.56 x 2,260.44 um partition | run C11, `signoff` goals |
