@@ -101,8 +101,9 @@ Link start
 
 After ``rst_n``, a link soft reset or the end of an MBIST run, an end empties
 its buffers and drops every received packet for one ``START_PERIOD``. It then
-sends a start request every ``START_PERIOD`` until a start reply to one of
-them brings it up. ``START_PERIOD`` must therefore be longer than the link
+sends a restart request every ``START_PERIOD`` until a restart reply returns,
+and then a confirm request every ``START_PERIOD`` until a confirm reply
+brings it up. ``START_PERIOD`` must therefore be longer than the link
 round trip, from sending a request to receiving its reply through both link
 PHYs. The reset
 value (1150 cycles, 10 us) covers a round trip of up to 10 us, against about
@@ -110,11 +111,10 @@ value (1150 cycles, 10 us) covers a round trip of up to 10 us, against about
 write a larger value before releasing the link soft reset when the link PHYs
 add more latency.
 
-The start takes two exchanges: a restart request, which makes a far end that
-is up empty its buffers and restart its streams, and then a confirm request,
-which restarts nothing and brings the end up on its reply. A start of either
-end, after any of the three causes, therefore restarts both ends' streams, and
-a repeated request does not.
+A restart request makes a far end that is up empty its buffers and restart
+its streams, and a confirm request restarts nothing. A start of either end,
+after any of the three causes, therefore restarts both ends' streams, and a
+repeated request does not.
 
 ``RETRY_TIMEOUT`` (reset value 2300 cycles, 20 us) should also be longer than
 the round trip plus the time a report can wait behind a data packet. A shorter
