@@ -113,15 +113,15 @@ eco2: $(CORE_OUT)/eco2.odb
 # the extraction). The third reads the extraction of the second's routing.
 # Like the second, it writes no database when it finds nothing to repair,
 # and then costs only its extraction and timing.
-$(CORE_OUT)/eco3.sha: $(CORE_OUT)/eco2.odb FORCE
-	$(call input_hash,$(CORE_OUT)/eco2.odb $(ECO_INPUTS),)
+$(CORE_OUT)/eco3.sha: $(CORE_OUT)/eco2.odb flow/eco_clock_gates.tcl FORCE
+	$(call input_hash,$(CORE_OUT)/eco2.odb $(ECO_INPUTS) flow/eco_clock_gates.tcl,)
 
 $(CORE_OUT)/eco3.odb: $(CORE_OUT)/eco3.sha
 	mkdir -p $(CORE_OUT)/eco3
 	rm -f $(CORE_OUT)/eco3/eco_slow.odb
-	$(call eco_session,$(CORE_OUT)/eco3,$(CORE_OUT)/eco2.odb,slow,ECO_CAP_MARGIN=20 ECO_LOAD_MARGIN=10 ECO_EDITS=flow/eco_sizes.tcl)
+	$(call eco_session,$(CORE_OUT)/eco3,$(CORE_OUT)/eco2.odb,slow,ECO_CAP_MARGIN=20 ECO_LOAD_MARGIN=10 ECO_EDITS="flow/eco_sizes.tcl flow/eco_clock_gates.tcl")
 	mv $(CORE_OUT)/eco3/eco_slow.odb $@
-	@grep -h "^eco:\|^eco sizes:\|^load repair:\|^worst slack\|^tns\|^antenna:" $(CORE_OUT)/eco3/eco_slow.log
+	@grep -h "^eco:\|^eco sizes:\|^eco clock gates:\|^load repair:\|^worst slack\|^tns\|^antenna:" $(CORE_OUT)/eco3/eco_slow.log
 
 eco3: $(CORE_OUT)/eco3.odb
 
