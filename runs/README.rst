@@ -100,8 +100,11 @@ run    change                                    stage        cells      WNS (ns
 28     ``make signoff`` from a clone of ee78dca  stopped in   -          -         -         -         -          -          -
        (both mends in the flow); superseded by   the first
        run 29                                    ECO pair
-29     ``make signoff`` from a clone of 968cd15  running      -          -         -         -         -          -          -
-       (two start phases)
+29     ``make signoff`` from a clone of 968cd15  GDS and      34,201     +0.03     0         +0.16     0          0          1,043,583 um2
+       (two start phases): clocks failed         partial                                                          (router)
+       (jtag port skew), stopped by us           sign-off
+29e    run 29 from its third slow session with   running      -          -         -         -         -          -          -
+       the clock gate buffer (1632ad1)
 =====  ========================================  ===========  =========  ========  ========  ========  =========  =========  =============
 
 Runs 21 and 22 give their whole sign-off runs' figures (``SIGNOFF OPEN
