@@ -217,7 +217,7 @@ Its layout ran from synthesis to GDS in 3 h 34 min (``core-gds``, 12,844
 s): 34,201 cells at synthesis without the macros, routed with no violation,
 and the ECO sessions left the finish stage at ``worst slack max 0.03`` and
 ``worst slack min 0.16`` on its extraction at the slow corner. The
-partition's sign-off (from 12:44) passed 18 checks in its first 8 minutes,
+partition's sign-off (from 12:43) passed 18 checks in its first 8 minutes,
 slack (78 of 78) and electrical (37 of 37) among them, and failed clocks:
 ``port_skew/jtag/slow_1p08V_125C/clk_core: 1.5748 ns (at most 1.2)``, 40 of
 6,050 port registers over. In the jtag mode ``scan_en`` is free, so every
@@ -229,7 +229,7 @@ drove 351 um of wire to the gated tree's root buffer: 0.150 pF, 0.95 ns of
 slew, 0.86 ns through the gate and 0.38 ns in the root buffer (a report
 of the clock path on the sign-off's own timing setup). Run 27 had the same
 gate and root positions and passed with 1.15 ns. We stopped the run at
-13:10.
+13:08.
 
 The ECO (commit 1632ad1, ``flow/eco_clock_gates.tcl``) gives each clock
 gate with a load more than 100 um away a buf_16 beside it, in the third
@@ -237,6 +237,6 @@ slow session. On run 29's database it finds that one gate; the next
 longest gated net spans 61 um. At the fast corner the paths from the 80
 registers had +0.544 ns of hold or more to registers outside their group
 and +0.603 ns at the SRAM pins, more than the earlier clock costs. The run
-was started again at 13:12 from the same clone, moved to commit 1632ad1,
+was started again at 13:09 from the same clone, moved to commit 1632ad1,
 and reruns the third slow session and every step after it.
 
