@@ -2,7 +2,7 @@
 # The placer can put a clock gate between two clusters of its registers, and
 # the tree builder then puts the gated tree's root buffer at one of them. In
 # run 29 the link TX FIFO's write-port gate (sg13g2_slgcp_1) drove 351 um of
-# wire to its root buffer with 0.95 ns of slew, and its 80 registers reached
+# wire to its root buffer with 0.95 ns of slew, and its 40 registers reached
 # the jtag mode's port skew limit (1.57 ns from the mean against 1.2). Each
 # such gate gets a buf_16 beside it, which drives the long wire.
 set far_gate_um 100

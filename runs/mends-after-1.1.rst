@@ -224,7 +224,7 @@ slack (78 of 78) and electrical (37 of 37) among them, and failed clocks:
 scan flop is a port register, and the limit is 3% of the 40 ns test clock.
 The 40 are the link TX FIFO's write-port address and data registers, at
 4.23 to 4.53 ns against a mean of 2.95 ns. Their clock gate, an
-``sg13g2_slgcp_1`` placed between the two clusters of its 80 registers,
+``sg13g2_slgcp_1`` placed between the two clusters of its 40 registers,
 drove 351 um of wire to the gated tree's root buffer: 0.150 pF, 0.95 ns of
 slew, 0.86 ns through the gate and 0.38 ns in the root buffer (a report
 of the clock path on the sign-off's own timing setup). Run 27 had the same
@@ -234,8 +234,9 @@ gate and root positions and passed with 1.15 ns. We stopped the run at
 The ECO (commit 1632ad1, ``flow/eco_clock_gates.tcl``) gives each clock
 gate with a load more than 100 um away a buf_16 beside it, in the third
 slow session. On run 29's database it finds that one gate; the next
-longest gated net spans 61 um. At the fast corner the paths from the 80
-registers had +0.544 ns of hold or more to registers outside their group
+longest gated net spans 61 um. At the fast corner the paths from the
+FIFO's port B address and data registers had +0.544 ns of hold or more
+to registers outside that group
 and +0.603 ns at the SRAM pins, more than the earlier clock costs. The run
 was started again at 13:09 from the same clone, moved to commit 1632ad1,
 and reruns the third slow session and every step after it.
