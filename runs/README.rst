@@ -104,7 +104,7 @@ run    change                                    stage        cells      WNS (ns
        (two start phases): clocks failed         partial                                                          (router)
        (jtag port skew), stopped by us           sign-off
 29e    run 29 from its third slow session with   running      -          -         -         -         -          -          -
-       the clock gate buffer (1632ad1)
+       the clock gate buffer (c39ad29)
 =====  ========================================  ===========  =========  ========  ========  ========  =========  =========  =============
 
 Runs 21 and 22 give their whole sign-off runs' figures (``SIGNOFF OPEN

@@ -238,6 +238,6 @@ longest gated net spans 61 um. At the fast corner the paths from the
 FIFO's port B address and data registers had +0.544 ns of hold or more
 to registers outside that group
 and +0.603 ns at the SRAM pins, more than the earlier clock costs. The run
-was started again at 13:09 from the same clone, moved to commit 1632ad1,
+was started again at 13:10 from the same clone, moved to commit c39ad29,
 and reruns the third slow session and every step after it.
 

@@ -105,7 +105,7 @@ failed the clocks check on port skew in the jtag mode (the link TX FIFO's
 write-port registers 1.57 ns from the mean, against 1.2), behind a clock
 gate 351 um from its tree's root. This commit's flow gives such a gate a
 buffer of its own in the third slow ECO session (`flow/eco_clock_gates.tcl`),
-and run 29 was running again from that session in a clone of commit 1632ad1
+and run 29 was running again from that session in a clone of commit c39ad29
 when this was written. No figure of layout, timing, power or sign-off in
 the table below is of this RTL yet.
 
