@@ -2219,6 +2219,12 @@ module shebelle_chip_tb;
   task automatic recover_by_chip_reset();
     int requests_before;
     requests_before = u_far.start_requests_received;
+    pulse_chip_reset();
+    wait_new_start(requests_before);
+  endtask
+
+  // rst_n low for 300 ns, released between clock edges
+  task automatic pulse_chip_reset();
     rst_n = 0;
     begin_reset_window(SCOPE_ALL);
     #300;
@@ -2226,7 +2232,6 @@ module shebelle_chip_tb;
     @(negedge clk_core);
     rst_n = 1;
     end_reset_window(SCOPE_ALL);
-    wait_new_start(requests_before);
   endtask
 
   // Wait for the start of a data packet on link_rx, then for the given time.
@@ -2411,13 +2416,7 @@ module shebelle_chip_tb;
 
   task automatic reset_chip_alone(int how);
     if (how == RESET_CHIP) begin
-      rst_n = 0;
-      begin_reset_window(SCOPE_ALL);
-      #300;
-      repeat (2) @(negedge clk_ref);
-      @(negedge clk_core);
-      rst_n = 1;
-      end_reset_window(SCOPE_ALL);
+      pulse_chip_reset();
     end else begin
       write_control(32'd4, SCOPE_ALL, 1);
       note_chip_down();
