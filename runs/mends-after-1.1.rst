@@ -241,3 +241,12 @@ and +0.603 ns at the SRAM pins, more than the earlier clock costs. The run
 was started again at 13:10 from the same clone, moved to commit c39ad29,
 and reruns the third slow session and every step after it.
 
+
+The third slow session put ``clock_gate_buffer_0`` beside ``_50451_`` and
+changed 2 cells and 9 nets, with no antenna repair needed, and the stages
+to GDS took 2,027 s. The finish stage read ``worst slack max 0.03`` and
+``worst slack min 0.16`` again. The partition's sign-off (from 13:55)
+passed the clocks check, 56 of 56: the link TX FIFO's write-port registers
+reach 3.96 ns at most in the jtag mode at the slow corner, 1.02 ns from
+the mean of 2.95 ns. Slack (78 of 78) and electrical (37 of 37) passed
+with it.

@@ -105,9 +105,12 @@ failed the clocks check on port skew in the jtag mode (the link TX FIFO's
 write-port registers 1.57 ns from the mean, against 1.2), behind a clock
 gate 351 um from its tree's root. This commit's flow gives such a gate a
 buffer of its own in the third slow ECO session (`flow/eco_clock_gates.tcl`),
-and run 29 was running again from that session in a clone of commit c39ad29
-when this was written. No figure of layout, timing, power or sign-off in
-the table below is of this RTL yet.
+and run 29 ran again from that session in a clone of commit c39ad29 (run
+29e). Its partition sign-off passed the clocks check (56 of 56; those
+registers now 1.02 ns from the mean), slack (78 of 78) and electrical (37
+of 37) in its first 8 minutes, and was still running, with the chip's
+sign-off to follow, when this was written. No figure of layout, timing,
+power or sign-off in the table below is of this RTL yet.
 
 The RTL before it (commit 5b8bd3a, the other mends of Changes since release
 1.1 with the start count) was laid out as run 27. Its partition failed
@@ -175,7 +178,7 @@ partition's function run with mutants and coverage is the longest lane.
 | MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on the final netlist (gatesim, 24 of 24); a stuck bit in macro 6 reported (status 0101) | run 25, `signoff run`, `make mbist-fault` |
 | static IR drop, workload power | within 2% | partition 0.050% on VDD, 0.054% on VSS (0.063% and 0.068% at 1.25 times); chip from its four core supply pads per rail, 0.208% on VDD and 0.212% on VSS (0.260% and 0.265% at 1.25 times); both levels together at 1.25 times 0.333%, 16.7% of the 2% | run 25 and C11, `signoff` ir; `make reports` |
 | IR drop in MBIST, largest group (design review DR-11) | at most 1.2% in the partition | 0.073% at the largest group (retry 0 to 2), 82.89 mW with its standard cells | run 25, `make ir-bist` |
-| sign-off at slow and fast corners | SIGNOFF PASS | this RTL: partition failed clocks in run 29, ECO run going; the RTL of commit 5b8bd3a: `SIGNOFF PASS shebelle_core`, 29 checks passed (run 27 with the ECO of commit e1e1f50), chip not run; release 1.1: partition `SIGNOFF OPEN shebelle_core`, 28 checks passed, mutants open; chip: `SIGNOFF OPEN shebelle_chip`, 28 checks passed, electrical (ULPI pad load) and levels open on their rows; `--release`: `SIGNOFF FAIL` on both, 29 checks passed each, failed: mutants (partition); electrical and levels (chip) | run 25 and C11, `signoff run` |
+| sign-off at slow and fast corners | SIGNOFF PASS | this RTL: partition failed clocks in run 29, run 29e's sign-off going; the RTL of commit 5b8bd3a: `SIGNOFF PASS shebelle_core`, 29 checks passed (run 27 with the ECO of commit e1e1f50), chip not run; release 1.1: partition `SIGNOFF OPEN shebelle_core`, 28 checks passed, mutants open; chip: `SIGNOFF OPEN shebelle_chip`, 28 checks passed, electrical (ULPI pad load) and levels open on their rows; `--release`: `SIGNOFF FAIL` on both, 29 checks passed each, failed: mutants (partition); electrical and levels (chip) | run 25 and C11, `signoff run` |
 
 Closed: the specification, the protocol models, the full RTL (frozen, below),
 the chip testbench and unit tests with coverage, the constraints of every mode
@@ -192,8 +195,8 @@ hand; see Open).
 
 Open (each sign-off miss has a row in `signoff/pending`):
 
-- Neither level is signed off on this commit's RTL: run 29 is running
-  again from its third slow ECO session (Status, above).
+- Neither level is signed off on this commit's RTL yet: run 29e's
+  sign-off runs were going when this was written (Status, above).
 - Release 1.1 is not signed off (`SIGNOFF OPEN` on both, run 25 and C11),
   and its release bars fail on both levels (Release 1.1, above).
 - The ULPI data pads drive the specification's 11.5 pF board load
