@@ -133,9 +133,9 @@ endpoint misses, and hold passes at every corner. Run 15b's are from
 ``signoff run --only`` with the timing and layout checks, routing among
 them. Runs 16 and 17 are from their whole sign-off runs; run 17's hold
 figure is at the slow corner (+0.054 ns at the fast one). Run 29's and 29e's rows are their
-finish stages' own timing at the slow corner on its extraction (RC times
-1.12), hold at the slow corner too, and its cell area is that stage's
-design areas less the macros.
+finish stages' own timing at the slow corner on their extractions (RC
+times 1.12), hold at the slow corner too, and their cell areas are those
+stages' design areas less the macros.
 
 The chip top:
 
