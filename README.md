@@ -108,8 +108,14 @@ buffer of its own in the third slow ECO session (`flow/eco_clock_gates.tcl`),
 and run 29 ran again from that session in a clone of commit c39ad29 (run
 29e). Its partition sign-off passed the clocks check (56 of 56; those
 registers now 1.02 ns from the mean), slack (78 of 78) and electrical (37
-of 37) in its first 8 minutes, and was still running, with the chip's
-sign-off to follow, when this was written. No figure of layout, timing,
+of 37) in its first 8 minutes, and power, macros, gate-level simulation
+(24 of 24), IR, LVS, mutants and rtl by 14:33, and was still in DRC, with
+the chip's sign-off to follow, when this was written. The run's own checks
+(`make own-checks`) passed: utilization 60.8%, chains of 2,144, 2,143,
+2,143 and 2,143 flops, 924 spare gates (1.81% of 51,061 instances, worst
+point 231.9 um from a group), IR at the largest BIST group 0.068%, MBIST on
+the final netlist (0003 clean, 0101 with a stuck bit in macro 6), scan
+shift (6,881 cycles) and the four-state run. No figure of layout, timing,
 power or sign-off in the table below is of this RTL yet.
 
 The RTL before it (commit 5b8bd3a, the other mends of Changes since release
@@ -141,7 +147,7 @@ verdicts:
   levels, which follows the partition's verdict.
 
 CI (`make ci`) runs its 9 steps in three lanes (Building and testing,
-below). All 9 steps passed in 1,251 s on a clean clone of commit ccf95bf
+below). All 9 steps passed in 1,247 s on a clean clone of commit 6d9ee6d
 with an empty HOME (2 threads a step, beside the layout run), with 17 unit
 runners, both levels' bench runs (18 of 18 items each) and the partition's
 mutant and coverage checks passing. The unit runners include
@@ -170,7 +176,7 @@ partition's function run with mutants and coverage is the longest lane.
 | USB answer time, facing a host | TX CMD at most 14 clocks after the packet (ULPI 1.1, link decision times; USB 2.0 7.1.18.2) | 13 clocks, counted from the PHY's release of `ulpi_dir` (11 from the packet's end in `tests/cases/usb_rules`) | unit tests `tests/cases/usb` and `tests/cases/usb_rules`, commit 5c1b3ce |
 | USB packet gap, facing a device | 15 to 24 clocks from `ulpi_stp` to the next TX CMD | 15 clocks in every case | unit test `tests/cases/usb_rules`, commit 5c1b3ce |
 | bulk IN, facing a host | 13 x 512 bytes per microframe (425.98 Mb/s) | 430.08 Mb/s, 105 packets in 1 ms | chip-level test `tests/cases/system`, commit 5c1b3ce |
-| chip bench runs | 12 of 12 pass | 12 of 12 pass on both levels (bench 18 of 18 items each) | CI on commit ccf95bf, `signoff` bench |
+| chip bench runs | 12 of 12 pass | 12 of 12 pass on both levels (bench 18 of 18 items each) | CI on commit 6d9ee6d, `signoff` bench |
 | coverage | 90% of lines and branches | 94.3% of lines (2,869 of 3,044), 93.5% of branches (1,277 of 1,366) | commit fea158a, `signoff run --only` coverage |
 | mutants caught | 26 of 30, 14 of 20 | partition 26 of 30, 18 of 20 (2 of 2 items), survivors 99 and 109 proved to change no output under stated assumptions; chip passed on release 1.1 | commit fea158a (`signoff run --only`), CI on commits 53e7450 and 9542cbb; run C11; `runs/mutants.rst` |
 | chip die | square | 2,972 x 2,972 um around the 2,254.56 x 2,260.44 um partition | run C11, `signoff` goals |
