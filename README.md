@@ -109,7 +109,8 @@ and run 29 ran again from that session in a clone of commit c39ad29 (run
 29e). Its partition sign-off passed the clocks check (56 of 56; those
 registers now 1.02 ns from the mean), slack (78 of 78) and electrical (37
 of 37) in its first 8 minutes, and power, macros, gate-level simulation
-(24 of 24), IR, LVS, mutants and rtl by 14:33, and was still in DRC, with
+(24 of 24), IR, LVS, mutants and rtl by 14:33, and was still running its
+remaining checks (DRC among them), with
 the chip's sign-off to follow, when this was written. The run's own checks
 (`make own-checks`) passed: utilization 60.8%, chains of 2,144, 2,143,
 2,143 and 2,143 flops, 924 spare gates (1.81% of 51,061 instances, worst
