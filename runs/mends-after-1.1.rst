@@ -250,3 +250,14 @@ passed the clocks check, 56 of 56: the link TX FIFO's write-port registers
 reach 3.96 ns at most in the jtag mode at the slow corner, 1.02 ns from
 the mean of 2.95 ns. Slack (78 of 78) and electrical (37 of 37) passed
 with it.
+Power, macros, gate-level simulation (24 of 24), IR, LVS (12 of 12),
+mutants (2 of 2) and rtl passed by 14:33.
+
+The run's own checks (``make own-checks``, 1,902 s beside the sign-off)
+passed on the same database: the floorplan rules (utilization 60.8%,
+chains of 2,144, 2,143, 2,143 and 2,143 flops, all 8,573 scan flops on
+``scan_en``), the spare distance (924 gates in 77 groups, 1.81% of 51,061
+instances, worst point 231.9 um from a group), IR at the largest BIST
+group (0.068% of 1.08 V at 84.31 mW), MBIST on the final netlist (status
+0003 clean, 0101 with a stuck bit in macro 6), the scan shift on the final
+netlist (6,881 cycles at 40 ns, all chains pass) and the four-state run.
