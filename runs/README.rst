@@ -103,9 +103,9 @@ run    change                                    stage        cells      WNS (ns
 29     ``make signoff`` from a clone of 968cd15  GDS and      34,201     +0.03     0         +0.16     0          0          1,043,583 um2
        (two start phases): clocks failed         partial                                                          (router)
        (jtag port skew), stopped by us           sign-off
-29e    run 29 from its third slow session with   GDS,         34,201     +0.03     0         +0.16     0          0          1,043,628 um2
-       the clock gate buffer (c39ad29)           sign-off                                                         (router)
-                                                 running
+29e    run 29 from its third slow session with   GDS and      34,201     +0.228    0         +0.059    0          0          1,043,628 um2
+       the clock gate buffer (c39ad29):          sign-off                                                         (deck)
+       SIGNOFF PASS shebelle_core
 =====  ========================================  ===========  =========  ========  ========  ========  =========  =========  =============
 
 Runs 21 and 22 give their whole sign-off runs' figures (``SIGNOFF OPEN
@@ -132,10 +132,12 @@ sign-off's on the database after the ECO's fast-corner session: one setup
 endpoint misses, and hold passes at every corner. Run 15b's are from
 ``signoff run --only`` with the timing and layout checks, routing among
 them. Runs 16 and 17 are from their whole sign-off runs; run 17's hold
-figure is at the slow corner (+0.054 ns at the fast one). Run 29's and 29e's rows are their
-finish stages' own timing at the slow corner on their extractions (RC
-times 1.12), hold at the slow corner too, and their cell areas are those
-stages' design areas less the macros.
+figure is at the slow corner (+0.054 ns at the fast one). Run 29's row is its
+finish stage's own timing at the slow corner on its extraction (RC times
+1.12), hold at the slow corner too. Run 29e's row is its whole sign-off
+run's (``SIGNOFF PASS shebelle_core``, 29 checks): setup at the slow
+corner at ``jtag_tdo``, hold at the fast corner, DRC by the kit's deck.
+Both cell areas are the finish stages' design areas less the macros.
 
 The chip top:
 

@@ -261,3 +261,20 @@ instances, worst point 231.9 um from a group), IR at the largest BIST
 group (0.068% of 1.08 V at 84.31 mW), MBIST on the final netlist (status
 0003 clean, 0101 with a stuck bit in macro 6), the scan shift on the final
 netlist (6,881 cycles at 40 ns, all chains pass) and the four-state run.
+
+Routing (6 of 6) passed at 14:52 and DRC (3 of 3) by 15:19: ``SIGNOFF PASS
+shebelle_core: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+record`` (5,078 s at 12 jobs). Setup is +0.228 ns at ``jtag_tdo`` and
++0.235 ns between registers (``rx_header[21]_reg`` to
+``u_receive.g_window[1].u_window.received[65]_reg``) at the slow corner,
+hold +0.059 ns at the fast corner, and the tightest port skew besides the
+jtag mode's is ``clk_core`` in the func mode, 0.462 ns against 0.5. Its
+figures are in ``runs/signoff.csv``, written by that run's ``--record``.
+
+The stricter antenna step (``make strict-antenna``, 2,529 s) on the chip's
+GDS, built around run 29e's views, failed with 10 markers: two poly
+shapes of one gate of ``eth_rx_wr_data[26]_reg`` in the partition, at a
+cumulative ratio of 216.5 against 200 on Metal3 and each layer above
+(Metal1 0.9, Metal2 57.1 and Metal3 158.5 of it), where the stricter copy
+counts no diode for the gate. OpenROAD's checker, which the flow's antenna
+repair reads, and the sign-off command's antenna and DRC checks pass it.

@@ -15,17 +15,17 @@ shebelle_chip,synth_cells,78
 shebelle_chip,timed_endpoints,348
 shebelle_chip,wire_length_um,6454.36
 shebelle_core,bench_link_load_pct,79.5
-shebelle_core,bench_offered_mbps,532.8
-shebelle_core,cell_area_um2,1.04166e+06
+shebelle_core,bench_offered_mbps,534.1
+shebelle_core,cell_area_um2,1.04363e+06
 shebelle_core,core_area_um2,5.00005e+06
 shebelle_core,die_area_um2,5.0963e+06
-shebelle_core,excepted_endpoints,21902
+shebelle_core,excepted_endpoints,21854
 shebelle_core,exceptions,19
-shebelle_core,hold_slack_ns,0.056743
+shebelle_core,hold_slack_ns,0.058738
 shebelle_core,max_delays_ns,58.695
 shebelle_core,period_ns,8.695
-shebelle_core,power_mw,37.5906
-shebelle_core,setup_slack_ns,0.181867
-shebelle_core,synth_cells,34228
-shebelle_core,timed_endpoints,106573
-shebelle_core,wire_length_um,3.47168e+06
+shebelle_core,power_mw,37.6742
+shebelle_core,setup_slack_ns,0.228145
+shebelle_core,synth_cells,34201
+shebelle_core,timed_endpoints,106289
+shebelle_core,wire_length_um,3.47668e+06

@@ -106,18 +106,22 @@ write-port registers 1.57 ns from the mean, against 1.2), behind a clock
 gate 351 um from its tree's root. This commit's flow gives such a gate a
 buffer of its own in the third slow ECO session (`flow/eco_clock_gates.tcl`),
 and run 29 ran again from that session in a clone of commit c39ad29 (run
-29e). Its partition sign-off passed the clocks check (56 of 56; those
-registers now 1.02 ns from the mean), slack (78 of 78) and electrical (37
-of 37) in its first 8 minutes, and power, macros, gate-level simulation
-(24 of 24), IR, LVS, mutants and rtl by 14:33, and was still running its
-remaining checks (DRC among them), with
-the chip's sign-off to follow, when this was written. The run's own checks
-(`make own-checks`) passed: utilization 60.8%, chains of 2,144, 2,143,
-2,143 and 2,143 flops, 924 spare gates (1.81% of 51,061 instances, worst
-point 231.9 um from a group), IR at the largest BIST group 0.068%, MBIST on
-the final netlist (0003 clean, 0101 with a stuck bit in macro 6), scan
-shift (6,881 cycles) and the four-state run. No figure of layout, timing,
-power or sign-off in the table below is of this RTL yet.
+29e). Its partition sign-off ended `SIGNOFF PASS shebelle_core: 29 passed`
+(5,078 s at 12 jobs; `runs/signoff.csv` is its record): setup +0.228 ns at
+`jtag_tdo` and +0.235 ns between registers at the slow corner, hold +0.059
+ns at the fast corner, clocks 56 of 56 (those registers now 1.02 ns from
+the mean), electrical 37 of 37, DRC, LVS, routing, gate-level simulation
+(24 of 24) and mutants among the checks. The run's own checks (`make
+own-checks`) passed: utilization 60.8%, chains of 2,144, 2,143, 2,143 and
+2,143 flops, 924 spare gates (1.81% of 51,061 instances, worst point 231.9
+um from a group), IR at the largest BIST group 0.068%, MBIST on the final
+netlist (0003 clean, 0101 with a stuck bit in macro 6), scan shift (6,881
+cycles) and the four-state run. The stricter antenna step on the chip's GDS
+failed: one gate of `eth_rx_wr_data[26]_reg` in the partition reaches a
+cumulative ratio of 216.5 against 200 from Metal3 up, where the stricter
+copy counts no diode for it (10 markers, two polygons on five layers); the
+sign-off command's antenna and DRC checks pass it. The chip's sign-off was running when
+this was written.
 
 The RTL before it (commit 5b8bd3a, the other mends of Changes since release
 1.1 with the start count) was laid out as run 27. Its partition failed
@@ -128,12 +132,14 @@ mended in this commit's flow (commit 23a627e), and were mended for run 27
 by an ECO of its routed partition, the stage `eco-edit` of commit e1e1f50
 (`flow/eco_edit.tcl` and `flow/eco_scan_gates.tcl`, which this commit's
 flow does not run). That ECO's partition sign-off ended `SIGNOFF PASS
-shebelle_core: 29 passed` (`runs/signoff.csv`); the chip was not signed
+shebelle_core: 29 passed` (its record is `runs/signoff.csv` at commit
+cd25ad7); the chip was not signed
 off on it, and the RTL has changed since.
 
-The layout figures below are therefore still those of the release run of
-release 1.1 (run 25 and C11, commit 3cd7c4b), on release 1.1's RTL. Rows
-that name another commit or run were measured there. Release 1.1's
+Rows of the table below that name run 29e are of this RTL. The chip's rows
+(die, density, flat timing, the chip's IR and routing) are still those of
+the release run of release 1.1 (run 25 and C11, commit 3cd7c4b), on release
+1.1's RTL. Release 1.1's
 verdicts:
 
 - `SIGNOFF OPEN shebelle_core` (run 25): 28 checks passed, the lock, DRC,
@@ -159,20 +165,20 @@ partition's function run with mutants and coverage is the longest lane.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 115 MHz (8.695 ns) | met in every mode: +0.185 ns at `jtag_tdo`, +0.358 ns between registers (`rx_header[22]_reg` to `u_receive.g_window[1].u_window.received[247]_reg`) | run 25, `signoff run` |
-| hold, every corner | at least 0 | met at the slow, typical and fast corners in every mode, worst +0.056 ns at the fast corner (`u_tap.g_status_sync[3].u_sync.q_reg/D`) | run 25, `signoff run` |
-| recovery, test modes | at least 0 | met in shift and jtag, worst +1.002 ns at the slow corner (`rst_n` to `u_mac.u_rx.crc[5]_reg`) | run 25, `signoff run` |
-| slew and capacitance | Liberty limits | partition: met at every corner in every mode (37 of 37 electrical items); chip: the 8 ULPI data pads drive 11.79 pF against their tables' 10 pF, open on its row | run 25 and C11, `signoff run` |
-| clock pin slew, typical corner | at most 150 ps | met, worst 80.0 ps (`u_usb_tx_fifo.g_sync_rd_gray[4].u_sync.d_reg/CLK`), 0 of 8,539 pins over | run 25, `signoff run` |
-| partition cells | about 31,000 | 33,256 at synthesis (31,571 without buffers and ties) | run 25, `signoff` size |
-| utilization | 56% | 55.9% at the floorplan, 60.3% on the final database with tree, repair, hold and spare cells, in the fixed outline of 2,254.56 x 2,260.44 um | run 25, `make check-floorplan-final` |
-| detailed routing | no violations | 0 on both levels (routing check 6 of 6 and 5 of 5) | run 25 and C11, `signoff run` |
+| core clock, slow corner | 115 MHz (8.695 ns) | met in every mode: +0.228 ns at `jtag_tdo`, +0.235 ns between registers (`rx_header[21]_reg` to `u_receive.g_window[1].u_window.received[65]_reg`) | run 29e, `signoff run` |
+| hold, every corner | at least 0 | met at the slow, typical and fast corners in every mode, worst +0.059 ns at the fast corner (`u_tap.g_status_sync[1].u_sync.q_reg/D`) | run 29e, `signoff run` |
+| recovery, test modes | at least 0 | met in shift and jtag, worst +1.086 ns at the slow corner (`rst_n` to `u_ulpi.u_device_side.request_type[6]_reg`) | run 29e, `signoff run` |
+| slew and capacitance | Liberty limits | partition: met at every corner in every mode (37 of 37 electrical items); chip: the 8 ULPI data pads drive 11.79 pF against their tables' 10 pF, open on its row | run 29e; chip C11, `signoff run` |
+| clock pin slew, typical corner | at most 150 ps | met, worst 99.96 ps (`u_usb_rx_fifo.a_din[15]_reg/CLK`), 0 of 8,669 pins over | run 29e, `signoff run` |
+| partition cells | about 31,000 | 34,201 at synthesis (32,467 without buffers and ties) | run 29e, `signoff` size |
+| utilization | 56% | 56.3% at the floorplan (run 26's synthesis), 60.8% on the final database with tree, repair, hold and spare cells, in the fixed outline of 2,254.56 x 2,260.44 um | run 29e, `make check-floorplan-final` |
+| detailed routing | no violations | 0 on the partition (routing check 6 of 6, run 29e) and on the chip (5 of 5, run C11) | run 29e and C11, `signoff run` |
 | antennas | clean | clean on both levels (`signoff` antenna); the stricter copy of the kit's deck on the chip's GDS: 0 markers (release 1.0: 12 gates over the ratio) | run 25 and C11; the deck by hand on C11's GDS (`runs/release-1.1.rst`) |
 | metal density | the kit's limits | chip's final GDS, the kit's density deck: Activ 40.37%, GatPoly 17.44%, Metal1 40.07%, Metal2 35.65%, Metal3 50.24%, Metal4 52.62%, Metal5 49.12%, TopMetal1 50.00%, TopMetal2 36.00%, each within its rule; every 800 um window within its rule, lowest Metal2 at 30.35% | run C11, `signoff` drc; `make reports` |
-| spare cells | about 2%, every point within 250 um | 1.86% of 49,771 instances (924 gates in 77 groups), worst point 231.9 um from a group | run 25, `make spare-distance` |
-| scan chains | 4, balanced within one flop | 2,111, 2,111, 2,111, 2,110 flops; shift passes on the final netlist | run 25, `make scan-shift-final` |
-| offered load, workload run | at least 525 Mb/s | 532.8 Mb/s | run 25, chip bench `workload` |
-| link load, first transmissions | at most 85% | 79.5% | run 25, chip bench `workload` |
+| spare cells | about 2%, every point within 250 um | 1.81% of 51,061 instances (924 gates in 77 groups), worst point 231.9 um from a group | run 29e, `make spare-distance` |
+| scan chains | 4, balanced within one flop | 2,144, 2,143, 2,143, 2,143 flops; shift passes on the final netlist (6,881 cycles) | run 29e, `make scan-shift-final` |
+| offered load, workload run | at least 525 Mb/s | 534.1 Mb/s | run 29e, chip bench `workload` |
+| link load, first transmissions | at most 85% | 79.5% | run 29e, chip bench `workload` |
 | NAK to first replayed word | at most 8 cycles | 5 cycles | unit test `tests/cases/transmit` |
 | USB answer time, facing a host | TX CMD at most 14 clocks after the packet (ULPI 1.1, link decision times; USB 2.0 7.1.18.2) | 13 clocks, counted from the PHY's release of `ulpi_dir` (11 from the packet's end in `tests/cases/usb_rules`) | unit tests `tests/cases/usb` and `tests/cases/usb_rules`, commit 5c1b3ce |
 | USB packet gap, facing a device | 15 to 24 clocks from `ulpi_stp` to the next TX CMD | 15 clocks in every case | unit test `tests/cases/usb_rules`, commit 5c1b3ce |
@@ -182,10 +188,10 @@ partition's function run with mutants and coverage is the longest lane.
 | mutants caught | 26 of 30, 14 of 20 | partition 26 of 30, 18 of 20 (2 of 2 items), survivors 99 and 109 proved to change no output under stated assumptions; chip passed on release 1.1 | commit fea158a (`signoff run --only`), CI on commits 53e7450 and 9542cbb; run C11; `runs/mutants.rst` |
 | chip die | square | 2,972 x 2,972 um around the 2,254.56 x 2,260.44 um partition | run C11, `signoff` goals |
 | flat timing, both levels in sta | no negative slack | met in every mode: setup +0.123 ns at the slow corner, hold +0.039 ns at the fast corner and +0.120 ns at the slow one | run 25 with C11, `make flat-timing` |
-| MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on the final netlist (gatesim, 24 of 24); a stuck bit in macro 6 reported (status 0101) | run 25, `signoff run`, `make mbist-fault` |
-| static IR drop, workload power | within 2% | partition 0.050% on VDD, 0.054% on VSS (0.063% and 0.068% at 1.25 times); chip from its four core supply pads per rail, 0.208% on VDD and 0.212% on VSS (0.260% and 0.265% at 1.25 times); both levels together at 1.25 times 0.333%, 16.7% of the 2% | run 25 and C11, `signoff` ir; `make reports` |
-| IR drop in MBIST, largest group (design review DR-11) | at most 1.2% in the partition | 0.073% at the largest group (retry 0 to 2), 82.89 mW with its standard cells | run 25, `make ir-bist` |
-| sign-off at slow and fast corners | SIGNOFF PASS | this RTL: partition failed clocks in run 29, run 29e's sign-off going; the RTL of commit 5b8bd3a: `SIGNOFF PASS shebelle_core`, 29 checks passed (run 27 with the ECO of commit e1e1f50), chip not run; release 1.1: partition `SIGNOFF OPEN shebelle_core`, 28 checks passed, mutants open; chip: `SIGNOFF OPEN shebelle_chip`, 28 checks passed, electrical (ULPI pad load) and levels open on their rows; `--release`: `SIGNOFF FAIL` on both, 29 checks passed each, failed: mutants (partition); electrical and levels (chip) | run 25 and C11, `signoff run` |
+| MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on the final netlist (gatesim, 24 of 24); a stuck bit in macro 6 reported (status 0101) | run 29e, `signoff run`, `make mbist-fault` |
+| static IR drop, workload power | within 2% | partition 0.064% on VDD, 0.040% on VSS (run 29e); chip from its four core supply pads per rail, 0.208% on VDD and 0.212% on VSS (0.260% and 0.265% at 1.25 times), both levels together at 1.25 times 0.333% (run 25 with C11) | run 29e and C11, `signoff` ir; `make reports` |
+| IR drop in MBIST, largest group (design review DR-11) | at most 1.2% in the partition | 0.068% at the largest group (retry 0 to 2), 84.31 mW with its standard cells | run 29e, `make ir-bist` |
+| sign-off at slow and fast corners | SIGNOFF PASS | this RTL: `SIGNOFF PASS shebelle_core`, 29 checks passed (run 29e), chip sign-off running; the RTL of commit 5b8bd3a: `SIGNOFF PASS shebelle_core`, 29 checks passed (run 27 with the ECO of commit e1e1f50), chip not run; release 1.1: partition `SIGNOFF OPEN shebelle_core`, 28 checks passed, mutants open; chip: `SIGNOFF OPEN shebelle_chip`, 28 checks passed, electrical (ULPI pad load) and levels open on their rows; `--release`: `SIGNOFF FAIL` on both, 29 checks passed each, failed: mutants (partition); electrical and levels (chip) | run 25 and C11, `signoff run` |
 
 Closed: the specification, the protocol models, the full RTL (frozen, below),
 the chip testbench and unit tests with coverage, the constraints of every mode
@@ -202,8 +208,12 @@ hand; see Open).
 
 Open (each sign-off miss has a row in `signoff/pending`):
 
-- Neither level is signed off on this commit's RTL yet: run 29e's
-  sign-off runs were going when this was written (Status, above).
+- The partition is signed off on this commit's RTL (run 29e); the chip's
+  sign-off was running when this was written (Status, above).
+- The stricter antenna step fails on run 29e's chip GDS: one partition
+  gate at a cumulative ratio of 216.5 against 200 (Status, above). The
+  flow's antenna repair reads OpenROAD's per-layer ratios, which pass it;
+  a diode at that gate is the next fix.
 - Release 1.1 is not signed off (`SIGNOFF OPEN` on both, run 25 and C11),
   and its release bars fail on both levels (Release 1.1, above).
 - The ULPI data pads drive the specification's 11.5 pF board load
