@@ -92,6 +92,12 @@ reason = "scan chains are stitched by the partition's flow after placement"
 # The partition's own configuration lists the synchronizers behind these pins.
 [[crossing]]
 scheme = "other"
+from = ["scan_en"]
+to = ["u_core.scan_en"]
+reason = "In the jtag mode the tester switches scan_en between the last shift clock and the capture clock. The SDC times it like scan_in against the test clock at every scan register, and bounds it to the TAP's clock gates on jtag_tck by one shift period with no hold check, since jtag_tck stands still meanwhile. Every other mode holds it by case analysis."
+
+[[crossing]]
+scheme = "other"
 from = ["spi_sclk", "spi_mosi", "spi_cs_n"]
 to = ["u_core.spi_sclk", "u_core.spi_mosi", "u_core.spi_cs_n"]
 reason = "The SPI pins have no clock. Inside the partition each enters a sync_2ff on clk_core."
