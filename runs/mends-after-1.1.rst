@@ -278,3 +278,19 @@ cumulative ratio of 216.5 against 200 on Metal3 and each layer above
 (Metal1 0.9, Metal2 57.1 and Metal3 158.5 of it), where the stricter copy
 counts no diode for the gate. OpenROAD's checker, which the flow's antenna
 repair reads, and the sign-off command's antenna and DRC checks pass it.
+
+The chip (run C12) was built around run 29e's views in 165 s (``chip-gds``)
+and 63 s (``chip-views``). Its first sign-off run (from 15:20) failed
+crossings, 10 of 11: ``scan_en (asynchronous) to u_core.scan_en
+(clk_core+clk_ref+jtag_tck+ulpi_clk)`` in the jtag mode, the only mode that
+leaves ``scan_en`` free. Its bound to the TAP's clock gates (one shift
+period, ``-ignore_clock_latency``, no hold check) makes it an asynchronous
+input at the chip's pins, and no configuration of release 1.1 met the case,
+since the jtag mode then held ``scan_en``. Electrical was open on its row
+(the ULPI data pads), and lock, antenna, placement, rtl, grid, parasitics,
+slack (48 of 48), corners, design, macros, clocks, constrained and
+exceptions had passed when we stopped it at 15:27. Commit bf6c367 lists the
+crossing in the chip's configuration, with its reason. ``signoff run
+--only lock,crossings`` on the same chip then passed crossings, 12 of 12,
+and the chip's whole sign-off run started again at 15:28 from the run's
+clone, moved to bf6c367.
