@@ -204,6 +204,12 @@ C11    around run 25's views, built by the       GDS and      no router or anten
                                                               lock, DRC, LVS and slack among
                                                               them; electrical and levels
                                                               open as listed
+C12    around run 29e's views, built by its      GDS and      first sign-off run stopped
+       ``make signoff``; sign-off again with     sign-off     on an unlisted crossing
+       the ``scan_en`` crossing listed           running      (``scan_en``, jtag mode);
+       (bf6c367)                                              slack 48 of 48; the run with
+                                                              the entry was going when this
+                                                              was written
 =====  ========================================  ===========  ================================
 
 Runs 8 and 9 are timed with the built trees. Run 8 never finished global
@@ -215,4 +221,4 @@ Records: ``trial-netlist.rst`` (runs 1 to 4), ``placement-scan.rst`` (runs 5
 and 6), ``routing.rst`` (runs 8 and 9), ``chip-floorplan.rst`` (run C1),
 ``first-full-pass.rst`` (runs 11 to 13 and C2), ``timing-closure.rst`` (runs
 14 to 21, 23 and C3 to C9), ``release-1.0.rst`` (run 22 and C10), ``release-1.1.rst`` (runs 24, 25 and
-C11), ``mends-after-1.1.rst`` (runs 26 and 27).
+C11), ``mends-after-1.1.rst`` (runs 26 to 29e and C12).
