@@ -120,8 +120,17 @@ cycles) and the four-state run. The stricter antenna step on the chip's GDS
 failed: one gate of `eth_rx_wr_data[26]_reg` in the partition reaches a
 cumulative ratio of 216.5 against 200 from Metal3 up, where the stricter
 copy counts no diode for it (10 markers, two polygons on five layers); the
-sign-off command's antenna and DRC checks pass it. The chip's sign-off was running when
-this was written.
+sign-off command's antenna and DRC checks pass it.
+
+The chip around run 29e's views (run C12) first failed its sign-off on an
+unlisted crossing, `scan_en` to the partition's `scan_en` in the jtag mode,
+which the chip's configuration now lists with its reason (commit bf6c367).
+Its sign-off run with the entry passed the lock, crossings (12 of 12),
+slack (48 of 48), clocks, LVS, routing, IR, bench and gate-level simulation
+(24 of 24), with electrical open on its pending row (the ULPI data pads),
+and was still running when this was written. Flat timing of both levels
+(`make flat-timing`) met every mode: setup +0.045 ns at the slow corner,
+hold +0.040 ns at the fast corner.
 
 The RTL before it (commit 5b8bd3a, the other mends of Changes since release
 1.1 with the start count) was laid out as run 27. Its partition failed
@@ -136,8 +145,8 @@ shebelle_core: 29 passed` (its record is `runs/signoff.csv` at commit
 cd25ad7); the chip was not signed
 off on it, and the RTL has changed since.
 
-Rows of the table below that name run 29e are of this RTL. The chip's rows
-(die, density, flat timing, the chip's IR and routing) are still those of
+Rows of the table below that name run 29e or C12 are of this RTL. The chip's
+other rows (die, density, the chip's IR and routing) are still those of
 the release run of release 1.1 (run 25 and C11, commit 3cd7c4b), on release
 1.1's RTL. Release 1.1's
 verdicts:
@@ -154,7 +163,7 @@ verdicts:
   levels, which follows the partition's verdict.
 
 CI (`make ci`) runs its 9 steps in three lanes (Building and testing,
-below). All 9 steps passed in 1,247 s on a clean clone of commit 6d9ee6d
+below). All 9 steps passed in 1,326 s on a clean clone of commit bf6c367
 with an empty HOME (2 threads a step, beside the layout run), with 17 unit
 runners, both levels' bench runs (18 of 18 items each) and the partition's
 mutant and coverage checks passing. The unit runners include
@@ -183,11 +192,11 @@ partition's function run with mutants and coverage is the longest lane.
 | USB answer time, facing a host | TX CMD at most 14 clocks after the packet (ULPI 1.1, link decision times; USB 2.0 7.1.18.2) | 13 clocks, counted from the PHY's release of `ulpi_dir` (11 from the packet's end in `tests/cases/usb_rules`) | unit tests `tests/cases/usb` and `tests/cases/usb_rules`, commit 5c1b3ce |
 | USB packet gap, facing a device | 15 to 24 clocks from `ulpi_stp` to the next TX CMD | 15 clocks in every case | unit test `tests/cases/usb_rules`, commit 5c1b3ce |
 | bulk IN, facing a host | 13 x 512 bytes per microframe (425.98 Mb/s) | 430.08 Mb/s, 105 packets in 1 ms | chip-level test `tests/cases/system`, commit 5c1b3ce |
-| chip bench runs | 12 of 12 pass | 12 of 12 pass on both levels (bench 18 of 18 items each) | CI on commit 6d9ee6d, `signoff` bench |
+| chip bench runs | 12 of 12 pass | 12 of 12 pass on both levels (bench 18 of 18 items each) | CI on commit bf6c367, `signoff` bench |
 | coverage | 90% of lines and branches | 94.3% of lines (2,869 of 3,044), 93.5% of branches (1,277 of 1,366) | commit fea158a, `signoff run --only` coverage |
 | mutants caught | 26 of 30, 14 of 20 | partition 26 of 30, 18 of 20 (2 of 2 items), survivors 99 and 109 proved to change no output under stated assumptions; chip passed on release 1.1 | commit fea158a (`signoff run --only`), CI on commits 53e7450 and 9542cbb; run C11; `runs/mutants.rst` |
 | chip die | square | 2,972 x 2,972 um around the 2,254.56 x 2,260.44 um partition | run C11, `signoff` goals |
-| flat timing, both levels in sta | no negative slack | met in every mode: setup +0.123 ns at the slow corner, hold +0.039 ns at the fast corner and +0.120 ns at the slow one | run 25 with C11, `make flat-timing` |
+| flat timing, both levels in sta | no negative slack | met in every mode: setup +0.045 ns at the slow corner (`rx_header[21]_reg` to `u_receive.u_reports.entry_stream[6]_reg`, with the kit's cell Liberty), hold +0.040 ns at the fast corner and +0.152 ns at the slow one | run 29e with C12, `make flat-timing` |
 | MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on the final netlist (gatesim, 24 of 24); a stuck bit in macro 6 reported (status 0101) | run 29e, `signoff run`, `make mbist-fault` |
 | static IR drop, workload power | within 2% | partition 0.064% on VDD, 0.040% on VSS (run 29e); chip from its four core supply pads per rail, 0.208% on VDD and 0.212% on VSS (0.260% and 0.265% at 1.25 times), both levels together at 1.25 times 0.333% (run 25 with C11) | run 29e and C11, `signoff` ir; `make reports` |
 | IR drop in MBIST, largest group (design review DR-11) | at most 1.2% in the partition | 0.068% at the largest group (retry 0 to 2), 84.31 mW with its standard cells | run 29e, `make ir-bist` |
