@@ -8,7 +8,7 @@ selective-repeat replay and a CRC-32, and delivers them in order at the far
 end. The core runs at 115 MHz with 14 SRAMs. The chip `shebelle_chip` is a ring
 of 96 pads around the hardened partition `shebelle_core`.
 
-![The chip (run C11, the release run of release 1.1): pad ring, seal ring and the routed partition](runs/shebelle_chip_final.png)
+![The chip (run C12, around run 29e): pad ring, seal ring and the routed partition](runs/shebelle_chip_final.png)
 
 ## Changes since release 1.1
 
