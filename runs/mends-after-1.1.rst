@@ -294,3 +294,13 @@ crossing in the chip's configuration, with its reason. ``signoff run
 --only lock,crossings`` on the same chip then passed crossings, 12 of 12,
 and the chip's whole sign-off run started again at 15:28 from the run's
 clone, moved to bf6c367.
+
+The second sign-off run passed crossings (12 of 12), slack (48 of 48),
+clocks, LVS (24 of 24), routing (5 of 5), IR, bench, gate-level simulation
+(24 of 24) and mutants, with electrical open on its row (the ULPI data
+pads), and its DRC had not ended at 16:27 UTC, when this was written.
+Flat timing (``make flat-timing``, 59 s at 4 jobs, on both runs'
+extractions) met every mode: setup +0.045 ns at the slow corner
+(``rx_header[21]_reg`` to ``u_receive.u_reports.entry_stream[6]_reg``, on
+the kit's cell Liberty), hold +0.040 ns at the fast corner and +0.152 ns at
+the slow one.
