@@ -205,10 +205,10 @@ C11    around run 25's views, built by the       GDS and      no router or anten
                                                               them; electrical and levels
                                                               open as listed
 C12    around run 29e's views, built by its      GDS and      first sign-off run stopped
-       ``make signoff``; sign-off again with     partial      on an unlisted crossing
-       the ``scan_en`` crossing listed           sign-off     (``scan_en``, jtag mode); with
-       (bf6c367)                                              the entry every check but DRC
-                                                              passed (DRC not ended);
+       ``make signoff``; sign-off again with     sign-off     on an unlisted crossing
+       the ``scan_en`` crossing listed                        (``scan_en``, jtag mode); with
+       (bf6c367)                                              the entry 29 checks pass, DRC,
+                                                              LVS and slack among them;
                                                               electrical open as listed;
                                                               flat timing met (+0.045 ns
                                                               setup, +0.040 ns hold)

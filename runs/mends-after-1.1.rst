@@ -304,3 +304,8 @@ extractions) met every mode: setup +0.045 ns at the slow corner
 (``rx_header[21]_reg`` to ``u_receive.u_reports.entry_stream[6]_reg``, on
 the kit's cell Liberty), hold +0.040 ns at the fast corner and +0.152 ns at
 the slow one.
+
+DRC (3 of 3, 3,967 s) passed at 16:34, and the run ended ``SIGNOFF OPEN
+shebelle_chip (not signed off): 29 passed; open: electrical``, with levels
+and goals among the passes. Its figures are in ``runs/signoff.csv``,
+written by that run's ``--record``.

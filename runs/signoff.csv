@@ -1,19 +1,19 @@
 name,figure,value
 shebelle_chip,bench_link_load_pct,79.5
-shebelle_chip,bench_offered_mbps,532.8
+shebelle_chip,bench_offered_mbps,534.1
 shebelle_chip,cell_area_um2,511.661
 shebelle_chip,core_area_um2,5.13931e+06
 shebelle_chip,die_area_um2,8.83278e+06
-shebelle_chip,excepted_endpoints,128
-shebelle_chip,exceptions,11
-shebelle_chip,hold_slack_ns,0.28208
-shebelle_chip,max_delays_ns,18.695
+shebelle_chip,excepted_endpoints,130
+shebelle_chip,exceptions,12
+shebelle_chip,hold_slack_ns,0.248684
+shebelle_chip,max_delays_ns,58.695
 shebelle_chip,period_ns,8.695
-shebelle_chip,power_mw,69.5174
-shebelle_chip,setup_slack_ns,0.360593
+shebelle_chip,power_mw,71.5255
+shebelle_chip,setup_slack_ns,0.369997
 shebelle_chip,synth_cells,78
-shebelle_chip,timed_endpoints,348
-shebelle_chip,wire_length_um,6454.36
+shebelle_chip,timed_endpoints,353
+shebelle_chip,wire_length_um,6454.94
 shebelle_core,bench_link_load_pct,79.5
 shebelle_core,bench_offered_mbps,534.1
 shebelle_core,cell_area_um2,1.04363e+06

@@ -127,9 +127,9 @@ unlisted crossing, `scan_en` to the partition's `scan_en` in the jtag mode,
 which the chip's configuration now lists with its reason (commit bf6c367).
 Its sign-off run with the entry passed the lock, crossings (12 of 12),
 slack (48 of 48), clocks, LVS, routing, IR, bench and gate-level simulation
-(24 of 24) and mutants, with electrical open on its pending row (the ULPI
-data pads), and was still in DRC at 16:27 UTC, so the chip has no verdict
-on this RTL here. Flat timing of both levels
+(24 of 24), mutants, DRC (3,967 s) and levels, and ended `SIGNOFF OPEN
+shebelle_chip: 29 passed; open: electrical`, the pending row of the ULPI
+data pads (`runs/signoff.csv` holds both levels' records). Flat timing of both levels
 (`make flat-timing`) met every mode: setup +0.045 ns at the slow corner,
 hold +0.040 ns at the fast corner.
 
@@ -201,7 +201,7 @@ partition's function run with mutants and coverage is the longest lane.
 | MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on the final netlist (gatesim, 24 of 24); a stuck bit in macro 6 reported (status 0101) | run 29e, `signoff run`, `make mbist-fault` |
 | static IR drop, workload power | within 2% | partition 0.064% on VDD, 0.040% on VSS (run 29e); chip from its four core supply pads per rail, 0.208% on VDD and 0.212% on VSS (0.260% and 0.265% at 1.25 times), both levels together at 1.25 times 0.333% (run 25 with C11) | run 29e and C11, `signoff` ir; `make reports` |
 | IR drop in MBIST, largest group (design review DR-11) | at most 1.2% in the partition | 0.068% at the largest group (retry 0 to 2), 84.31 mW with its standard cells | run 29e, `make ir-bist` |
-| sign-off at slow and fast corners | SIGNOFF PASS | this RTL: `SIGNOFF PASS shebelle_core`, 29 checks passed (run 29e); chip (C12) without a verdict, every check but DRC passed, electrical open on its row; the RTL of commit 5b8bd3a: `SIGNOFF PASS shebelle_core`, 29 checks passed (run 27 with the ECO of commit e1e1f50), chip not run; release 1.1: partition `SIGNOFF OPEN shebelle_core`, 28 checks passed, mutants open; chip: `SIGNOFF OPEN shebelle_chip`, 28 checks passed, electrical (ULPI pad load) and levels open on their rows; `--release`: `SIGNOFF FAIL` on both, 29 checks passed each, failed: mutants (partition); electrical and levels (chip) | run 25 and C11, `signoff run` |
+| sign-off at slow and fast corners | SIGNOFF PASS | this RTL: `SIGNOFF PASS shebelle_core`, 29 checks passed (run 29e); `SIGNOFF OPEN shebelle_chip`, 29 checks passed, electrical open on its row (C12); the RTL of commit 5b8bd3a: `SIGNOFF PASS shebelle_core`, 29 checks passed (run 27 with the ECO of commit e1e1f50), chip not run; release 1.1: partition `SIGNOFF OPEN shebelle_core`, 28 checks passed, mutants open; chip: `SIGNOFF OPEN shebelle_chip`, 28 checks passed, electrical (ULPI pad load) and levels open on their rows; `--release`: `SIGNOFF FAIL` on both, 29 checks passed each, failed: mutants (partition); electrical and levels (chip) | run 25 and C11, `signoff run` |
 
 Closed: the specification, the protocol models, the full RTL (frozen, below),
 the chip testbench and unit tests with coverage, the constraints of every mode
@@ -218,10 +218,10 @@ hand; see Open).
 
 Open (each sign-off miss has a row in `signoff/pending`):
 
-- The partition is signed off on this commit's RTL (run 29e). The chip's
-  sign-off run (C12) passed every check but DRC, which had not ended when
-  this was written, with electrical open on its row; the chip has no
-  verdict on this RTL yet (Status, above).
+- The partition is signed off on this commit's RTL (run 29e). The chip
+  (C12) is `SIGNOFF OPEN`, 29 checks passed, open on its electrical row
+  (the ULPI data pads, below); the stricter antenna step fails on its GDS
+  (below).
 - The stricter antenna step fails on run 29e's chip GDS: one partition
   gate at a cumulative ratio of 216.5 against 200 (Status, above). The
   flow's antenna repair reads OpenROAD's per-layer ratios, which pass it;
