@@ -1,4 +1,4 @@
-.PHONY: cts grt route eco eco2 eco3 finish gds core-signoff tree-figures port-bounds path-report
+.PHONY: cts grt route eco eco2 eco3 strict-markers eco4 finish gds core-signoff tree-figures port-bounds path-report
 
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -125,9 +125,54 @@ $(CORE_OUT)/eco3.odb: $(CORE_OUT)/eco3.sha
 
 eco3: $(CORE_OUT)/eco3.odb
 
+# STRICT ANTENNA SESSION
+# The stricter antenna step (scripts/strict_antenna.sh), which judges the
+# chip's GDS, reads the GDS of the third session's database, since OpenROAD's
+# checker can read a gate under the ratio that the step counts over it (see
+# flow/eco_strict_antenna.tcl). flow/antenna_markers.py lists the marked
+# gates with the wiring to their pins, and a fourth slow session puts a
+# diode at each of those pins, beside its usual repairs. The step reads no
+# fill, so the GDS is streamed without the finish stage's. The step fails on
+# any marker; here only a run that writes its count goes on.
+$(CORE_OUT)/strict/markers.sha: $(CORE_OUT)/eco3.odb FORCE
+	@mkdir -p $(CORE_OUT)/strict
+	$(call input_hash,$(CORE_OUT)/eco3.odb flow/write_def.tcl flow/gds.py scripts/strict_antenna.sh flow/antenna_markers.py,$(CORE_MACROS))
+
+$(CORE_OUT)/strict/markers.txt: $(CORE_OUT)/strict/markers.sha
+	rm -f $@ $(CORE_OUT)/strict/antenna.lyrdb
+	$(CORE_ENV) DATABASE=$(CORE_OUT)/eco3.odb DEF=$(CORE_OUT)/strict/eco3.def \
+		openroad -no_init -exit flow/write_def.tcl > $(CORE_OUT)/strict/def.log 2>&1 || { tail -20 $(CORE_OUT)/strict/def.log; exit 1; }
+	klayout -b -r flow/gds.py \
+		-rd def_file=$(CORE_OUT)/strict/eco3.def -rd gds_file=$(CORE_OUT)/strict/eco3.gds -rd top=shebelle_core \
+		-rd kit=$(KIT_REF) -rd macros="$(CORE_MACROS)" \
+		> $(CORE_OUT)/strict/gds.log 2>&1 || { tail -20 $(CORE_OUT)/strict/gds.log; exit 1; }
+	@grep "^gds:" $(CORE_OUT)/strict/gds.log
+	bash scripts/strict_antenna.sh $(CORE_OUT)/strict/eco3.gds shebelle_core $(CORE_OUT)/strict > $(CORE_OUT)/strict/strict.log 2>&1 \
+		|| grep -q "^strict antenna: [0-9]* markers$$" $(CORE_OUT)/strict/strict.log || { tail -5 $(CORE_OUT)/strict/strict.log; exit 1; }
+	@grep "^strict antenna: [0-9]* markers$$" $(CORE_OUT)/strict/strict.log
+	klayout -b -r flow/antenna_markers.py -rd gds=$(CORE_OUT)/strict/eco3.gds -rd top=shebelle_core \
+		-rd report=$(CORE_OUT)/strict/antenna.lyrdb -rd out=$@.new \
+		> $(CORE_OUT)/strict/markers.log 2>&1 || { tail -5 $(CORE_OUT)/strict/markers.log; exit 1; }
+	@grep "^antenna markers:" $(CORE_OUT)/strict/markers.log
+	mv $@.new $@
+
+strict-markers: $(CORE_OUT)/strict/markers.txt
+
+$(CORE_OUT)/eco4.sha: $(CORE_OUT)/eco3.odb $(CORE_OUT)/strict/markers.txt FORCE
+	$(call input_hash,$(CORE_OUT)/eco3.odb $(CORE_OUT)/strict/markers.txt $(ECO_INPUTS) flow/eco_strict_antenna.tcl,)
+
+$(CORE_OUT)/eco4.odb: $(CORE_OUT)/eco4.sha
+	mkdir -p $(CORE_OUT)/eco4
+	rm -f $(CORE_OUT)/eco4/eco_slow.odb
+	$(call eco_session,$(CORE_OUT)/eco4,$(CORE_OUT)/eco3.odb,slow,ECO_CAP_MARGIN=20 ECO_LOAD_MARGIN=10 STRICT_MARKERS=$(CORE_OUT)/strict/markers.txt ECO_EDITS="flow/eco_sizes.tcl flow/eco_strict_antenna.tcl")
+	mv $(CORE_OUT)/eco4/eco_slow.odb $@
+	@grep -h "^eco:\|^eco sizes:\|^eco strict antenna:\|^load repair:\|^worst slack\|^tns\|^antenna:" $(CORE_OUT)/eco4/eco_slow.log
+
+eco4: $(CORE_OUT)/eco4.odb
+
 # FILL, FINAL DATABASE AND NETLIST
-$(CORE_OUT)/final.sha: $(CORE_OUT)/eco3.odb FORCE
-	$(call input_hash,$(CORE_OUT)/eco3.odb flow/finish.tcl flow/fill_rules.json flow/kit.tcl $(CORE_SDC),)
+$(CORE_OUT)/final.sha: $(CORE_OUT)/eco4.odb FORCE
+	$(call input_hash,$(CORE_OUT)/eco4.odb flow/finish.tcl flow/fill_rules.json flow/kit.tcl $(CORE_SDC),)
 
 $(CORE_OUT)/final.odb: $(CORE_OUT)/final.sha
 	$(CORE_ENV) SDC_FILE=$(CORE_SDC) \

@@ -1,8 +1,8 @@
 source $::env(FLOW_DIR)/kit.tcl
 
 set out_dir $::env(OUT_DIR)
-# The database after the third slow ECO session.
-read_db $out_dir/eco3.odb
+# The database after the strict antenna session.
+read_db $out_dir/eco4.odb
 
 # CONSTRAINTS
 set SIGNOFF_MODE func
