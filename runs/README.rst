@@ -106,6 +106,10 @@ run    change                                    stage        cells      WNS (ns
 29e    run 29 from its third slow session with   GDS and      34,201     +0.228    0         +0.059    0          0          1,043,628 um2
        the clock gate buffer (c39ad29):          sign-off                                                         (deck)
        SIGNOFF PASS shebelle_core
+30     run 29e's third session through the       GDS and      34,201     +0.228    0         +0.059    0          0          1,043,634 um2
+       strict antenna session (e8a47d6): one     sign-off                                                         (deck)
+       diode at an SRAM pin; SIGNOFF PASS
+       shebelle_core
 =====  ========================================  ===========  =========  ========  ========  ========  =========  =========  =============
 
 Runs 21 and 22 give their whole sign-off runs' figures (``SIGNOFF OPEN
@@ -212,6 +216,12 @@ C12    around run 29e's views, built by its      GDS and      first sign-off run
                                                               electrical open as listed;
                                                               flat timing met (+0.045 ns
                                                               setup, +0.040 ns hold)
+C13    around run 30's views, built by its       GDS and      stricter antenna step 0 markers
+       ``make signoff`` (e8a47d6)                sign-off     (C12: 10); 29 checks pass, DRC,
+                                                              LVS and slack among them;
+                                                              electrical open as listed;
+                                                              flat timing met (+0.117 ns
+                                                              setup, +0.040 ns hold)
 =====  ========================================  ===========  ================================
 
 Runs 8 and 9 are timed with the built trees. Run 8 never finished global
@@ -223,4 +233,4 @@ Records: ``trial-netlist.rst`` (runs 1 to 4), ``placement-scan.rst`` (runs 5
 and 6), ``routing.rst`` (runs 8 and 9), ``chip-floorplan.rst`` (run C1),
 ``first-full-pass.rst`` (runs 11 to 13 and C2), ``timing-closure.rst`` (runs
 14 to 21, 23 and C3 to C9), ``release-1.0.rst`` (run 22 and C10), ``release-1.1.rst`` (runs 24, 25 and
-C11), ``mends-after-1.1.rst`` (runs 26 to 29e and C12).
+C11), ``mends-after-1.1.rst`` (runs 26 to 30, C12 and C13).

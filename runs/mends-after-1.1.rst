@@ -273,11 +273,13 @@ figures are in ``runs/signoff.csv``, written by that run's ``--record``.
 
 The stricter antenna step (``make strict-antenna``, 2,529 s) on the chip's
 GDS, built around run 29e's views, failed with 10 markers: two poly
-shapes of one gate of ``eth_rx_wr_data[26]_reg`` in the partition, at a
-cumulative ratio of 216.5 against 200 on Metal3 and each layer above
-(Metal1 0.9, Metal2 57.1 and Metal3 158.5 of it), where the stricter copy
-counts no diode for the gate. OpenROAD's checker, which the flow's antenna
-repair reads, and the sign-off command's antenna and DRC checks pass it.
+shapes of one gate in the partition, at a cumulative ratio of 216.5
+against 200 on Metal3 and each layer above (Metal1 0.9, Metal2 57.1 and
+Metal3 158.5 of it), where the stricter copy counts no diode for the gate.
+The sign-off command's antenna and DRC checks pass it. (This record first
+named ``eth_rx_wr_data[26]_reg`` as the gate's cell, reading the markers'
+coordinates in the chip's frame; they are in the partition's, and the gate
+is inside an SRAM: Run 30, below.)
 
 The chip (run C12) was built around run 29e's views in 165 s (``chip-gds``)
 and 63 s (``chip-views``). Its first sign-off run (from 15:20) failed
@@ -309,3 +311,96 @@ DRC (3 of 3, 3,967 s) passed at 16:34, and the run ended ``SIGNOFF OPEN
 shebelle_chip (not signed off): 29 passed; open: electrical``, with levels
 and goals among the passes. Its figures are in ``runs/signoff.csv``,
 written by that run's ``--record``.
+
+Run 30: the strict antenna session
+----------------------------------
+
+The markers of C12's stricter antenna step lie in the partition's frame,
+not the chip's: the gate is at (397.43, 1653.34) to (397.56, 1655.92) um,
+inside the USB TX FIFO's SRAM (``u_usb_tx_fifo.g_ram_512.u_ram.u_macro``,
+mirrored about x). Followed through its wiring in run 29e's GDS, it is the
+macro's gate on pin ``B_BIST_ADDR[0]`` (net ``net21301``), which also feeds
+``place12748/A``: Metal2 from the pin up to a Via2, 328 um of Metal3 west
+along y = 1693.86 um, and the driver ``wire21306`` joined through Metal4
+only. At Metal3 both gates (0.414 um2) see 0.375 um2 of Metal1, 23.6 of
+Metal2 and 65.6 of Metal3, with no diode: 216.5. OpenROAD's
+``check_antennas -verbose`` on run 29e's final database read 190.67 at
+Metal3 for the SRAM pin (no diode counted, limit 200): its cumulative ratio
+adds only the pin's own Metal2 branch (10.36) to the Metal3 (180.30), and
+the run-time SRAM LEF gives the pin's own Metal2 as 9.83 um2 (the gate
+area scaled by ``flow/sram_antenna.py``), less than the layout holds. The
+cause is the checker's count, not the diode's layer, and it can occur at
+any gate whose lower layers branch.
+
+The mend (commit e8a47d6) runs the stricter step itself in the flow:
+``make strict-markers`` streams the third slow session's database to GDS
+(without fill, which the deck does not read), runs
+``scripts/strict_antenna.sh`` on it, and ``flow/antenna_markers.py``
+lists each marked gate with the Metal1 and Metal2 wiring that leads to its
+pin. A fourth slow session (``eco4``, ``flow/eco_strict_antenna.tcl``)
+finds that pin among the input pins of the instance under the marker, puts
+an ``sg13g2_antennanp`` on its net at the pin, and runs the session's usual
+repairs. ``tests/cases/antenna_markers`` checks the marker list on a small
+layout, an empty report and four bad inputs.
+
+The stricter step on run 29e's own partition GDS (``final.gds``, run by
+hand, 2,084 s) found the same 10 markers as on C12's. In a clone of
+e8a47d6 (run 30) on run 29's build folder, whose stages up to the third
+slow session kept their content hashes, ``make strict-markers THREADS=12``
+ran from 17:23 UTC (2,110 s for the deck on the third session's GDS) and
+found the same 10 markers, one gate:
+``gate 0 Metal3 216.5 397.430 1653.335 397.560 1655.920``. ``make signoff
+THREADS=12`` followed in the same clone from 18:01. Its fourth slow
+session (2,080 s with its extraction) put ``strict_antenna_0`` on ``net21301`` at the SRAM pin;
+it was legalized 3.6 um away, at (391.68, 1689.66) um. The whole net was
+routed again, on Metal2 and Metal3 only, with the diode joined to the
+pin's Metal2 by a Via1 at (392.16, 1690.50) um. The session's repairs
+swapped pins on 2 instances and added no cell, its detailed routing ended
+with 0 violations, and OpenROAD's antenna check needed no round. The
+finish stage read ``worst slack max 0.10`` and ``worst slack min 0.16`` at
+the slow corner on its extraction.
+
+The views took 747 s, and the partition's sign-off (from 18:51, 12 jobs)
+ended ``SIGNOFF PASS shebelle_core: 29 passed; not applicable: frozen,
+rebuilt, levels, faults, record`` after 5,662 s, DRC (3 of 3, 5,644 s) the
+last. Antenna (1 of 1), slack (78 of 78), electrical (37 of 37), clocks (56
+of 56), LVS (12 of 12), routing (6 of 6), gate-level simulation (24 of 24),
+mutants (2 of 2) and IR were among the passes. Setup is +0.228 ns at
+``jtag_tdo`` and +0.298 ns between registers (``rx_header[21]_reg`` to
+``u_receive.g_window[1].u_window.received[65]_reg``) at the slow corner,
+hold +0.059 ns at the fast corner
+(``u_tap.g_status_sync[1].u_sync.q_reg/D``), recovery +1.088 ns in the
+test modes, and port skew 1.02 ns against 1.2 in the jtag mode (the link
+TX FIFO's registers) and 0.463 ns against 0.5 for ``clk_core`` in the func
+mode. IR drop is 0.064% on VDD and 0.040% on VSS. Its figures are in
+``runs/signoff.csv``, written by that run's ``--record``.
+
+The own checks (``make own-checks``, 2,164 s beside the sign-off) passed:
+utilization 60.8%, chains of 2,144, 2,143, 2,143 and 2,143 flops, 924
+spare gates in 77 groups (1.81% of 51,061 instances, worst point 231.9 um
+from a group), IR at the largest BIST group 0.068% of 1.08 V at 84.31 mW,
+MBIST on the final netlist (0003 clean, 0101 with a stuck bit in macro 6),
+the scan shift on the final netlist (6,881 cycles at 40 ns), the four-state
+run and the top layer.
+
+The chip (run C13) was built around run 30's views in 188 s
+(``chip-gds``) and 67 s (``chip-views``). The stricter antenna step
+(``make strict-antenna``) on its GDS found 0 markers and passed in 2,703 s:
+``strict antenna: PASS``. On C12's GDS the same step had found 10.
+
+The chip's sign-off (from 20:27, 3 jobs, 4,507 s) ended ``SIGNOFF OPEN
+shebelle_chip (not signed off): 29 passed; open: electrical; not
+applicable: frozen, rebuilt, faults, record``. Electrical is open on its
+pending row alone (the 8 ULPI data pads at 11.79 pF against 10 pF);
+antenna, crossings (12 of 12), slack (48 of 48), clocks, LVS (24 of 24),
+routing (5 of 5), IR (0.215% on VDD, 0.220% on VSS), bench (18 of 18),
+gate-level simulation (24 of 24), mutants (2 of 2), DRC (3 of 3, 4,501 s),
+levels and goals passed. Flat timing (``make flat-timing``, 212 s) met
+every mode: setup +0.117 ns at the slow corner (``rx_header[21]_reg`` to
+``u_receive.u_reports.entry_stream[6]_reg``, on the kit's cell Liberty),
+hold +0.040 ns at the fast corner and +0.152 ns at the slow one. The
+summary and the reports (855 s) passed, and the run ended ``signoff: 11
+passed, 0 failed`` at 21:58, 3 h 57 min after its start. Both levels'
+figures are in ``runs/signoff.csv``, written by the runs' ``--record``.
+The pictures are ``runs/shebelle_core_final_run30.png`` and
+``runs/shebelle_chip_final.png``.

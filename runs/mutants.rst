@@ -527,3 +527,29 @@ group) it caught 26 of 30 over all modules, two more proved equivalent
 is the former 28 (``queue_pop`` during a flush, as argued above). The
 control draw caught 18 of 20, with 99 and 109 left (above). Both items
 passed, and coverage passed (3 of 3).
+
+The chip's draw on this RTL
+---------------------------
+
+Run 30's and C13's sign-off runs drew again on the same RTL. The
+partition's draw is the one above: 27 of 30 caught as the check counts
+(the hung run 31 among them), 11 and 15 proved equivalent, 1, 5 and 27
+survived; 18 of 20 in the control draw, with 99 and 109 left. The chip's
+draw caught 29 of 30 (mutant 5 proved equivalent) and 16 of 20 in the control
+draw (105 proved equivalent, 92 set aside), and both items passed their
+bars. Its survivors have no better test yet; we list them as the check
+wrote them:
+
+- 22 (all): ``rtl/spi_slave.sv:61``, ``u_regs.u_slave.shift_in`` is never
+  reset.
+- 96 (control): ``rtl/usb_host_side.sv:203``, ``'!rewind_due'`` stuck at 1
+  in the logic of ``u_ulpi.u_host_side.fetch``.
+- 104 (control): ``rtl/usb_host_side.sv:633``, ``u_ulpi.u_reader.record_valid``
+  inverted as the condition of ``if (record_valid)``, in the logic of
+  ``u_ulpi.u_host_side.return_in``.
+- 110 (control): ``rtl/usb_device_side.sv:993``, the value after
+  ``if (record_valid) begin`` inverted, in the logic of
+  ``u_ulpi.u_device_side``'s next state.
+- 111 (control): ``rtl/rmii_tx.sv:81``, ``'entries_left != '0'`` stuck at 1
+  in ``start_frame && entries_left != '0'``, in the logic of
+  ``u_mac.u_tx.rd_en``.

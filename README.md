@@ -8,7 +8,7 @@ selective-repeat replay and a CRC-32, and delivers them in order at the far
 end. The core runs at 115 MHz with 14 SRAMs. The chip `shebelle_chip` is a ring
 of 96 pads around the hardened partition `shebelle_core`.
 
-![The chip (run C12, around run 29e): pad ring, seal ring and the routed partition](runs/shebelle_chip_final.png)
+![The chip (run C13, around run 30): pad ring, seal ring and the routed partition](runs/shebelle_chip_final.png)
 
 ## Changes since release 1.1
 
@@ -44,6 +44,18 @@ Two flow faults showed in run 27's sign-off and are mended in the flow
 `repair_design`, which counted an antenna diode as a load and put a buffer
 on a path that then missed setup by 0.127 ns. The diodes now leave their
 nets for it.
+
+A third flow fault showed in the stricter antenna step on the chip's GDS
+around run 29e: a gate inside the USB TX FIFO's SRAM, on the net of its pin
+`B_BIST_ADDR[0]`, at 216.5 against 200 from Metal3 up, where OpenROAD's
+checker, which every antenna repair of the flow reads, read 190.67. Its
+cumulative ratio carries only the gate's own lower branch, where the kit's
+deck adds every lower shape that the layer joins, and the SRAM's LEF gives
+less of the macro's own Metal2 than its layout holds. The flow now runs the
+stricter step itself on the third slow session's layout, and a fourth slow
+session puts a diode at the pin of each gate that it marks (commit e8a47d6:
+`make strict-markers`, `flow/antenna_markers.py`,
+`flow/eco_strict_antenna.tcl`).
 
 The specification, the interface specification, the integration notes and
 the reference and protocol models state the new rules, and the gaps that a
@@ -99,39 +111,38 @@ and reports are built by `make signoff` from the release commit.
 ## Status
 
 This commit's RTL, with the two-phase link start (commit 968cd15), is laid
-out as run 29, a `make signoff THREADS=12` from a clone of commit 968cd15
-(`runs/mends-after-1.1.rst`). Its partition reached GDS, and its sign-off
-failed the clocks check on port skew in the jtag mode (the link TX FIFO's
-write-port registers 1.57 ns from the mean, against 1.2), behind a clock
-gate 351 um from its tree's root. This commit's flow gives such a gate a
-buffer of its own in the third slow ECO session (`flow/eco_clock_gates.tcl`),
-and run 29 ran again from that session in a clone of commit c39ad29 (run
-29e). Its partition sign-off ended `SIGNOFF PASS shebelle_core: 29 passed`
-(5,078 s at 12 jobs; `runs/signoff.csv` is its record): setup +0.228 ns at
-`jtag_tdo` and +0.235 ns between registers at the slow corner, hold +0.059
-ns at the fast corner, clocks 56 of 56 (those registers now 1.02 ns from
-the mean), electrical 37 of 37, DRC, LVS, routing, gate-level simulation
-(24 of 24) and mutants among the checks. The run's own checks (`make
-own-checks`) passed: utilization 60.8%, chains of 2,144, 2,143, 2,143 and
-2,143 flops, 924 spare gates (1.81% of 51,061 instances, worst point 231.9
-um from a group), IR at the largest BIST group 0.068%, MBIST on the final
-netlist (0003 clean, 0101 with a stuck bit in macro 6), scan shift (6,881
-cycles) and the four-state run. The stricter antenna step on the chip's GDS
-failed: one gate of `eth_rx_wr_data[26]_reg` in the partition reaches a
-cumulative ratio of 216.5 against 200 from Metal3 up, where the stricter
-copy counts no diode for it (10 markers, two polygons on five layers); the
-sign-off command's antenna and DRC checks pass it.
+out as run 30 (`runs/mends-after-1.1.rst`): run 29, a `make signoff
+THREADS=12` from a clone of commit 968cd15, with the clock-gate buffer of
+the third slow ECO session (`flow/eco_clock_gates.tcl`, commit c39ad29,
+run 29e) and the strict antenna session (commit e8a47d6), each run again
+from the stage that changed on the same build folder. The stricter antenna
+step found one gate over the ratio in the third session's layout, the one
+that C12's GDS showed (216.5 against 200 from Metal3 up, an SRAM gate on
+`B_BIST_ADDR[0]` of the USB TX FIFO), and the fourth session put a diode
+at its pin and routed its net again, on Metal2 and Metal3.
 
-The chip around run 29e's views (run C12) first failed its sign-off on an
-unlisted crossing, `scan_en` to the partition's `scan_en` in the jtag mode,
-which the chip's configuration now lists with its reason (commit bf6c367).
-Its sign-off run with the entry passed the lock, crossings (12 of 12),
-slack (48 of 48), clocks, LVS, routing, IR, bench and gate-level simulation
-(24 of 24), mutants, DRC (3,967 s) and levels, and ended `SIGNOFF OPEN
-shebelle_chip: 29 passed; open: electrical`, the pending row of the ULPI
-data pads (`runs/signoff.csv` holds both levels' records). Flat timing of both levels
-(`make flat-timing`) met every mode: setup +0.045 ns at the slow corner,
-hold +0.040 ns at the fast corner.
+Run 30's partition sign-off ended `SIGNOFF PASS shebelle_core: 29 passed`
+(5,662 s at 12 jobs; `runs/signoff.csv` is its record): setup +0.228 ns at
+`jtag_tdo` and +0.298 ns between registers at the slow corner, hold +0.059
+ns at the fast corner, clocks 56 of 56 (port skew in the jtag mode 1.02 ns
+against 1.2), electrical 37 of 37, DRC, LVS, routing, gate-level
+simulation (24 of 24) and mutants among the checks. The run's own checks
+(`make own-checks`) passed: utilization 60.8%, chains of 2,144, 2,143, 2,143
+and 2,143 flops, 924 spare gates (1.81% of 51,061 instances, worst point
+231.9 um from a group), IR at the largest BIST group 0.068%, MBIST on the
+final netlist (0003 clean, 0101 with a stuck bit in macro 6), scan shift
+(6,881 cycles), the four-state run and the top layer.
+
+The stricter antenna step (`make strict-antenna`) on the chip's GDS around
+run 30's views (run C13) found 0 markers (`strict antenna: PASS`, 2,703 s),
+where C12's GDS, around run 29e's, gave 10. The chip's sign-off ended
+`SIGNOFF OPEN shebelle_chip: 29 passed; open: electrical`, the pending row
+of the ULPI data pads (4,507 s at 3 jobs), with crossings (12 of 12), slack
+(48 of 48), clocks, LVS (24 of 24), routing (5 of 5), IR, gate-level
+simulation (24 of 24), mutants, DRC and levels among the passes
+(`runs/signoff.csv` holds both levels' records). Flat timing of both levels
+(`make flat-timing`) met every mode: setup +0.117 ns at the slow corner,
+hold +0.040 ns at the fast corner. Every step of that `make signoff` passed.
 
 The RTL before it (commit 5b8bd3a, the other mends of Changes since release
 1.1 with the start count) was laid out as run 27. Its partition failed
@@ -146,11 +157,9 @@ shebelle_core: 29 passed` (its record is `runs/signoff.csv` at commit
 cd25ad7); the chip was not signed
 off on it, and the RTL has changed since.
 
-Rows of the table below that name run 29e or C12 are of this RTL. The chip's
-other rows (die, density, the chip's IR and routing) are still those of
-the release run of release 1.1 (run 25 and C11, commit 3cd7c4b), on release
-1.1's RTL. Release 1.1's
-verdicts:
+Rows of the table below that name run 30 or C13 are of this RTL and of
+the flow of commit e8a47d6; the commits after it change tests and
+documents only. Release 1.1's verdicts:
 
 - `SIGNOFF OPEN shebelle_core` (run 25): 28 checks passed, the lock, DRC,
   LVS, equivalence, gate-level simulation, slack in all four modes at the
@@ -164,9 +173,9 @@ verdicts:
   levels, which follows the partition's verdict.
 
 CI (`make ci`) runs its 9 steps in three lanes (Building and testing,
-below). All 9 steps passed in 1,326 s on a clean clone of commit bf6c367
-with an empty HOME (2 threads a step, beside the layout run), with 17 unit
-runners, both levels' bench runs (18 of 18 items each) and the partition's
+below). All 9 steps passed in 1,527 s on a clean clone of commit 0e2cb46
+with an empty HOME (2 threads a step, beside the layout run), with 18 unit
+runners (`tests/cases/antenna_markers` the newest), both levels' bench runs (18 of 18 items each) and the partition's
 mutant and coverage checks passing. The unit runners include
 `tests/cases/usb_rules` and `tests/cases/mutant_proof`, whose proofs show
 that the control survivors 99 and 109 change no output, each under one
@@ -175,33 +184,33 @@ partition's function run with mutants and coverage is the longest lane.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 115 MHz (8.695 ns) | met in every mode: +0.228 ns at `jtag_tdo`, +0.235 ns between registers (`rx_header[21]_reg` to `u_receive.g_window[1].u_window.received[65]_reg`) | run 29e, `signoff run` |
-| hold, every corner | at least 0 | met at the slow, typical and fast corners in every mode, worst +0.059 ns at the fast corner (`u_tap.g_status_sync[1].u_sync.q_reg/D`) | run 29e, `signoff run` |
-| recovery, test modes | at least 0 | met in shift and jtag, worst +1.086 ns at the slow corner (`rst_n` to `u_ulpi.u_device_side.request_type[6]_reg`) | run 29e, `signoff run` |
-| slew and capacitance | Liberty limits | partition: met at every corner in every mode (37 of 37 electrical items); chip: the 8 ULPI data pads drive 11.79 pF against their tables' 10 pF, open on its row | run 29e; chip C11, `signoff run` |
-| clock pin slew, typical corner | at most 150 ps | met, worst 99.96 ps (`u_usb_rx_fifo.a_din[15]_reg/CLK`), 0 of 8,669 pins over | run 29e, `signoff run` |
-| partition cells | about 31,000 | 34,201 at synthesis (32,467 without buffers and ties) | run 29e, `signoff` size |
-| utilization | 56% | 56.3% at the floorplan (run 26's synthesis), 60.8% on the final database with tree, repair, hold and spare cells, in the fixed outline of 2,254.56 x 2,260.44 um | run 29e, `make check-floorplan-final` |
-| detailed routing | no violations | 0 on the partition (routing check 6 of 6, run 29e) and on the chip (5 of 5, run C11) | run 29e and C11, `signoff run` |
-| antennas | clean | clean on both levels (`signoff` antenna); the stricter copy of the kit's deck on the chip's GDS: 0 markers (release 1.0: 12 gates over the ratio) | run 25 and C11; the deck by hand on C11's GDS (`runs/release-1.1.rst`) |
-| metal density | the kit's limits | chip's final GDS, the kit's density deck: Activ 40.37%, GatPoly 17.44%, Metal1 40.07%, Metal2 35.65%, Metal3 50.24%, Metal4 52.62%, Metal5 49.12%, TopMetal1 50.00%, TopMetal2 36.00%, each within its rule; every 800 um window within its rule, lowest Metal2 at 30.35% | run C11, `signoff` drc; `make reports` |
-| spare cells | about 2%, every point within 250 um | 1.81% of 51,061 instances (924 gates in 77 groups), worst point 231.9 um from a group | run 29e, `make spare-distance` |
-| scan chains | 4, balanced within one flop | 2,144, 2,143, 2,143, 2,143 flops; shift passes on the final netlist (6,881 cycles) | run 29e, `make scan-shift-final` |
-| offered load, workload run | at least 525 Mb/s | 534.1 Mb/s | run 29e, chip bench `workload` |
-| link load, first transmissions | at most 85% | 79.5% | run 29e, chip bench `workload` |
+| core clock, slow corner | 115 MHz (8.695 ns) | met in every mode: +0.228 ns at `jtag_tdo`, +0.298 ns between registers (`rx_header[21]_reg` to `u_receive.g_window[1].u_window.received[65]_reg`) | run 30, `signoff run` |
+| hold, every corner | at least 0 | met at the slow, typical and fast corners in every mode, worst +0.059 ns at the fast corner (`u_tap.g_status_sync[1].u_sync.q_reg/D`) | run 30, `signoff run` |
+| recovery, test modes | at least 0 | met in shift and jtag, worst +1.088 ns at the slow corner (`rst_n` to `u_ulpi.u_device_side.request_type[6]_reg`) | run 30, `signoff run` |
+| slew and capacitance | Liberty limits | partition: met at every corner in every mode (37 of 37 electrical items); chip: the 8 ULPI data pads drive 11.79 pF against their tables' 10 pF, open on its row | run 30 and C13, `signoff run` |
+| clock pin slew, typical corner | at most 150 ps | met, worst 99.96 ps (`u_usb_rx_fifo.a_din[15]_reg/CLK`), 0 of 8,669 pins over | run 30, `signoff run` |
+| partition cells | about 31,000 | 34,201 at synthesis (32,467 without buffers and ties) | run 30, `signoff` size |
+| utilization | 56% | 56.3% at the floorplan (run 26's synthesis), 60.8% on the final database with tree, repair, hold and spare cells, in the fixed outline of 2,254.56 x 2,260.44 um | run 30, `make check-floorplan-final` |
+| detailed routing | no violations | 0 on the partition (routing check 6 of 6) and on the chip (5 of 5) | run 30 and C13, `signoff run` |
+| antennas | clean | clean on both levels (`signoff` antenna, 1 of 1 each); the stricter copy of the kit's deck on the chip's GDS (`make strict-antenna`): 0 markers (C12, before the strict antenna session: 10 markers on one SRAM gate at 216.5 against 200) | run 30 and C13, `make signoff` |
+| metal density | the kit's limits | chip's final GDS, the kit's density deck: Activ 40.36%, GatPoly 17.38%, Metal1 40.05%, Metal2 35.53%, Metal3 50.18%, Metal4 52.59%, Metal5 49.13%, TopMetal1 50.00%, TopMetal2 36.00%, each within its rule; every 800 um window within its rule, lowest Metal2 at 30.14% | run C13, `signoff` drc; `make reports` |
+| spare cells | about 2%, every point within 250 um | 1.81% of 51,061 instances (924 gates in 77 groups), worst point 231.9 um from a group | run 30, `make spare-distance` |
+| scan chains | 4, balanced within one flop | 2,144, 2,143, 2,143, 2,143 flops; shift passes on the final netlist (6,881 cycles) | run 30, `make scan-shift-final` |
+| offered load, workload run | at least 525 Mb/s | 534.1 Mb/s | run 30, chip bench `workload` |
+| link load, first transmissions | at most 85% | 79.5% | run 30, chip bench `workload` |
 | NAK to first replayed word | at most 8 cycles | 5 cycles | unit test `tests/cases/transmit` |
 | USB answer time, facing a host | TX CMD at most 14 clocks after the packet (ULPI 1.1, link decision times; USB 2.0 7.1.18.2) | 13 clocks, counted from the PHY's release of `ulpi_dir` (11 from the packet's end in `tests/cases/usb_rules`) | unit tests `tests/cases/usb` and `tests/cases/usb_rules`, commit 5c1b3ce |
 | USB packet gap, facing a device | 15 to 24 clocks from `ulpi_stp` to the next TX CMD | 15 clocks in every case | unit test `tests/cases/usb_rules`, commit 5c1b3ce |
 | bulk IN, facing a host | 13 x 512 bytes per microframe (425.98 Mb/s) | 430.08 Mb/s, 105 packets in 1 ms | chip-level test `tests/cases/system`, commit 5c1b3ce |
-| chip bench runs | 12 of 12 pass | 12 of 12 pass on both levels (bench 18 of 18 items each) | CI on commit bf6c367, `signoff` bench |
+| chip bench runs | 12 of 12 pass | 12 of 12 pass on both levels (bench 18 of 18 items each) | run 30 and C13, and CI on commit 0e2cb46, `signoff` bench |
 | coverage | 90% of lines and branches | 94.3% of lines (2,869 of 3,044), 93.5% of branches (1,277 of 1,366) | commit fea158a, `signoff run --only` coverage |
-| mutants caught | 26 of 30, 14 of 20 | partition 26 of 30, 18 of 20 (2 of 2 items), survivors 99 and 109 proved to change no output under stated assumptions; chip passed on release 1.1 | commit fea158a (`signoff run --only`), CI on commits 53e7450 and 9542cbb; run C11; `runs/mutants.rst` |
-| chip die | square | 2,972 x 2,972 um around the 2,254.56 x 2,260.44 um partition | run C11, `signoff` goals |
-| flat timing, both levels in sta | no negative slack | met in every mode: setup +0.045 ns at the slow corner (`rx_header[21]_reg` to `u_receive.u_reports.entry_stream[6]_reg`, with the kit's cell Liberty), hold +0.040 ns at the fast corner and +0.152 ns at the slow one | run 29e with C12, `make flat-timing` |
-| MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on the final netlist (gatesim, 24 of 24); a stuck bit in macro 6 reported (status 0101) | run 29e, `signoff run`, `make mbist-fault` |
-| static IR drop, workload power | within 2% | partition 0.064% on VDD, 0.040% on VSS (run 29e); chip from its four core supply pads per rail, 0.208% on VDD and 0.212% on VSS (0.260% and 0.265% at 1.25 times), both levels together at 1.25 times 0.333% (run 25 with C11) | run 29e and C11, `signoff` ir; `make reports` |
-| IR drop in MBIST, largest group (design review DR-11) | at most 1.2% in the partition | 0.068% at the largest group (retry 0 to 2), 84.31 mW with its standard cells | run 29e, `make ir-bist` |
-| sign-off at slow and fast corners | SIGNOFF PASS | this RTL: `SIGNOFF PASS shebelle_core`, 29 checks passed (run 29e); `SIGNOFF OPEN shebelle_chip`, 29 checks passed, electrical open on its row (C12); the RTL of commit 5b8bd3a: `SIGNOFF PASS shebelle_core`, 29 checks passed (run 27 with the ECO of commit e1e1f50), chip not run; release 1.1: partition `SIGNOFF OPEN shebelle_core`, 28 checks passed, mutants open; chip: `SIGNOFF OPEN shebelle_chip`, 28 checks passed, electrical (ULPI pad load) and levels open on their rows; `--release`: `SIGNOFF FAIL` on both, 29 checks passed each, failed: mutants (partition); electrical and levels (chip) | run 25 and C11, `signoff run` |
+| mutants caught | 26 of 30, 14 of 20 | partition 27 of 30 (the hung run 31 counted as caught, 2 others proved equivalent), 18 of 20, survivors 99 and 109 proved to change no output under stated assumptions; chip 29 of 30, 16 of 20 (survivors listed in `runs/mutants.rst`) | run 30 and C13, `signoff run`; CI on commits 53e7450 and 9542cbb; `runs/mutants.rst` |
+| chip die | square | 2,972 x 2,972 um around the 2,254.56 x 2,260.44 um partition | run C13, `signoff` goals |
+| flat timing, both levels in sta | no negative slack | met in every mode: setup +0.117 ns at the slow corner (`rx_header[21]_reg` to `u_receive.u_reports.entry_stream[6]_reg`, with the kit's cell Liberty), hold +0.040 ns at the fast corner and +0.152 ns at the slow one | run 30 with C13, `make flat-timing` |
+| MBIST on the final netlist | passes, and a faulty macro is reported | every bench run on the final netlist (gatesim, 24 of 24); a stuck bit in macro 6 reported (status 0101) | run 30, `signoff run`, `make mbist-fault` |
+| static IR drop, workload power | within 2% | partition 0.064% on VDD, 0.040% on VSS; chip from its four core supply pads per rail, 0.215% on VDD and 0.220% on VSS (0.269% and 0.275% at 1.25 times), both levels together at 1.25 times 0.349% on VDD | run 30 and C13, `signoff` ir; `make reports` |
+| IR drop in MBIST, largest group (design review DR-11) | at most 1.2% in the partition | 0.068% at the largest group (retry 0 to 2), 84.31 mW with its standard cells | run 30, `make ir-bist` |
+| sign-off at slow and fast corners | SIGNOFF PASS | this RTL: `SIGNOFF PASS shebelle_core`, 29 checks passed (run 30); `SIGNOFF OPEN shebelle_chip`, 29 checks passed, electrical open on its row (C13); release 1.1: partition `SIGNOFF OPEN shebelle_core`, 28 checks passed, mutants open; chip: `SIGNOFF OPEN shebelle_chip`, 28 checks passed, electrical (ULPI pad load) and levels open on their rows; `--release`: `SIGNOFF FAIL` on both, 29 checks passed each, failed: mutants (partition); electrical and levels (chip) | run 30 and C13; run 25 and C11; `signoff run` |
 
 Closed: the specification, the protocol models, the full RTL (frozen, below),
 the chip testbench and unit tests with coverage, the constraints of every mode
@@ -213,19 +222,19 @@ the project's own sign-off scripts, the hand-off reports (`make reports`),
 fixed outlines for both levels (DR-28), one `make signoff` from a clean
 checkout through both levels (run 21 and C9), the release runs of
 release 1.0 (run 22 and C10) and release 1.1 (run 25 and C11), and the
-SRAM antenna fix (0 markers from the stricter deck on C11's GDS, run by
-hand; see Open).
+stricter antenna step within `make signoff`: the flow's strict antenna
+session (run 30) leaves no gate that the step marks, and the step passed on
+the chip's GDS (C13, 0 markers).
 
 Open (each sign-off miss has a row in `signoff/pending`):
 
-- The partition is signed off on this commit's RTL (run 29e). The chip
-  (C12) is `SIGNOFF OPEN`, 29 checks passed, open on its electrical row
-  (the ULPI data pads, below); the stricter antenna step fails on its GDS
-  (below).
-- The stricter antenna step fails on run 29e's chip GDS: one partition
-  gate at a cumulative ratio of 216.5 against 200 (Status, above). The
-  flow's antenna repair reads OpenROAD's per-layer ratios, which pass it;
-  a diode at that gate is the next fix.
+- The partition is signed off on this commit's RTL (run 30). The chip
+  (C13) is `SIGNOFF OPEN`, 29 checks passed, open on its electrical row
+  (the ULPI data pads, below).
+- The strict antenna session mends only the partition. The chip's own
+  nets are judged by the same stricter step in `make signoff`, which fails
+  on any marker (0 on C13's and C12's chip-level nets), but the chip flow
+  has no session that repairs from it.
 - Release 1.1 is not signed off (`SIGNOFF OPEN` on both, run 25 and C11),
   and its release bars fail on both levels (Release 1.1, above).
 - The ULPI data pads drive the specification's 11.5 pF board load
@@ -236,29 +245,20 @@ Open (each sign-off miss has a row in `signoff/pending`):
   TopMetal2 (design review DR-26). `make top-layer`, part of `make
   signoff`, is the check that holds every chip signal wire and via at
   Metal5 or below; the sign-off command does not hold them there.
-- Hold with the kit's cell Liberty: flat timing reads +0.039 ns at the
-  fast corner on paths inside the partition (run 25 with C11), where the
-  partition's sign-off reads +0.056 ns. The sign-off command reads the
+- Hold with the kit's cell Liberty: flat timing reads +0.040 ns at the
+  fast corner on paths inside the partition (run 30 with C13), where the
+  partition's sign-off reads +0.059 ns. The sign-off command reads the
   OpenROAD platform's copy of the cell Liberty (revision 0.1.3), while the
-  flow and flat timing read the kit's (0.1.4); `make hold-libraries` reads
-  the partition alone at +0.056 ns with the first and +0.043 ns with the
-  second. Release 1.0 read +0.030 ns with the kit's, on port paths whose
+  flow and flat timing read the kit's (0.1.4); on run 25, `make
+  hold-libraries` read the partition alone at +0.056 ns with the first and
+  +0.043 ns with the second. Release 1.0 read +0.030 ns with the kit's, on port paths whose
   budget the ECO sessions counted from another register than the
   sign-off's (`runs/timing-closure.rst`, the last section); commit 3cd7c4b
-  fixed that, and no port path is among the ten worst now. What is left are
-  register paths into the reorder RAMs' input registers at +0.04 ns, which
-  the fast ECO session repaired to +0.051 ns in its own view. Hold is met
+  fixed that. On run 30 with C13 the worst are register paths inside the
+  partition at +0.040 ns (`u_transmit.g_encapsulator[0].u_encapsulator.buffer_close[0]_reg`
+  to its `write_pointer[1]_reg`, and two in the USB TX FIFO). Hold is met
   with both libraries; the next fix is a fast-session margin of 0.06 ns
   (`ECO_HOLD_MARGIN`, `runs/release-1.1.rst`).
-- The stricter antenna step of `make signoff` has not yet passed within a
-  `make signoff` run: in the release run of release 1.1 it failed on a
-  fault of its script (no report written; fixed in commit
-  3ceece2). The same deck on the same GDS, run by hand, found 0 markers,
-  and so did the fixed script called with make's arguments.
-  Release 1.0's GDS had 12 gates over the ratio (`runs/release-1.0.rst`):
-  OpenROAD's antenna checker reads no SRAM's own wiring on its pins, which
-  commit b6c9331 gives it through the gate areas of run-time copies of the
-  SRAM LEFs.
 
 Changes after the RTL freeze, each for a failing test or a report: the USB
 fixes for design review DR-14 and DR-15 (`tests/cases/usb_blocking`,
@@ -330,7 +330,7 @@ function run. Each step gets `THREADS` (4 by default), so the three lanes use
 12 threads at most. Each step's output is in `build/ci/`, and is printed with
 its verdict and time once every lane has ended.
 
-Other targets: `make synth floorplan pdn place cts grt route eco eco2 eco3 finish gds`
+Other targets: `make synth floorplan pdn place cts grt route eco eco2 eco3 strict-markers eco4 finish gds`
 (partition flow stages, each redone only when the content of its inputs
 changes), `make tree-figures` (the mean clock arrivals that the partition's
 budgets use, measured on its final database), `make chip` (chip floorplan to GDS), `make views` (GDS, LEF,
