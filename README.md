@@ -173,9 +173,9 @@ documents only. Release 1.1's verdicts:
   levels, which follows the partition's verdict.
 
 CI (`make ci`) runs its 9 steps in three lanes (Building and testing,
-below). All 9 steps passed in 1,527 s on a clean clone of commit 0e2cb46
-with an empty HOME (2 threads a step, beside the layout run), with 18 unit
-runners (`tests/cases/antenna_markers` the newest), both levels' bench runs (18 of 18 items each) and the partition's
+below). All 9 steps passed in 852 s on a clean clone of commit 594d357
+with an empty HOME (4 threads a step), with 18 unit runners
+(`tests/cases/antenna_markers` the newest), both levels' bench runs (18 of 18 items each) and the partition's
 mutant and coverage checks passing. The unit runners include
 `tests/cases/usb_rules` and `tests/cases/mutant_proof`, whose proofs show
 that the control survivors 99 and 109 change no output, each under one
@@ -202,7 +202,7 @@ partition's function run with mutants and coverage is the longest lane.
 | USB answer time, facing a host | TX CMD at most 14 clocks after the packet (ULPI 1.1, link decision times; USB 2.0 7.1.18.2) | 13 clocks, counted from the PHY's release of `ulpi_dir` (11 from the packet's end in `tests/cases/usb_rules`) | unit tests `tests/cases/usb` and `tests/cases/usb_rules`, commit 5c1b3ce |
 | USB packet gap, facing a device | 15 to 24 clocks from `ulpi_stp` to the next TX CMD | 15 clocks in every case | unit test `tests/cases/usb_rules`, commit 5c1b3ce |
 | bulk IN, facing a host | 13 x 512 bytes per microframe (425.98 Mb/s) | 430.08 Mb/s, 105 packets in 1 ms | chip-level test `tests/cases/system`, commit 5c1b3ce |
-| chip bench runs | 12 of 12 pass | 12 of 12 pass on both levels (bench 18 of 18 items each) | run 30 and C13, and CI on commit 0e2cb46, `signoff` bench |
+| chip bench runs | 12 of 12 pass | 12 of 12 pass on both levels (bench 18 of 18 items each) | run 30 and C13, and CI on commit 594d357, `signoff` bench |
 | coverage | 90% of lines and branches | 94.3% of lines (2,869 of 3,044), 93.5% of branches (1,277 of 1,366) | commit fea158a, `signoff run --only` coverage |
 | mutants caught | 26 of 30, 14 of 20 | partition 27 of 30 (the hung run 31 counted as caught, 2 others proved equivalent), 18 of 20, survivors 99 and 109 proved to change no output under stated assumptions; chip 29 of 30, 16 of 20 (survivors listed in `runs/mutants.rst`) | run 30 and C13, `signoff run`; CI on commits 53e7450 and 9542cbb; `runs/mutants.rst` |
 | chip die | square | 2,972 x 2,972 um around the 2,254.56 x 2,260.44 um partition | run C13, `signoff` goals |
